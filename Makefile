@@ -34,6 +34,8 @@ bench-lane:
 # ---- implementation ---------------------------------------------------------
 -include flow/lane/lane.mk
 -include flow/top/top.mk
+-include tb/bench.mk
+-include scripts/scripts.mk
 
 place: lane-place top-place
 

@@ -57,3 +57,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_output_gbps"
 min = 850.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 109000.0
