@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 40000
 
 [limits]
 ir_drop_pct = 1.0
