@@ -50,12 +50,17 @@ set_input_delay {*}$lane_clock -min 0   $west_inputs
 # East interface, clk_core
 # ============================================================================
 
-set core_clock [at_mean_arrival clk_core]
-set east_inputs  [get_ports {frame_phase* config_*}]
-set east_outputs [get_ports {pack_* status_*}]
+set core_clock    [at_mean_arrival clk_core]
+set phase_inputs  [get_ports frame_phase*]
+set config_inputs [get_ports config_*]
+set east_outputs  [get_ports {pack_* status_*}]
 
-set_input_delay  {*}$core_clock -max 350 $east_inputs
-set_input_delay  {*}$core_clock -min 0   $east_inputs
+# Each partition has its own frame_phase register beside these pins, while
+# the config_* registers serve all four partitions from the top logic
+set_input_delay  {*}$core_clock -max 160 $phase_inputs
+set_input_delay  {*}$core_clock -min 0   $phase_inputs
+set_input_delay  {*}$core_clock -max 380 $config_inputs
+set_input_delay  {*}$core_clock -min 0   $config_inputs
 set_output_delay {*}$core_clock -max 450 $east_outputs
 set_output_delay {*}$core_clock -min 0   $east_outputs
 

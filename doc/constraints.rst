@@ -116,11 +116,22 @@ registers and their setup. The minimum stays at 0, because data and clock
 pass matching strip buffers. Hold at the partition pins is checked again at
 the top against the partition view.
 
-**East inputs.** ``frame_phase`` and ``config_*`` leave top registers in the
-top logic region, and one register may feed all four partitions over up to
-300 um. The budget is 68 + 300 x 0.75 + 50 = 343 ps, rounded to 350 ps. This
-leaves 941 - 28 - 350 = 563 ps, less setup, for the fan-out of
-``frame_phase`` into the packer.
+**Frame phase.** Each partition takes ``frame_phase`` from a register of its
+own in the top. That register drives only the two partition pins and its own
+increment, so it is placed in the top logic facing them. With 50 um of route
+allowed, the budget is 68 + 50 x 0.75 + 50 = 156 ps, rounded to 160 ps. This
+leaves 941 - 28 - 160 = 753 ps, less setup, for the fan-out of
+``frame_phase`` into the packer's output words, which was the partition's
+worst path under the earlier 350 ps (lane-2).
+
+**Configuration inputs.** Each ``config_*`` register serves all four
+partitions. ``config_valid``, ``config_marker_period`` and the lock fields
+come from the register block, ``config_remainder`` and ``config_aligned``
+from deskew control. In the placed top of top-2 these registers lie up to
+340 um (x plus y) from the pins of ``u_lane0``. The budget is 68 + 340 x 0.75
++ 50 = 373 ps, rounded to 380 ps. The 941 - 28 - 380 = 533 ps left in the
+partition cover short paths, each of which ends in a holding, select or flag
+register.
 
 **East outputs.** ``pack_word`` runs about 100 um to the bank ``wd_in`` pins,
 and ``pack_marker`` and ``status_*`` run to deskew control. The top is given
@@ -131,7 +142,7 @@ the route to its pin.
 
 **Scan ports in func.** The top allows 100 ps outside its south ports and up
 to 250 ps of route to the partition pins of lane 3. The partition is therefore
-given 350 ps on ``scan_in`` and 450 ps on ``scan_out``, as on its east ports.
+given 350 ps on ``scan_in`` and 450 ps on ``scan_out``.
 
 **Shift.** The partition has 4500 ps each way on every data port, which leaves
 500 ps for the route between the top's ports and the partition pins.
@@ -143,7 +154,8 @@ the same figures as ``[[timing.port]]`` entries.
 Ports                                          Dir   Clock         Max      Min
 =============================================  ====  ============  =======  ===
 ``lane_valid``, ``lane_hard``, ``lane_mdiff``  in    ``clk_lane``  430 ps   0
-``frame_phase``, ``config_*``                  in    ``clk_core``  350 ps   0
+``frame_phase``                                in    ``clk_core``  160 ps   0
+``config_*``                                   in    ``clk_core``  380 ps   0
 ``pack_*``, ``status_*``                       out   ``clk_core``  450 ps   0
 ``scan_in`` (func)                             in    chain clock   350 ps   0
 ``scan_out`` (func)                            out   chain clock   450 ps   0

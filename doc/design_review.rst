@@ -16,7 +16,8 @@ power plans, and the hazards of the design itself. A row is entered only for a
 fault that a case shows. Rows R1 to R13 are fixed in the specification and the
 plan. Rows R14 to R24 were found by the specification's own review and are
 fixed in it. Later work that changes the architecture is
-reviewed in the same way, and its rows are added here.
+reviewed in the same way, and its rows are added here. Rows R25 onward come
+from the review of the landed RTL against its first placement at both levels.
 
 A fault is serious when it delivers wrong data under a valid flag, loses lock
 or misses a sign-off target. A medium fault does harm only in a narrow case,
@@ -214,4 +215,24 @@ the crossing check of sign-off as well.
 |      | nowhere, DESKEW<l> of an unaligned lane may    |          | while some lane is aligned, DESKEW<l>      |                      |
 |      | hold the last deskew or 0, and bits outside    |          | keeps its last value, and unlisted bits    |                      |
 |      | the listed fields have no stated read value.   |          | read 0.                                    |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| R25  | The packer keeps marker flags for all five     | minor    | The partition stops producing them,        | markers, workload    |
+|      | branches and sends those of branches 1 to 4 on |          | because a user of the east ports needs one |                      |
+|      | pack_flags into the banks, but only branch 0's |          | frame reference and the others follow from |                      |
+|      | flag reaches a port (rs_frame). Lines b1 to b4 |          | it. Word 0 carries marker flags in branch  |                      |
+|      | run at fixed delays from b0, so their flags    |          | 0's phase only and word 1 carries none, so |                      |
+|      | tell the RS decoder nothing that rs_frame does |          | pack_flags shrinks from 16 to 12 bits. The |                      |
+|      | not, and a fault in them shows at no port      |          | branches' flag histories were equal, so    |                      |
+|      | (partition mutants 0 and 14).                  |          | one history serves all five. Bank B and    |                      |
+|      |                                                |          | lines b1 and b4 hold zeros in the marker   |                      |
+|      |                                                |          | columns (specification, 5.6 and 6.3).      |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| R26  | One frame_phase register feeds all four        | medium   | The top gives each partition a frame_phase | sdc check of an      |
+|      | partitions across 330 um of the stack, and the |          | register of its own beside its pins. The   | early run on the     |
+|      | placed partition view asks 392 ps of setup at  |          | partition budget becomes 160 ps on         | lane-2 database      |
+|      | that pin, so the top closes with 68 ps before  |          | frame_phase and 380 ps on config_*         |                      |
+|      | any clock tree (top-2). The 350 ps budget of   |          | (constraints, section 4), in               |                      |
+|      | frame_phase and config_* assumed 300 um, yet   |          | rdi_lane_func.sdc and                      |                      |
+|      | the config and deskew registers lie up to 340  |          | signoff/rdi_lane.toml alike. The period    |                      |
+|      | um from the pins of u_lane0.                   |          | and the uncertainties are unchanged.       |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+

@@ -57,7 +57,7 @@ Port                 Dir  Width  Clock            Side   Function
 2. Partition ports
 ==================
 
-``rdi_lane`` has 1,275 pins, 803 on its west edge and 472 on its east edge.
+``rdi_lane`` has 1,271 pins, 803 on its west edge and 468 on its east edge.
 Every east port is in the core domain and is driven from or captured by a
 register.
 
@@ -81,8 +81,8 @@ Port                      Dir  Width  Clock   Side  Function
 ``config_remainder``      in   2      core    east  deskew remainder ``m``
 ``config_aligned``        in   1      core    east  slices may be marked valid
 ``pack_word``             out  416    core    east  word 0 in bits 207:0, word 1 above
-``pack_flags``            out  16     core    east  3:0 word 0 valid, 7:4 word 0 marker,
-                                                    11:8 word 1 valid, 15:12 word 1 marker
+``pack_flags``            out  12     core    east  3:0 word 0 valid, 7:4 word 0 marker
+                                                    (branch 0 only), 11:8 word 1 valid
 ``pack_valid``            out  1      core    east  the read register held a running, valid,
                                                     locked entry one cycle before
 ``pack_marker``           out  1      core    east  and that entry carried the marker flag

@@ -369,9 +369,12 @@ Phase  ``pack_word0``    ``pack_word1``
 3      unused            unused
 =====  ================  ================
 
-With each word go four valid flags and four marker flags, one each a slice.
-A slice is valid when the aligner output was valid and ``config_aligned`` was
-high when the slice left the aligner. In an unused phase the word's flags are
+With each word go four valid flags, one a slice. A slice is valid when the
+aligner output was valid and ``config_aligned`` was high when the slice left
+the aligner. Word 0 also carries four marker flags, one a slice, in phase 0
+(branch 0), and zeros in the other phases. Branches 1 to 4 carry no marker
+flags, because only branch 0's flag drives ``rs_frame`` and every other line
+runs at a fixed delay from line b0. In an unused phase the word's flags are
 zero.
 
 5.7 Partition ports
@@ -437,7 +440,8 @@ Phase  Bank A      Bank B      Bank C
 Each bank is written from one packer word: banks A and C from ``pack_word0``,
 bank B from ``pack_word1``. The bank word holds the 208 data bits in bits
 207:0, the four slice valid flags in 211:208 and the four marker flags in
-215:212. Bits 255:216 are written as zero.
+215:212. The marker flags are zero in every line but b0. Bits 255:216 are
+written as zero.
 
 A write uses the word count ``w`` as the line address. A read of line ``b``
 uses ``w - D_b`` modulo 32, where ``D_b = 4(4 - b) + q`` and ``q`` is the

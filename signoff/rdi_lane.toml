@@ -36,7 +36,17 @@ modes    = ["func"]
 input_ns = [0.0, 0.430]
 
 [[timing.port]]
-name     = ["frame_phase*", "config_*", "scan_in*"]
+name     = ["frame_phase*"]
+modes    = ["func"]
+input_ns = [0.0, 0.160]
+
+[[timing.port]]
+name     = ["config_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name     = ["scan_in*"]
 modes    = ["func"]
 input_ns = [0.0, 0.350]
 

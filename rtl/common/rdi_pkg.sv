@@ -20,6 +20,7 @@ package rdi_pkg;
   localparam int WORD_SLICES    = 4;
   localparam int WORD_BITS      = WORD_SLICES * SLICE_BITS;
   localparam int FLAG_BITS      = 2 * WORD_SLICES;
+  localparam int PACK_FLAG_BITS = 3 * WORD_SLICES;
   localparam int BANK_BITS      = 256;
   localparam int LINE_WORDS     = 32;
 

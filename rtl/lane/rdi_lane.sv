@@ -5,35 +5,35 @@
 module rdi_lane
   import rdi_pkg::*;
 (
-  input  logic                   clk_lane,
-  input  logic                   rst_lane_n,
-  input  logic                   lane_valid,
-  input  logic [HARD_BITS-1:0]   lane_hard,
-  input  logic [MDIFF_BITS-1:0]  lane_mdiff,
-  input  logic                   clk_core,
-  input  logic                   rst_core_n,
-  input  logic [1:0]             frame_phase,
-  input  logic                   config_valid,
-  input  logic [PERIOD_BITS-1:0] config_marker_period,
-  input  logic [1:0]             config_lock_good,
-  input  logic [1:0]             config_lock_bad,
-  input  logic [1:0]             config_remainder,
-  input  logic                   config_aligned,
-  output logic [2*WORD_BITS-1:0] pack_word,
-  output logic [2*FLAG_BITS-1:0] pack_flags,
-  output logic                   pack_valid,
-  output logic                   pack_marker,
-  output logic                   status_running,
-  output logic                   status_locked,
-  output logic                   status_slip,
-  input  logic                   clk_scan,
-  input  logic                   test_mode,
+  input  logic                      clk_lane,
+  input  logic                      rst_lane_n,
+  input  logic                      lane_valid,
+  input  logic [HARD_BITS-1:0]      lane_hard,
+  input  logic [MDIFF_BITS-1:0]     lane_mdiff,
+  input  logic                      clk_core,
+  input  logic                      rst_core_n,
+  input  logic [1:0]                frame_phase,
+  input  logic                      config_valid,
+  input  logic [PERIOD_BITS-1:0]    config_marker_period,
+  input  logic [1:0]                config_lock_good,
+  input  logic [1:0]                config_lock_bad,
+  input  logic [1:0]                config_remainder,
+  input  logic                      config_aligned,
+  output logic [2*WORD_BITS-1:0]    pack_word,
+  output logic [PACK_FLAG_BITS-1:0] pack_flags,
+  output logic                      pack_valid,
+  output logic                      pack_marker,
+  output logic                      status_running,
+  output logic                      status_locked,
+  output logic                      status_slip,
+  input  logic                      clk_scan,
+  input  logic                      test_mode,
   // Scan ports are connected by the scan insertion step.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                   scan_en,
-  input  logic [3:0]             scan_in,
+  input  logic                      scan_en,
+  input  logic [3:0]                scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [3:0]             scan_out
+  output logic [3:0]                scan_out
 );
 
   logic                   lane_clock;

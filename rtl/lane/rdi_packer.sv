@@ -5,40 +5,39 @@
 module rdi_packer
   import rdi_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   reset,
-  input  logic [1:0]             frame_phase,
-  input  logic                   config_aligned,
-  input  logic [CYCLE_BITS-1:0]  align_data,
-  input  logic                   align_valid,
-  input  logic                   align_marker,
-  input  logic                   read_running,
-  input  logic                   read_valid,
-  input  logic                   read_lock,
-  input  logic                   read_marker,
-  output logic [2*WORD_BITS-1:0] pack_word,
-  output logic [2*FLAG_BITS-1:0] pack_flags,
-  output logic                   pack_valid,
-  output logic                   pack_marker
+  input  logic                      clk,
+  input  logic                      reset,
+  input  logic [1:0]                frame_phase,
+  input  logic                      config_aligned,
+  input  logic [CYCLE_BITS-1:0]     align_data,
+  input  logic                      align_valid,
+  input  logic                      align_marker,
+  input  logic                      read_running,
+  input  logic                      read_valid,
+  input  logic                      read_lock,
+  input  logic                      read_marker,
+  output logic [2*WORD_BITS-1:0]    pack_word,
+  output logic [PACK_FLAG_BITS-1:0] pack_flags,
+  output logic                      pack_valid,
+  output logic                      pack_marker
 );
 
   localparam int KEPT_SLICES = WORD_SLICES - 1;
 
   logic                              slice_valid;
   logic [KEPT_SLICES*SLICE_BITS-1:0] history_data   [BRANCHES];
-  logic [KEPT_SLICES-1:0]            history_valid  [BRANCHES];
-  logic [KEPT_SLICES-1:0]            history_marker [BRANCHES];
+  logic [KEPT_SLICES-1:0]            history_valid;
+  logic [KEPT_SLICES-1:0]            history_marker;
 
   logic [WORD_BITS-1:0]              branch_word    [BRANCHES];
-  logic [WORD_SLICES-1:0]            branch_valid   [BRANCHES];
-  logic [WORD_SLICES-1:0]            branch_marker  [BRANCHES];
+  logic [WORD_SLICES-1:0]            word_valid;
+  logic [WORD_SLICES-1:0]            word_marker;
 
   logic [WORD_BITS-1:0]              word0_next;
   logic [WORD_BITS-1:0]              word1_next;
   logic [WORD_SLICES-1:0]            word0_valid_next;
   logic [WORD_SLICES-1:0]            word0_marker_next;
   logic [WORD_SLICES-1:0]            word1_valid_next;
-  logic [WORD_SLICES-1:0]            word1_marker_next;
 
   // slice valid while aligned
   assign slice_valid = align_valid && config_aligned;
@@ -50,59 +49,56 @@ module rdi_packer
     end
   end
 
-  // flags
+  // The flags describe the aligner cycle, not the branch, so every branch
+  // shares one history of them.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BRANCHES; b++) begin
-      if (reset) begin
-        history_valid[b]  <= '0;
-        history_marker[b] <= '0;
-      end else begin
-        history_valid[b]  <= {slice_valid, history_valid[b][KEPT_SLICES-1:1]};
-        history_marker[b] <= {align_marker, history_marker[b][KEPT_SLICES-1:1]};
-      end
+    if (reset) begin
+      history_valid  <= '0;
+      history_marker <= '0;
+    end else begin
+      history_valid  <= {slice_valid, history_valid[KEPT_SLICES-1:1]};
+      history_marker <= {align_marker, history_marker[KEPT_SLICES-1:1]};
     end
   end
 
   // history plus newest slice
   always_comb begin
     for (int b = 0; b < BRANCHES; b++) begin
-      branch_word[b]   = {align_data[SLICE_BITS*b +: SLICE_BITS], history_data[b]};
-      branch_valid[b]  = {slice_valid, history_valid[b]};
-      branch_marker[b] = {align_marker, history_marker[b]};
+      branch_word[b] = {align_data[SLICE_BITS*b +: SLICE_BITS], history_data[b]};
     end
   end
 
+  assign word_valid  = {slice_valid, history_valid};
+  assign word_marker = {align_marker, history_marker};
+
   // ---- output words ----------------------------------------------------------
   // The words are loaded for the phase after frame_phase. A word that no bank
-  // writes in that phase carries any branch with its flags clear.
+  // writes in that phase carries any branch with its flags clear. Marker flags
+  // go out with branch 0 alone, because only its line feeds rs_frame and the
+  // other lines sit at fixed delays from it.
   always_comb begin
     word0_valid_next  = '0;
     word0_marker_next = '0;
     word1_valid_next  = '0;
-    word1_marker_next = '0;
 
     case (frame_phase)
       2'd3: begin
         word0_next        = branch_word[0];
-        word0_valid_next  = branch_valid[0];
-        word0_marker_next = branch_marker[0];
+        word0_valid_next  = word_valid;
+        word0_marker_next = word_marker;
         word1_next        = branch_word[2];
-        word1_valid_next  = branch_valid[2];
-        word1_marker_next = branch_marker[2];
+        word1_valid_next  = word_valid;
       end
       2'd0: begin
         word0_next        = branch_word[4];
-        word0_valid_next  = branch_valid[4];
-        word0_marker_next = branch_marker[4];
+        word0_valid_next  = word_valid;
         word1_next        = branch_word[3];
       end
       2'd1: begin
         word0_next        = branch_word[1];
-        word0_valid_next  = branch_valid[1];
-        word0_marker_next = branch_marker[1];
+        word0_valid_next  = word_valid;
         word1_next        = branch_word[3];
-        word1_valid_next  = branch_valid[3];
-        word1_marker_next = branch_marker[3];
+        word1_valid_next  = word_valid;
       end
       default: begin
         word0_next        = branch_word[1];
@@ -120,7 +116,7 @@ module rdi_packer
     if (reset) begin
       pack_flags <= '0;
     end else begin
-      pack_flags <= {word1_marker_next, word1_valid_next, word0_marker_next, word0_valid_next};
+      pack_flags <= {word1_valid_next, word0_marker_next, word0_valid_next};
     end
   end
 

@@ -13,7 +13,7 @@ module rdi_lines
   input  logic [3:0]                  deskew_words,
   input  logic                        output_enable,
   input  logic [2*WORD_BITS-1:0]      pack_word,
-  input  logic [2*FLAG_BITS-1:0]      pack_flags,
+  input  logic [PACK_FLAG_BITS-1:0]   pack_flags,
   output logic [HARD_BITS-1:0]        rs_sym,
   output logic [SYMBOLS*REL_BITS-1:0] rs_rel,
   output logic                        rs_valid,
@@ -24,11 +24,12 @@ module rdi_lines
 
   // ---- bank write words ----
   // Bank word: data in 207:0, valid flags in 211:208, marker flags in 215:212.
+  // Word 1 carries no marker flags, so bank B writes those columns as zero.
   logic [STORED_BITS-1:0] word0;
   logic [STORED_BITS-1:0] word1;
 
   assign word0 = {pack_flags[7:4], pack_flags[3:0], pack_word[WORD_BITS-1:0]};
-  assign word1 = {pack_flags[15:12], pack_flags[11:8], pack_word[2*WORD_BITS-1:WORD_BITS]};
+  assign word1 = {WORD_SLICES'(0), pack_flags[11:8], pack_word[2*WORD_BITS-1:WORD_BITS]};
 
   // ---- bank controllers ----
   logic [BANKS_PER_LANE-1:0][5:0] bank_addr;

@@ -101,22 +101,22 @@ module rdi_top
   );
 
   // ---- lane partitions ----
-  logic                              config_valid;
-  logic [PERIOD_BITS-1:0]            config_marker_period;
-  logic [1:0]                        config_lock_good;
-  logic [1:0]                        config_lock_bad;
-  logic [LANES-1:0][DESKEW_BITS-1:0] deskew;
-  logic [LANES-1:0]                  config_aligned;
-  logic [LANES-1:0][2*WORD_BITS-1:0] pack_word;
-  logic [LANES-1:0][2*FLAG_BITS-1:0] pack_flags;
-  logic [LANES-1:0]                  pack_marker;
-  logic [LANES-1:0]                  status_running;
-  logic [LANES-1:0]                  status_locked;
-  logic [LANES-1:0]                  status_slip;
+  logic                                 config_valid;
+  logic [PERIOD_BITS-1:0]               config_marker_period;
+  logic [1:0]                           config_lock_good;
+  logic [1:0]                           config_lock_bad;
+  logic [LANES-1:0][DESKEW_BITS-1:0]    deskew;
+  logic [LANES-1:0]                     config_aligned;
+  logic [LANES-1:0][2*WORD_BITS-1:0]    pack_word;
+  logic [LANES-1:0][PACK_FLAG_BITS-1:0] pack_flags;
+  logic [LANES-1:0]                     pack_marker;
+  logic [LANES-1:0]                     status_running;
+  logic [LANES-1:0]                     status_locked;
+  logic [LANES-1:0]                     status_slip;
 
   // The deskew control works from pack_marker and the status alone.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [LANES-1:0]                  pack_valid;
+  logic [LANES-1:0]                     pack_valid;
   /* verilator lint_on UNUSEDSIGNAL */
 
   rdi_lane u_lane0 (
