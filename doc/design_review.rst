@@ -236,3 +236,26 @@ the crossing check of sign-off as well.
 |      | the config and deskew registers lie up to 340  |          | signoff/rdi_lane.toml alike. The period    |                      |
 |      | um from the pins of u_lane0.                   |          | and the uncertainties are unchanged.       |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| R27  | One rdi_frame_counter drives frame_phase into  | medium   | Each partition takes frame_phase from a    | every bench run,     |
+|      | all four partitions and the phase and word     |          | 2-bit register of its own in rdi_top,      | register list of the |
+|      | count into all twelve bank controllers, along  |          | placed facing its pins. Each lane's bank   | top's synthesis      |
+|      | the full 569 um height of the die. Its         |          | controllers count in a rdi_frame_counter   |                      |
+|      | register cannot face every load, and the path  |          | of their own inside rdi_lines. All copies  |                      |
+|      | into u_lane0 closes with 68 ps before any      |          | are reset by the core reset and count      |                      |
+|      | clock tree (top-2).                            |          | alike, so no cycle is added. The registers |                      |
+|      |                                                |          | carry the keep attribute, because flat     |                      |
+|      |                                                |          | synthesis folds equal registers into one   |                      |
+|      |                                                |          | (opt_merge), and the flow's synthesis of   |                      |
+|      |                                                |          | the top keeps all eight copies             |                      |
+|      |                                                |          | (specification, 6.2).                      |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| R28  | Flat synthesis folded the slot registers (ce,  | medium   | Each bank controller keeps its own slot    | every bench run,     |
+|      | we, hold_enable, slice_select) of all twelve   |          | and address registers through the keep     | register list of the |
+|      | bank controllers into seven registers under    |          | attribute, with the reason beside it in    | top's synthesis      |
+|      | u_lines3, and shared address bits between      |          | rdi_bank_ctrl. The flow's synthesis of the |                      |
+|      | banks A and B of each lane (top-2 register     |          | top holds ce, we, hold_enable,             |                      |
+|      | list). One register then drives bank controls  |          | slice_select and addr in all twelve        |                      |
+|      | along the whole column, against the plan's     |          | controllers. With R27 the register count   |                      |
+|      | rule that each bank's controller sits within   |          | of the top rises from 6,374 (top-2) to     |                      |
+|      | 20 um of its pins.                             |          | 6,539.                                     |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+

@@ -398,7 +398,9 @@ The following table lists the units of ``rdi_top``.
 ====================  ======  ==============================================
 Unit                  Clock   Function
 ====================  ======  ==============================================
-Frame counter         core    2-bit phase and 5-bit word count
+Frame counters        core    a 2-bit phase for each partition, and a 2-bit
+                              phase and 5-bit word count for each lane's
+                              bank controllers
 Bank controllers      core    12, one a bank, slot table, registered
                               address, ``ce_in`` and ``we_in``
 Banks                 core    12 ``fakeram7_64x256`` behind ``rdi_bank``
@@ -414,8 +416,12 @@ Register block        mgmt    register port, configuration, crossings
 
 The frame phase counts 0, 1, 2, 3 and repeats, from 0 in the first cycle after
 the core reset is released. The word count advances by one at the end of each
-phase-3 cycle. ``frame_phase`` is registered before it leaves for the
-partitions, and the bank controllers use the same value.
+phase-3 cycle. The top holds eight copies of the phase, reset alike and
+therefore equal in every cycle. Each partition takes ``frame_phase`` from a
+register of its own, placed facing its pins, and the three bank controllers
+of each lane share a counter of their own, phase and word count, placed among
+them. Each bank controller keeps its own slot registers and address
+register. Synthesis must not merge any of these copies.
 
 6.3 Bank map and slot table
 ---------------------------

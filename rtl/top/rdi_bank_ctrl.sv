@@ -79,8 +79,12 @@ module rdi_bank_ctrl
   end
 
   // ---- bank and holding controls ----
-  // A cleared slice select also clears the east data while the core is in
-  // reset.
+  // Every register here carries keep, so that each bank is driven from its
+  // own controller beside its pins. Banks A and B share a slot table and part
+  // of their address, and opt_merge would otherwise fold those registers, and
+  // the slot registers of other lanes, into one copy. A cleared slice select
+  // also clears the east data while the core is in reset.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       ce           <= 1'b0;
@@ -95,6 +99,7 @@ module rdi_bank_ctrl
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     addr <= addr_next;
   end

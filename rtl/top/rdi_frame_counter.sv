@@ -9,6 +9,10 @@ module rdi_frame_counter (
   output logic [4:0] word_count
 );
 
+  // Every lane group has its own copy of this counter beside its banks. The
+  // registers carry keep because opt_merge would otherwise fold the equal
+  // copies into one that drives the whole bank column.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       frame_phase <= 2'd0;
@@ -17,6 +21,7 @@ module rdi_frame_counter (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       word_count <= 5'd0;

@@ -8,8 +8,6 @@ module rdi_lines
   input  logic                        clk,
   input  logic                        reset,
   input  logic                        scan_en,
-  input  logic [1:0]                  frame_phase,
-  input  logic [4:0]                  word_count,
   input  logic [3:0]                  deskew_words,
   input  logic                        output_enable,
   input  logic [2*WORD_BITS-1:0]      pack_word,
@@ -21,6 +19,17 @@ module rdi_lines
 );
 
   localparam int STORED_BITS = WORD_BITS + FLAG_BITS;
+
+  // ---- frame counter ----
+  logic [1:0] frame_phase;
+  logic [4:0] word_count;
+
+  rdi_frame_counter u_frame (
+    .clk         (clk),
+    .reset       (reset),
+    .frame_phase (frame_phase),
+    .word_count  (word_count)
+  );
 
   // ---- bank write words ----
   // Bank word: data in 207:0, valid flags in 211:208, marker flags in 215:212.

@@ -89,16 +89,23 @@ module rdi_top
     .reset     (mgmt_reset)
   );
 
-  // ---- frame counter ----
-  logic [1:0] frame_phase;
-  logic [4:0] word_count;
+  // ---- frame phase of each partition ----
+  // Each partition takes its phase from a register of its own, placed facing
+  // its pins, and each lane group counts in its own rdi_frame_counter. The
+  // registers carry keep because opt_merge would otherwise fold the equal
+  // copies into one that drives the whole stack.
+  logic [LANES-1:0][1:0] frame_phase;
 
-  rdi_frame_counter u_frame (
-    .clk         (core_clock),
-    .reset       (core_reset),
-    .frame_phase (frame_phase),
-    .word_count  (word_count)
-  );
+  for (genvar l = 0; l < LANES; l++) begin : g_phase
+    (* keep *)
+    always_ff @(posedge core_clock) begin
+      if (core_reset) begin
+        frame_phase[l] <= 2'd0;
+      end else begin
+        frame_phase[l] <= frame_phase[l] + 2'd1;
+      end
+    end
+  end
 
   // ---- lane partitions ----
   logic                                 config_valid;
@@ -127,7 +134,7 @@ module rdi_top
     .lane_mdiff           (lane0_mdiff),
     .clk_core             (clk_core),
     .rst_core_n           (rst_core_n),
-    .frame_phase          (frame_phase),
+    .frame_phase          (frame_phase[0]),
     .config_valid         (config_valid),
     .config_marker_period (config_marker_period),
     .config_lock_good     (config_lock_good),
@@ -156,7 +163,7 @@ module rdi_top
     .lane_mdiff           (lane1_mdiff),
     .clk_core             (clk_core),
     .rst_core_n           (rst_core_n),
-    .frame_phase          (frame_phase),
+    .frame_phase          (frame_phase[1]),
     .config_valid         (config_valid),
     .config_marker_period (config_marker_period),
     .config_lock_good     (config_lock_good),
@@ -185,7 +192,7 @@ module rdi_top
     .lane_mdiff           (lane2_mdiff),
     .clk_core             (clk_core),
     .rst_core_n           (rst_core_n),
-    .frame_phase          (frame_phase),
+    .frame_phase          (frame_phase[2]),
     .config_valid         (config_valid),
     .config_marker_period (config_marker_period),
     .config_lock_good     (config_lock_good),
@@ -214,7 +221,7 @@ module rdi_top
     .lane_mdiff           (lane3_mdiff),
     .clk_core             (clk_core),
     .rst_core_n           (rst_core_n),
-    .frame_phase          (frame_phase),
+    .frame_phase          (frame_phase[3]),
     .config_valid         (config_valid),
     .config_marker_period (config_marker_period),
     .config_lock_good     (config_lock_good),
@@ -244,8 +251,6 @@ module rdi_top
     .clk           (core_clock),
     .reset         (core_reset),
     .scan_en       (scan_en),
-    .frame_phase   (frame_phase),
-    .word_count    (word_count),
     .deskew_words  (deskew[0][5:2]),
     .output_enable (config_aligned[0]),
     .pack_word     (pack_word[0]),
@@ -260,8 +265,6 @@ module rdi_top
     .clk           (core_clock),
     .reset         (core_reset),
     .scan_en       (scan_en),
-    .frame_phase   (frame_phase),
-    .word_count    (word_count),
     .deskew_words  (deskew[1][5:2]),
     .output_enable (config_aligned[1]),
     .pack_word     (pack_word[1]),
@@ -276,8 +279,6 @@ module rdi_top
     .clk           (core_clock),
     .reset         (core_reset),
     .scan_en       (scan_en),
-    .frame_phase   (frame_phase),
-    .word_count    (word_count),
     .deskew_words  (deskew[2][5:2]),
     .output_enable (config_aligned[2]),
     .pack_word     (pack_word[2]),
@@ -292,8 +293,6 @@ module rdi_top
     .clk           (core_clock),
     .reset         (core_reset),
     .scan_en       (scan_en),
-    .frame_phase   (frame_phase),
-    .word_count    (word_count),
     .deskew_words  (deskew[3][5:2]),
     .output_enable (config_aligned[3]),
     .pack_word     (pack_word[3]),
