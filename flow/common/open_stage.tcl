@@ -41,6 +41,11 @@ if { [file extension $::env(STAGE_INPUT)] eq ".v" } {
 }
 
 # ---- constraints and parasitics --------------------------------------------
+# After the tree, port budgets follow the built tree's mean arrival.
+if { [info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT) } {
+  set ::clock_tree_built 1
+}
+
 # A constraint that names nothing stops the stage.
 tee -variable sdc_messages [list read_sdc $::env(FLOW_SDC)]
 set unmatched [regexp -all -inline -line {^.*(?:not found|no valid objects).*$} $sdc_messages]

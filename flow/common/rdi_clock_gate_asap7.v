@@ -11,7 +11,7 @@ module rdi_clock_gate (
   output wire gclk
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
+  ICGx2_ASAP7_75t_SL u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -9,8 +9,8 @@ export PLATFORM        = asap7
 # ---- sources ---------------------------------------------------------------
 # The clock gate is read as its cell-level view, never the latch model.
 export VERILOG_FILES = rtl/common/rdi_pkg.sv \
-                       $(filter-out %/rdi_pkg.sv %/rdi_clock_gate.sv,$(sort $(wildcard rtl/common/*.sv))) \
-                       flow/common/rdi_clock_gate_asap7.v \
+                       $(filter-out %/rdi_pkg.sv %/rdi_clock_gate.sv %/rdi_clock_mux.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                       flow/common/rdi_clock_gate_asap7.v flow/common/rdi_clock_mux_asap7.v \
                        $(sort $(wildcard rtl/lane/*.sv))
 
 export SYNTH_HDL_FRONTEND = slang
@@ -28,14 +28,17 @@ export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
 
 # ---- clock gates -----------------------------------------------------------
-export CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_CELL      = ICGx2_ASAP7_75t_SL
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # ---- floorplan -------------------------------------------------------------
-# Utilization is counted with every swappable flop at its scan twin's area.
-export CORE_UTILIZATION  = 54
-export CORE_ASPECT_RATIO = 1.4
-export CORE_MARGIN       = 1.08
+# The outline was derived at 54% utilization and 1.4:1, counting every
+# swappable flop at its scan twin's area, and is frozen since (um).
+export PARTITION_DIE_WIDTH  = 71.064
+export PARTITION_DIE_HEIGHT = 98.820
+export CORE_UTILIZATION     = 54
+export CORE_ASPECT_RATIO    = 1.4
+export CORE_MARGIN          = 1.08
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
@@ -59,3 +62,18 @@ export PLACE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 # clock, named in the order of scan_in[3:0].
 export SCAN_EXCLUDE_MODULES = rdi_sync rdi_reset_sync
 export SCAN_CHAIN_CLOCKS    = clk_lane clk_lane clk_core clk_core
+
+# ---- clock tree --------------------------------------------------------------
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE     = 20
+export CTS_CLUSTER_DIAMETER = 40
+
+# Hold is repaired with 10 ps in hand, because flat timing reads hold inside
+# a partition a few ps worse than the partition alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 10
+
+# ---- routing -----------------------------------------------------------------
+export ROUTING_LAYER_ADJUSTMENT    = 0.25
+export DETAILED_ROUTE_END_ITERATION = 64

@@ -47,17 +47,12 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area / ($dbu * $dbu)}]
 
-# The core width moves in steps of 0.108 um (two sites, three M1 tracks), so
-# that both core edges fall on the site and track grids.
-set width_step  0.108
-set row_height  0.270
+# The outline is frozen. Both core edges fall on the site and track grids.
 set margin      $::env(CORE_MARGIN)
-set core_target [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width  [expr {$width_step * ceil(sqrt($core_target / $::env(CORE_ASPECT_RATIO)) / $width_step)}]
-set core_height [expr {2 * $row_height * ceil($core_width * $::env(CORE_ASPECT_RATIO) / (2 * $row_height))}]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
-
+set die_width   $::env(PARTITION_DIE_WIDTH)
+set die_height  $::env(PARTITION_DIE_HEIGHT)
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 puts [format "Floorplan: cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * $cell_area / ($core_width * $core_height)}]]

@@ -21,7 +21,7 @@ LANE_VARS    := $(LANE_BUILD)/orfs/objects/asap7/rdi_lane/base/vars.tcl
 LANE_SDC     := constraints/rdi_lane_func.sdc
 
 LANE_RTL = $(wildcard rtl/common/*.sv rtl/lane/*.sv) \
-           flow/common/synth.tcl flow/common/rdi_clock_gate_asap7.v
+           flow/common/synth.tcl flow/common/rdi_clock_gate_asap7.v flow/common/rdi_clock_mux_asap7.v
 
 $(LANE_BUILD)/1_synth.v: $(LANE_RTL) $(LANE_FLOW)/config.mk
 	mkdir -p $(LANE_LOGS) $(LANE_REPORTS)
@@ -62,7 +62,38 @@ $(LANE_BUILD)/3_1_gpl.odb: $(LANE_BUILD)/2_3_scan.odb $(LANE_FLOW)/global_place.
 $(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/3_1_gpl.odb $(LANE_FLOW)/place.tcl $(LANE_COMMON)
 	$(LANE_OPENROAD) $(LANE_FLOW)/place.tcl > $(LANE_LOGS)/3_place.log 2>&1
 
+# After the tree every stage reads the constraints against the built tree.
+LANE_ROUTED = CLOCK_TREE_BUILT=1 LEVEL_RESULTS=$(LANE_RESULTS)
+
+$(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/3_place.odb $(LANE_FLOW)/cts.tcl $(LANE_COMMON)
+	$(LANE_OPENROAD) $(LANE_FLOW)/cts.tcl > $(LANE_LOGS)/4_cts.log 2>&1
+
+$(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/4_cts.odb flow/common/global_route.tcl $(LANE_COMMON)
+	$(LANE_ROUTED) $(LANE_OPENROAD) flow/common/global_route.tcl > $(LANE_LOGS)/5_1_grt.log 2>&1
+
+$(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/common/detail_route.tcl $(LANE_COMMON)
+	$(LANE_ROUTED) $(LANE_OPENROAD) flow/common/detail_route.tcl > $(LANE_LOGS)/5_2_route.log 2>&1
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_2_route.odb flow/common/finish.tcl $(LANE_COMMON)
+	mkdir -p $(LANE_RESULTS)
+	$(LANE_ROUTED) $(LANE_OPENROAD) flow/common/finish.tcl > $(LANE_LOGS)/6_final.log 2>&1
+
+# The flow's own stream-out merges the cell layouts into the final DEF.
+$(LANE_BUILD)/final/rdi_lane.gds: $(LANE_BUILD)/6_final.odb
+	$(LANE_ORFS) do-gds > $(LANE_LOGS)/6_gds.log 2>&1
+	mkdir -p $(dir $@)
+	cp $(LANE_RESULTS)/6_final.gds $@
+	cp $< $(LANE_BUILD)/final/rdi_lane.odb
+	cp $(LANE_RESULTS)/6_final.v $(LANE_BUILD)/final/rdi_lane.v
+
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-gpl lane-place
+.PHONY: lane-cts lane-grt lane-route lane-final lane-gds
+
+lane-cts: $(LANE_BUILD)/4_cts.odb
+lane-grt: $(LANE_BUILD)/5_1_grt.odb
+lane-route: $(LANE_BUILD)/5_2_route.odb
+lane-final: $(LANE_BUILD)/6_final.odb
+lane-gds: $(LANE_BUILD)/final/rdi_lane.gds
 
 lane-synth: $(LANE_BUILD)/1_synth.v
 lane-floorplan: $(LANE_BUILD)/2_1_floorplan.odb
@@ -106,16 +137,18 @@ lane-floorplan-check-fails: $(LANE_BUILD)/3_1_gpl.odb scripts/check_floorplan.tc
 	grep FAIL $(LANE_LOGS)/floorplan_check_fails.log
 
 # ---- hand-off views ------------------------------------------------------------
-# The placed database gives the views until the partition is routed, so the
-# top's timing through them is an estimate.
+# Written from the routed partition with its extracted wiring, one corner a
+# session, because with several corners loaded the fast view takes the slow
+# clock-to-output.
 LANE_VIEW_DIR := $(LANE_BUILD)/views
 LANE_VIEW_SDC := constraints/rdi_lane_views.sdc
 
-$(LANE_VIEW_DIR)/rdi_lane_%.lib: $(LANE_BUILD)/3_place.odb $(LANE_FLOW)/views.tcl $(LANE_VIEW_SDC)
+$(LANE_VIEW_DIR)/rdi_lane_%.lib: $(LANE_BUILD)/6_final.odb $(LANE_FLOW)/views.tcl $(LANE_VIEW_SDC)
 	mkdir -p $(LANE_LOGS)
 	ORFS_VARS=$(LANE_VARS) STAGE_INPUT=$< VIEW_SDC=$(LANE_VIEW_SDC) VIEW_DIR=$(LANE_VIEW_DIR) VIEW_CORNER=$* \
+	  VIEW_SPEF=$(LANE_RESULTS)/6_final.spef \
 	  openroad -no_init -no_splash -threads $(LANE_THREADS) -exit $(LANE_FLOW)/views.tcl \
-	  > $(LANE_LOGS)/4_views_$*.log 2>&1
+	  > $(LANE_LOGS)/6_views_$*.log 2>&1
 
 $(LANE_VIEW_DIR)/rdi_lane.lef: $(LANE_VIEW_DIR)/rdi_lane_slow.lib
 

@@ -17,7 +17,15 @@ foreach lib [regexp -all -inline {\S+} $::env($libraries)] {
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# From the routed partition the views carry the real tree and wiring, so the
+# arcs include the clock insertion that the top must allow for.
+if { [info exists ::env(VIEW_SPEF)] } {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # ---- views -----------------------------------------------------------------
 set views $::env(VIEW_DIR)

@@ -11,8 +11,8 @@ export PLATFORM        = asap7
 # The lane RTL is still read, because the front end resolves a black box's
 # body before it drops it.
 export VERILOG_FILES = rtl/common/rdi_pkg.sv \
-                       $(filter-out %/rdi_pkg.sv %/rdi_clock_gate.sv,$(sort $(wildcard rtl/common/*.sv))) \
-                       flow/common/rdi_clock_gate_asap7.v \
+                       $(filter-out %/rdi_pkg.sv %/rdi_clock_gate.sv %/rdi_clock_mux.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                       flow/common/rdi_clock_gate_asap7.v flow/common/rdi_clock_mux_asap7.v \
                        $(sort $(wildcard rtl/lane/*.sv)) \
                        $(sort $(wildcard rtl/top/*.sv))
 
@@ -38,10 +38,13 @@ export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
 
 # ---- clock gates -----------------------------------------------------------
-export CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_CELL      = ICGx2_ASAP7_75t_SL
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # ---- floorplan (um) --------------------------------------------------------
+# The die is frozen. The logic region takes what the blocks leave.
+export TOP_DIE_WIDTH     = 191.484
+export TOP_DIE_HEIGHT    = 569.160
 export TOP_WEST_STRIP    = 15.0
 export TOP_LOGIC_WIDTH   = 70.0
 export TOP_CORE_MARGIN   = 1.08

@@ -44,10 +44,17 @@ set bank_count    12
 set block_grid 0.192
 
 # ---- outline -------------------------------------------------------------------
-set core_width  [snap_up [expr {$west_strip + $lane_width + $logic_width + $bank_width}] $site_width]
-set core_height [snap_up [expr {$bank_count * $bank_height + 2 * $column_margin}] $row_height]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+# The die is frozen at the outline that the first placement derived. A
+# partition that grows must fit the logic region, never widen the die.
+set die_width   $::env(TOP_DIE_WIDTH)
+set die_height  $::env(TOP_DIE_HEIGHT)
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set logic_width [expr {$core_width - $west_strip - $lane_width - $bank_width}]
+if { $logic_width < $::env(TOP_LOGIC_WIDTH) - 2 * $site_width || \
+     $core_height < $bank_count * $bank_height + 2 * $column_margin } {
+  utl::error FLW 130 [format "Blocks do not fit the frozen die: logic region %.3f um wide" $logic_width]
+}
 set core_x0     $core_margin
 set core_y0     $core_margin
 set core_x1     [expr {$core_x0 + $core_width}]

@@ -49,7 +49,7 @@ TOP_VARS    := $(TOP_BUILD)/orfs/objects/asap7/rdi_top/base/vars.tcl
 TOP_SDC     := constraints/rdi_top_func.sdc
 
 TOP_RTL = $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/lane/*.sv) \
-          flow/common/synth.tcl flow/common/rdi_clock_gate_asap7.v
+          flow/common/synth.tcl flow/common/rdi_clock_gate_asap7.v flow/common/rdi_clock_mux_asap7.v
 
 $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_SDC) $(LANE_VIEW_FILES)
 	mkdir -p $(TOP_LOGS) $(TOP_REPORTS)

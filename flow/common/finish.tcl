@@ -1,0 +1,38 @@
+# ============================================================================
+# finish.tcl : fill, extraction, final reports and outputs
+# ============================================================================
+
+source flow/common/open_stage.tcl
+
+set reports $::env(LEVEL_REPORTS)
+set results $::env(LEVEL_RESULTS)
+
+# ---- fill ------------------------------------------------------------------
+filler_placement [env_list FILL_CELLS]
+check_placement -verbose
+global_connect
+
+# ---- extraction ------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+
+# ---- reports ---------------------------------------------------------------
+report_worst_slack -max -digits 1 > $reports/6_final_slack.rpt
+report_tns -digits 1 >> $reports/6_final_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/6_final_slack.rpt
+report_tns -min -digits 1 >> $reports/6_final_slack.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} \
+  -digits 1 > $reports/6_final_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 \
+  > $reports/6_final_hold_fast.rpt
+report_clock_latency -include_internal_latency > $reports/6_final_latency.rpt
+report_clock_skew -digits 1 >> $reports/6_final_latency.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+report_design_area > $reports/6_final_area.rpt
+
+# ---- outputs ---------------------------------------------------------------
+write_db $::env(STAGE_OUTPUT)
+write_def $results/6_final.def
+write_verilog $results/6_final.v
