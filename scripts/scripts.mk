@@ -1,0 +1,199 @@
+# ============================================================================
+# scripts.mk : the project's own physical checks
+# ============================================================================
+
+CHECKS_DIR    := build/checks
+CHECKS_LOGS   := $(CHECKS_DIR)/logs
+CHECKS_PLACED := $(CHECKS_DIR)/placed
+CHECK_THREADS ?= 4
+
+# ---- inputs --------------------------------------------------------------------
+# CHECK_SOURCE=signoff takes the netlists and SPEF that a whole sign-off run
+# writes. The default takes netlists and estimated SPEF written from the
+# placed databases, so every figure from it is a placed estimate.
+CHECK_SOURCE ?= placed
+
+ifeq ($(CHECK_SOURCE),signoff)
+CHECK_TOP_NETLIST    ?= build/signoff/rdi_top/layout/final.v
+CHECK_LANE_NETLIST   ?= build/signoff/rdi_lane/layout/final.v
+CHECK_TOP_SPEF_SLOW  ?= build/signoff/rdi_top/parasitics/SS.spef
+CHECK_TOP_SPEF_FAST  ?= build/signoff/rdi_top/parasitics/FF.spef
+CHECK_LANE_SPEF_SLOW ?= build/signoff/rdi_lane/parasitics/SS.spef
+CHECK_LANE_SPEF_FAST ?= build/signoff/rdi_lane/parasitics/FF.spef
+CHECK_INPUTS :=
+else
+CHECK_TOP_NETLIST    ?= $(CHECKS_PLACED)/rdi_top.v
+CHECK_LANE_NETLIST   ?= $(CHECKS_PLACED)/rdi_lane.v
+CHECK_TOP_SPEF_SLOW  ?= $(CHECKS_PLACED)/rdi_top.spef
+CHECK_TOP_SPEF_FAST  ?= $(CHECKS_PLACED)/rdi_top.spef
+CHECK_LANE_SPEF_SLOW ?= $(CHECKS_PLACED)/rdi_lane.spef
+CHECK_LANE_SPEF_FAST ?= $(CHECKS_PLACED)/rdi_lane.spef
+CHECK_INPUTS := $(CHECKS_PLACED)/rdi_top.spef $(CHECKS_PLACED)/rdi_lane.spef
+endif
+
+# The platform's library lists come from the partition's ORFS settings. The
+# banks' Liberty is the macro view that both flows read.
+CHECK_ORFS_VARS  ?= build/rdi_lane/orfs/objects/asap7/rdi_lane/base/vars.tcl
+CHECK_MACRO_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+CHECK_CLOCKS     ?= propagated
+
+# Runs with ideal clocks keep logs and reports of their own
+CHECK_RUN := $(if $(filter ideal,$(CHECK_CLOCKS)),_ideal)
+
+CHECK_ENV = CHECK_ORFS_VARS=$(CHECK_ORFS_VARS) CHECK_MACRO_LIBS='$(CHECK_MACRO_LIBS)' \
+            CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+            CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_REPORT_DIR=$(CHECKS_DIR)
+
+# SPEF of a corner, by its name in the targets
+CORNER_KEY_slow := SLOW
+CORNER_KEY_fast := FAST
+check_spef = CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_$(CORNER_KEY_$(1))) CHECK_LANE_SPEF=$(CHECK_LANE_SPEF_$(CORNER_KEY_$(1)))
+comma := ,
+
+CHECK_STA = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# A check passes only on exit 0 with a PASS line. Its log is kept, and its
+# verdict line printed, so a crash or a silent exit reads as FAIL.
+define run_check
+	@mkdir -p $(CHECKS_LOGS)
+	@$(2) > $(CHECKS_LOGS)/$(1).log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^(PASS|FAIL)' $(CHECKS_LOGS)/$(1).log | tail -1); \
+	  if [ $$status -eq 0 ] && [[ $$verdict == PASS* ]]; then echo "$$verdict"; exit 0; fi; \
+	  if [[ $$verdict == FAIL* ]]; then echo "$$verdict"; \
+	  else echo "FAIL $(1): exit $$status with no FAIL line, see $(CHECKS_LOGS)/$(1).log"; fi; \
+	  exit 1
+endef
+
+# A failing case passes only on a non-zero exit with the expected FAIL line.
+define expect_fail
+	@mkdir -p $(CHECKS_LOGS)
+	@$(2) > $(CHECKS_LOGS)/$(1).log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -E '$(3)' $(CHECKS_LOGS)/$(1).log; then \
+	    echo "PASS $(1): the check failed as it must"; exit 0; fi; \
+	  echo "FAIL $(1): exit $$status, expected a line matching '$(3)', see $(CHECKS_LOGS)/$(1).log"; \
+	  exit 1
+endef
+
+.PHONY: project-checks checks-placed clock-report gray-bus flat-timing cell-mix bank-read-check \
+        clock-report-fails gray-bus-fails flat-timing-fails cell-mix-fails bank-read-check-fails
+
+project-checks: clock-report gray-bus flat-timing cell-mix bank-read-check
+
+.PHONY: project-checks-fails
+project-checks-fails: clock-report-fails gray-bus-fails flat-timing-fails cell-mix-fails bank-read-check-fails
+
+# ============================================================================
+# Placed stand-ins
+# ============================================================================
+
+# The databases are named by absolute path, so that these rules never start
+# the flow that builds them.
+PLACED_VARS_LANE := $(abspath build/rdi_lane/orfs/objects/asap7/rdi_lane/base/vars.tcl)
+PLACED_VARS_TOP  := $(abspath build/rdi_top/orfs/objects/asap7/rdi_top/base/vars.tcl)
+
+$(CHECKS_PLACED)/rdi_lane.spef: $(abspath build/rdi_lane/3_place.odb) scripts/flat_timing.placed.tcl
+	mkdir -p $(CHECKS_LOGS) $(CHECKS_PLACED)
+	ORFS_VARS=$(PLACED_VARS_LANE) PLACED_DB=$< PLACED_VERILOG=$(CHECKS_PLACED)/rdi_lane.v PLACED_SPEF=$@ \
+	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.placed.tcl \
+	  > $(CHECKS_LOGS)/placed_rdi_lane.log 2>&1 || { tail -3 $(CHECKS_LOGS)/placed_rdi_lane.log; exit 1; }
+
+$(CHECKS_PLACED)/rdi_top.spef: $(abspath build/rdi_top/3_place.odb) scripts/flat_timing.placed.tcl
+	mkdir -p $(CHECKS_LOGS) $(CHECKS_PLACED)
+	ORFS_VARS=$(PLACED_VARS_TOP) PLACED_DB=$< PLACED_VERILOG=$(CHECKS_PLACED)/rdi_top.v PLACED_SPEF=$@ \
+	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.placed.tcl \
+	  > $(CHECKS_LOGS)/placed_rdi_top.log 2>&1 || { tail -3 $(CHECKS_LOGS)/placed_rdi_top.log; exit 1; }
+
+checks-placed: $(CHECKS_PLACED)/rdi_lane.spef $(CHECKS_PLACED)/rdi_top.spef
+
+# ============================================================================
+# Clock report, slow and fast
+# ============================================================================
+
+.PHONY: clock-report-slow clock-report-fast
+clock-report: clock-report-slow clock-report-fast
+
+clock-report-slow clock-report-fast: clock-report-%: scripts/clock_report.tcl scripts/flat_timing.session.tcl $(CHECK_INPUTS)
+	$(call run_check,clock_report_$*$(CHECK_RUN),$(CHECK_ENV) $(call check_spef,$*) \
+	  CHECK_CORNER=$* CHECK_MODE=func $(CHECK_STA) scripts/clock_report.tcl)
+
+# A bank cut off from the core tree
+clock-report-fails: scripts/clock_report.tcl tests/cases/clock_report_bank_off.sdc $(CHECK_INPUTS)
+	$(call expect_fail,clock_report_fails,$(CHECK_ENV) $(call check_spef,slow) CHECK_CORNER=slow \
+	  CHECK_MODE=func CHECK_REPORT_DIR=$(CHECKS_DIR)/cases CHECK_EXTRA_SDC=tests/cases/clock_report_bank_off.sdc \
+	  $(CHECK_STA) scripts/clock_report.tcl,^FAIL clock_report func slow: clk_core does not reach u_lines1.u_bank2.u_ram/clk)
+
+# ============================================================================
+# Gray buses, slow and fast
+# ============================================================================
+
+.PHONY: gray-bus-slow gray-bus-fast
+gray-bus: gray-bus-slow gray-bus-fast
+
+gray-bus-slow gray-bus-fast: gray-bus-%: scripts/gray_bus.tcl scripts/flat_timing.session.tcl $(CHECK_INPUTS)
+	$(call run_check,gray_bus_$*$(CHECK_RUN),$(CHECK_ENV) $(call check_spef,$*) \
+	  CHECK_CORNER=$* CHECK_MODE=func $(CHECK_STA) scripts/gray_bus.tcl)
+
+# One pointer bit launched from a slow register in lane 2
+gray-bus-fails: scripts/gray_bus.tcl tests/cases/gray_bus_slow_bit.sdc $(CHECK_INPUTS)
+	$(call expect_fail,gray_bus_fails$(CHECK_RUN),$(CHECK_ENV) $(call check_spef,slow) CHECK_CORNER=slow \
+	  CHECK_MODE=func CHECK_REPORT_DIR=$(CHECKS_DIR)/cases CHECK_EXTRA_SDC=tests/cases/gray_bus_slow_bit.sdc \
+	  $(CHECK_STA) scripts/gray_bus.tcl,^FAIL gray_bus func slow: missed .*u_lane2/u_eb.u_wptr_sync)
+
+# ============================================================================
+# Flat timing, two modes at two corners
+# ============================================================================
+
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+FLAT_SDC_func  := constraints/rdi_top_func.sdc scripts/flat_timing.func.sdc
+FLAT_SDC_shift := constraints/rdi_top_shift.sdc
+
+.PHONY: $(addprefix flat-timing-,$(FLAT_RUNS))
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: scripts/flat_timing.tcl scripts/flat_timing.session.tcl \
+                                                        scripts/flat_timing.func.sdc $(CHECK_INPUTS)
+	$(call run_check,flat_timing_$*$(CHECK_RUN),$(CHECK_ENV) \
+	  $(call check_spef,$(word 2,$(subst -, ,$*))) \
+	  CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  CHECK_SDC='$(FLAT_SDC_$(word 1,$(subst -, ,$*)))' $(CHECK_STA) scripts/flat_timing.tcl)
+
+# Constraints that no design can meet, in setup and in hold
+flat-timing-fails: scripts/flat_timing.tcl tests/cases/flat_timing_uncertainty.sdc $(CHECK_INPUTS)
+	$(call expect_fail,flat_timing_fails$(CHECK_RUN),$(CHECK_ENV) $(call check_spef,slow) CHECK_CORNER=slow \
+	  CHECK_MODE=func CHECK_SDC='$(FLAT_SDC_func)' CHECK_REPORT_DIR=$(CHECKS_DIR)/cases \
+	  CHECK_EXTRA_SDC=tests/cases/flat_timing_uncertainty.sdc $(CHECK_STA) scripts/flat_timing.tcl,^FAIL flat_timing func slow: setup worst -[0-9.]+ ps.*hold worst -[0-9.]+ ps)
+
+# ============================================================================
+# Cell mix
+# ============================================================================
+
+CELL_MIX = $(PYTHON) scripts/cell_mix.py --limit 28
+
+cell-mix: scripts/cell_mix.py $(CHECK_INPUTS)
+	$(call run_check,cell_mix,$(CELL_MIX) --top $(CHECK_TOP_NETLIST) --partition $(CHECK_LANE_NETLIST) \
+	  --report $(CHECKS_DIR)/cell_mix.txt)
+
+# The partition with every cell swapped to SLVT, and a netlist holding
+# behavioural code
+cell-mix-fails: scripts/cell_mix.py tests/cases/cell_mix_all_slvt.sed tests/cases/cell_mix_behavioural.sed $(CHECK_INPUTS)
+	@mkdir -p $(CHECKS_DIR)/cases
+	sed -f tests/cases/cell_mix_all_slvt.sed $(CHECK_LANE_NETLIST) > $(CHECKS_DIR)/cases/rdi_lane_all_slvt.v
+	sed -f tests/cases/cell_mix_behavioural.sed $(CHECK_LANE_NETLIST) > $(CHECKS_DIR)/cases/rdi_lane_behavioural.v
+	$(call expect_fail,cell_mix_fails_slvt,$(CELL_MIX) --top $(CHECK_TOP_NETLIST) \
+	  --partition $(CHECKS_DIR)/cases/rdi_lane_all_slvt.v --report $(CHECKS_DIR)/cases/cell_mix_all_slvt.txt,^FAIL cell_mix: SLVT)
+	$(call expect_fail,cell_mix_fails_behavioural,$(CELL_MIX) --top $(CHECK_TOP_NETLIST) \
+	  --partition $(CHECKS_DIR)/cases/rdi_lane_behavioural.v --report $(CHECKS_DIR)/cases/cell_mix_behavioural.txt,^FAIL cell_mix: .*unparsed statement)
+
+# ============================================================================
+# Bank read data
+# ============================================================================
+
+bank-read-check: scripts/bank_read_check.tcl $(CHECK_INPUTS)
+	$(call run_check,bank_read_check,$(CHECK_ENV) $(CHECK_STA) scripts/bank_read_check.tcl)
+
+# A buffer hung on bit 0 of the first bank in the netlist
+bank-read-check-fails: scripts/bank_read_check.tcl tests/cases/bank_read_tap.awk $(CHECK_INPUTS)
+	@mkdir -p $(CHECKS_DIR)/cases
+	awk -f tests/cases/bank_read_tap.awk $(CHECK_TOP_NETLIST) > $(CHECKS_DIR)/cases/rdi_top_bank_tap.v
+	$(call expect_fail,bank_read_check_fails,$(CHECK_ENV) CHECK_TOP_NETLIST=$(CHECKS_DIR)/cases/rdi_top_bank_tap.v \
+	  CHECK_REPORT_DIR=$(CHECKS_DIR)/cases $(CHECK_STA) scripts/bank_read_check.tcl,^FAIL bank_read_check: 12 banks$(comma) 1 of 2592)
