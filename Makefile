@@ -36,6 +36,7 @@ bench-lane:
 -include flow/top/top.mk
 -include tb/bench.mk
 -include scripts/scripts.mk
+-include scripts/scan.mk
 
 place: lane-place top-place
 

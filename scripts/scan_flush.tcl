@@ -1,0 +1,6 @@
+# ============================================================================
+# scan_flush.tcl : netlist of a stitched database for the scan flush
+# ============================================================================
+
+read_db $::env(SCAN_DB)
+write_verilog $::env(SCAN_NETLIST)
