@@ -128,3 +128,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the layout flow"
+
+# ============================================================================
+# Benches of the partition
+# ============================================================================
+
+[[extra_bench]]
+top      = "rdi_lane_tb"
+files    = ["tb/rdi_lane_tb.sv"]
+plusargs = ["+test=lock +seed=1", "+test=config +seed=2", "+test=slip +seed=3",
+            "+test=resets +seed=4", "+test=branches +seed=5", "+test=scan +seed=6"]
+
+[[coverage.exclude]]
+module = "rdi_marker_lock"
+text   = ["default: begin"]
+reason = "the lock state is reset to SEARCH and only ever loaded with SEARCH, VERIFY or LOCKED, so the fourth code never occurs"
