@@ -284,6 +284,7 @@ module rdi_top_tb;
       logic         valid;
       logic [199:0] hard;
       logic [599:0] mdiff;
+      buffer_write(l);
       lane_cycle(l, valid, hard, mdiff);
       lane_valid[l] <= valid;
       lane_hard[l]  <= hard;
@@ -291,6 +292,108 @@ module rdi_top_tb;
     end
 
   end
+
+  // ==========================================================================
+  // Elastic-buffer pointers
+  // ==========================================================================
+
+  // The pointers of each lane's elastic buffer follow the specification's
+  // rules, so that the bench knows the core edge at which each lane cycle
+  // is read. With no metastable stage, a synchronised reset reaches the
+  // logic from the third edge after the port falls and leaves it after the
+  // fourth edge after the port rises.
+  typedef struct {
+    int fall;
+    int rise;
+    bit view;
+  } sync_t;
+
+  localparam int WRITES = 4096;
+
+  sync_t   lane_in_lane [LANES] = '{default: '{0, 0, 1'b1}};
+  sync_t   core_in_lane [LANES] = '{default: '{0, 0, 1'b1}};
+  sync_t   lane_in_core [LANES] = '{default: '{0, 0, 1'b1}};
+  sync_t   core_in_core         = '{0, 0, 1'b1};
+
+  longint  lane_edge_count [LANES] = '{default: 0};
+  int      write_pointer   [LANES] = '{default: 0};
+  int      write_before    [LANES] = '{default: 0};
+  realtime write_when      [LANES] = '{default: -1.0};
+  longint  entry_writer    [LANES][6];
+  longint  writer_before   [LANES] = '{default: -1};
+  int      written_index   [LANES] = '{default: -1};
+  int      seen_first      [LANES] = '{default: 0};
+  int      seen_second     [LANES] = '{default: 0};
+  int      read_pointer    [LANES] = '{default: 0};
+  bit      read_running    [LANES] = '{default: 1'b0};
+  longint  read_edge       [LANES][WRITES];
+  longint  read_writer     [LANES][WRITES];
+
+  function automatic void sync_edge(ref sync_t s, input logic port);
+    if (!port) begin
+      s.rise = 0;
+      s.fall++;
+      if (s.fall >= 2) s.view = 1'b1;
+    end else begin
+      s.fall = 0;
+      s.rise++;
+      if (s.rise >= 4) s.view = 1'b0;
+    end
+  endfunction
+
+  task automatic buffer_write(input int l);
+    realtime now;
+    now = $realtime;
+    lane_edge_count[l]++;
+    write_before[l]  = write_pointer[l];
+    write_when[l]    = now;
+    written_index[l] = -1;
+    if (lane_in_lane[l].view || core_in_lane[l].view) begin
+      write_pointer[l] = 0;
+    end else begin
+      written_index[l] = write_pointer[l] % 6;
+      writer_before[l] = entry_writer[l][written_index[l]];
+      entry_writer[l][written_index[l]] = lane_edge_count[l];
+      write_pointer[l] = (write_pointer[l] + 1) % 12;
+    end
+    sync_edge(lane_in_lane[l], rst_lane_n[l]);
+    sync_edge(core_in_lane[l], rst_core_n);
+  endtask
+
+  // A lane edge at the very time of the core edge comes after it, as the
+  // synchroniser and the read register see it.
+  task automatic buffer_read();
+    realtime now;
+    int      fill;
+    int      index;
+    longint  writer;
+    bit      same_time;
+    now = $realtime;
+    for (int l = 0; l < LANES; l++) begin
+      same_time = (write_when[l] == now);
+      fill = (seen_second[l] - read_pointer[l] + 12) % 12;
+      if (fill >= 6) fill -= 12;
+      seen_second[l] = seen_first[l];
+      seen_first[l]  = same_time ? write_before[l] : write_pointer[l];
+      if (lane_in_core[l].view || core_in_core.view) begin
+        read_pointer[l] = 0;
+        read_running[l] = 1'b0;
+      end else if (read_running[l] || fill == 1) begin
+        index  = read_pointer[l] % 6;
+        writer = (same_time && index == written_index[l]) ? writer_before[l] : entry_writer[l][index];
+        if (writer >= 0) begin
+          read_writer[l][writer % WRITES] = writer;
+          read_edge[l][writer % WRITES]   = core_cycle;
+        end
+        read_pointer[l] = (read_pointer[l] + 1) % 12;
+        read_running[l] = !(read_running[l] && (fill < 0 || fill > 2));
+      end else if (fill != 0) begin
+        read_pointer[l] = (read_pointer[l] + fill + 12) % 12;
+      end
+      sync_edge(lane_in_core[l], rst_lane_n[l]);
+    end
+    sync_edge(core_in_core, rst_core_n);
+  endtask
 
   // Nudges a reset edge away from every clock edge so that the count of
   // edges inside a minimum-length reset is exact.
@@ -350,9 +453,10 @@ module rdi_top_tb;
   int     line_delay      [LANES] = '{default: 0};
   int     symbol_offset   [LANES] = '{default: 0};
 
-  longint  cycle_tag  [LANES][HISTORY];
-  bit      cycle_ok   [LANES][HISTORY];
-  realtime cycle_time [LANES][HISTORY];
+  longint  cycle_tag     [LANES][HISTORY];
+  bit      cycle_ok      [LANES][HISTORY];
+  realtime cycle_time    [LANES][HISTORY];
+  longint  cycle_capture [LANES][HISTORY];
 
   function automatic bit frame_cycle(input longint n);
     return floor_mod(n, stream_period) == 0;
@@ -468,6 +572,7 @@ module rdi_top_tb;
       cycle_tag[l][slot]  = n;
       cycle_ok[l][slot]   = valid && prev_sent_valid[l] && joined;
       cycle_time[l][slot] = $realtime + period;
+      cycle_capture[l][slot] = lane_edge_count[l] + 1;
     end
     prev_sent_valid[l] = valid;
 
@@ -583,11 +688,39 @@ module rdi_top_tb;
     fixed_raw[l] = (($realtime - period) - cycle_time[l][slot_of(frame)]) / period - LONGEST_LINE;
   endtask
 
+  // ---- latency from the elastic-buffer read ---------------------------------
+  // Edges from the one that loads the read register with the lane cycle that
+  // completes each branch's aligned cycle, counted as 1, to the one that
+  // loads the east register.
+  bit     latency_wanted [LANES] = '{default: 1'b0};
+  bit     latency_taken  [LANES] = '{default: 1'b0};
+  longint latency_cycles [LANES][BRANCHES];
+
+  task automatic latency_capture(input int l);
+    longint n;
+    longint write;
+    int     slot;
+    int     place;
+    for (int b = 0; b < BRANCHES; b++) begin
+      latency_cycles[l][b] = -1;
+      n    = frame + BRANCH_STEP * b;
+      slot = slot_of(n);
+      if (cycle_tag[l][slot] != n) continue;
+      write = cycle_capture[l][slot] + 3;
+      place = int'(write % WRITES);
+      if (read_writer[l][place] != write) continue;
+      latency_cycles[l][b] = (core_cycle - 1) - read_edge[l][place] + 1;
+    end
+    latency_wanted[l] = 1'b0;
+    latency_taken[l]  = 1'b1;
+  endtask
+
   task automatic core_monitor();
     bit any_valid;
 
     core_cycle++;
     if (frame_known) frame++;
+    buffer_read();
 
     // reset edge counts
     if (!rst_core_n) begin
@@ -643,6 +776,7 @@ module rdi_top_tb;
     if (frame_known) begin
       for (int l = 0; l < LANES; l++) begin
         if (rs_valid[l]) check_lane(l);
+        if (rs_valid[l] && latency_wanted[l]) latency_capture(l);
         if (steady[l] && (rs_valid[l] !== expected_valid(l))) begin
           fail($sformatf("rs_valid[%0d] is %b in steady state, expected %b", l, rs_valid[l], expected_valid(l)));
         end
@@ -860,6 +994,37 @@ module rdi_top_tb;
     end
   endtask
 
+  // One line for each lane and branch. The latency script judges them.
+  task automatic report_latency(input logic [3:0] lanes, input string what);
+    logic [31:0] value;
+    int          waited;
+    bit          pending;
+    for (int l = 0; l < LANES; l++) begin
+      latency_taken[l]  = 1'b0;
+      latency_wanted[l] = lanes[l];
+    end
+    waited = 0;
+    do begin
+      pending = 1'b0;
+      for (int l = 0; l < LANES; l++) if (lanes[l] && !latency_taken[l]) pending = 1'b1;
+      if (pending) @(posedge clk_core);
+      waited++;
+    end while (pending && waited < 2000);
+    for (int l = 0; l < LANES; l++) begin
+      latency_wanted[l] = 1'b0;
+      if (!lanes[l]) continue;
+      read_reg(ADDR_DESKEW + 12'(4 * l), value);
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (!latency_taken[l] || latency_cycles[l][b] < 0) begin
+          $display("LATENCY lane=%0d branch=%0d event=%s cycles=unknown fixed=unknown", l, b, what);
+        end else begin
+          $display("LATENCY lane=%0d branch=%0d event=%s cycles=%0d fixed=%0d", l, b, what, latency_cycles[l][b],
+                   latency_cycles[l][b] - BRANCH_STEP * (BRANCHES - 1 - b) - longint'(value));
+        end
+      end
+    end
+  endtask
+
   task automatic hold_low(input int l, input realtime from, input realtime finish);
     low_from[l]  = from;
     low_until[l] = finish;
@@ -922,6 +1087,7 @@ module rdi_top_tb;
       lane_release[l] = $realtime;
     end
     wait_valid(4'hF, align_timeout(), "first alignment");
+    report_latency(4'hF, "first");
   endtask
 
   task automatic program_config(input int period_value, input logic [31:0] lock_config);
@@ -987,6 +1153,7 @@ module rdi_top_tb;
 
     wait_down(lanes, 1, what);
     wait_valid(lanes, align_timeout() + gap_cycles, what);
+    report_latency(lanes, "relock");
   endtask
 
   // Loses lock through a gap of 14 cycles around one expected marker and
@@ -1000,6 +1167,7 @@ module rdi_top_tb;
     hold_low(l, $realtime + 48 * period, $realtime + (HOLDOFF + 8) * period);
     wait_down(4'(1 << l), 48, what);
     wait_valid(4'(1 << l), align_timeout(), what);
+    report_latency(4'(1 << l), "relock");
   endtask
 
   task automatic read_deskew(output int d [LANES]);
@@ -1130,6 +1298,7 @@ module rdi_top_tb;
     wait_down(4'(1 << l), 40, what);
     hold_low(l, $realtime, $realtime + HOLDOFF * period);
     wait_valid(4'(1 << l), align_timeout() + (verify_miss ? 2 * cfg_period : 0), what);
+    report_latency(4'(1 << l), "relock");
   endtask
 
   task automatic pulse_core_reset(input realtime at, input realtime length);
@@ -1341,6 +1510,7 @@ module rdi_top_tb;
         write_reg(ADDR_CONTROL, 32'h1);
         for (int l = 0; l < LANES; l++) hold_low(l, $realtime + 16 * period, $realtime + HOLDOFF * period);
         wait_valid(4'hF, align_timeout(), "realign");
+        report_latency(4'hF, "relock");
         expect_deskew(d, "after REALIGN");
         expect_reg(ADDR_DESKEW_ERRORS, 32'h0, "DESKEW_ERRORS after REALIGN");
       end
@@ -1505,6 +1675,7 @@ module rdi_top_tb;
     later[0] = 1;
     relock(4'b0001, later, offset, "skew back to 32");
     wait_valid(4'hF, align_timeout(), "skew back to 32");
+    report_latency(4'hF, "relock");
     read_reg(ADDR_STATUS, value);
     if (value !== STATUS_ALL_ALIGNED) fail($sformatf("STATUS %08h after realignment at skew 32", value));
     d = '{36, 24, 13, 4};
@@ -1522,6 +1693,7 @@ module rdi_top_tb;
     hold_low(2, $realtime + 24 * period, $realtime + (HOLDOFF + 8) * period);
     wait_down(4'b0100, 24, "lane 2 after a slip");
     wait_valid(4'b0100, align_timeout(), "lane 2 after a slip");
+    report_latency(4'b0100, "relock");
     pause_delays[2] = 1'b0;
     d[2] = d[2] - 3;
     expect_deskew(d, "after a slip");
@@ -1742,6 +1914,7 @@ module rdi_top_tb;
     // traffic
     for (int l = 0; l < LANES; l++) rst_lane_n[l] = 1'b1;
     wait_valid(4'hF, align_timeout(), "first alignment");
+    report_latency(4'hF, "first");
     expect_reg(ADDR_STATUS, STATUS_ALL_ALIGNED, "STATUS");
     read_deskew(d);
 
@@ -1814,6 +1987,7 @@ module rdi_top_tb;
     expect_reg(ADDR_SLIP + 12'hC, 32'd2, "SLIP_COUNT3 after two pauses");
     hold_low(3, $realtime, $realtime + 64 * period);
     wait_valid(4'b1000, align_timeout(), "lane 3 after slips");
+    report_latency(4'b1000, "relock");
     expect_reg(ADDR_SLIP + 12'hC, 32'd2, "SLIP_COUNT3 after recovery");
     read_deskew(after);
     if (after[3] != d[3]) fail($sformatf("DESKEW3 %0d after slips, %0d before", after[3], d[3]));
@@ -1847,6 +2021,7 @@ module rdi_top_tb;
     expect_mgmt_reg(ADDR_LOCK, 32'h0000_0001, "LOCK_CONFIG after core reset");
     expect_mgmt_reg(ADDR_SCRATCH, scratch, "SCRATCH after core reset");
     wait_valid(4'hF, align_timeout(), "alignment after core reset");
+    report_latency(4'hF, "reset");
     expect_reg(ADDR_STATUS, STATUS_ALL_ALIGNED, "STATUS after core reset");
     read_deskew(after);
     for (int l = 0; l < LANES; l++) begin
@@ -1910,6 +2085,7 @@ module rdi_top_tb;
       end
       wait_down(4'(1 << l), 1, $sformatf("lane %0d after its reset", l));
       wait_valid(4'(1 << l), align_timeout() + 4 * cfg_period, $sformatf("lane %0d after its reset", l));
+      report_latency(4'(1 << l), "reset");
       read_deskew(after);
       if (after[l] - d[l] > 1 || d[l] - after[l] > 1) fail($sformatf("DESKEW%0d %0d after its reset, %0d before", l, after[l], d[l]));
       d[l] = after[l];
@@ -1928,6 +2104,7 @@ module rdi_top_tb;
     rst_lane_n[2]   = 1'b1;
     lane_release[2] = $realtime;
     wait_valid(4'b0100, align_timeout() + 4 * cfg_period, "lane 2 after a long reset");
+    report_latency(4'b0100, "reset");
 
     // core reset alone, with a core-side access in the first cycle after
     unsteady_all();
@@ -1951,6 +2128,7 @@ module rdi_top_tb;
     expect_mgmt_reg(ADDR_LOCK, 32'h0000_0003, "LOCK_CONFIG after core reset");
     expect_mgmt_reg(ADDR_SCRATCH, scratch, "SCRATCH after core reset");
     wait_valid(4'hF, align_timeout(), "alignment after core reset");
+    report_latency(4'hF, "reset");
     expect_quiet_counters();
 
     // Management reset alone, with an access in the first cycle after. The
@@ -1972,11 +2150,14 @@ module rdi_top_tb;
     expect_mgmt_reg(ADDR_PERIOD, PERIOD_DEFAULT, "MARKER_PERIOD after management reset");
     expect_mgmt_reg(ADDR_LOCK, LOCK_DEFAULT, "LOCK_CONFIG after management reset");
     expect_mgmt_reg(ADDR_ID, ID_VALUE, "ID after management reset");
+    // A lane may still count out a period of 1024 from the defaults, so
+    // the gap spans it and the lanes search again with the programmed values.
     program_config(160, 32'h0000_0003);
-    for (int l = 0; l < LANES; l++) gap[l] = 3 * cfg_period;
+    for (int l = 0; l < LANES; l++) gap[l] = int'(PERIOD_DEFAULT) + 3 * cfg_period;
     while (gap[0] != 0 || gap[1] != 0 || gap[2] != 0 || gap[3] != 0) @(posedge clk_core);
     east_checking = 1'b1;
     wait_valid(4'hF, align_timeout(), "traffic after management reset");
+    report_latency(4'hF, "reset");
 
     // every reset together at its minimum from a random state
     write_reg(ADDR_SCRATCH, random64());
@@ -2003,6 +2184,7 @@ module rdi_top_tb;
     expect_quiet_counters();
     program_config(160, 32'h0000_0003);
     wait_valid(4'hF, align_timeout(), "traffic after every reset");
+    report_latency(4'hF, "reset");
     expect_reg(ADDR_STATUS, STATUS_ALL_ALIGNED, "STATUS after every reset");
   endtask
 
@@ -2057,6 +2239,7 @@ module rdi_top_tb;
         if (value != d[3]) fail("DESKEW3 changed by other lane resets");
       end
       wait_valid(4'b0111, align_timeout() + 2 * cfg_period, $sformatf("lanes after reset step %0d", step));
+      report_latency(4'b0111, "reset");
     end
     read_deskew(after);
     for (int l = 0; l < LANES; l++) begin
@@ -2077,6 +2260,7 @@ module rdi_top_tb;
       reg_issue(1'b0, ADDR_STATUS, 32'h0, value, latency, dropped);
       port_idle();
       wait_valid(4'hF, align_timeout(), $sformatf("alignment after core reset step %0d", step));
+      report_latency(4'hF, "reset");
     end
     expect_quiet_counters();
     expect_mgmt_reg(ADDR_PERIOD, 32'd128, "MARKER_PERIOD after the sweeps");
@@ -2127,6 +2311,7 @@ module rdi_top_tb;
     reg_issue(1'b0, ADDR_STATUS, 32'h0, value, latency, dropped);
     port_idle();
     wait_valid(4'hF, align_timeout(), "alignment after core reset");
+    report_latency(4'hF, "reset");
     lose_lock_by_markers(1, "lane 1 after one missing marker");
     count[1] = 1;
     expect_counters(ADDR_LOCK_LOSS, count, "LOCK_LOSS");
@@ -2144,6 +2329,7 @@ module rdi_top_tb;
     if ($realtime < at + lane_minimum()) fail("LOCK_CONFIG write acknowledged before the core reset ended");
     cfg_lock_bad = 2;
     wait_valid(4'hF, align_timeout(), "alignment after core reset with a write in flight");
+    report_latency(4'hF, "reset");
     count = '{default: 0};
     expect_counters(ADDR_LOCK_LOSS, count, "LOCK_LOSS after core reset");
     remove_markers(2, 1, first);
@@ -2161,6 +2347,7 @@ module rdi_top_tb;
     #(at - $realtime + lane_minimum() + 0.05);
     wait_down(4'b1000, 12, "lane 3 after its reset");
     wait_valid(4'b1000, align_timeout(), "lane 3 after its reset");
+    report_latency(4'b1000, "reset");
 
     // a lane reset may count one slip and one lock loss
     write_reg(ADDR_LOCK_LOSS + 12'hC, 32'h0);
@@ -2184,6 +2371,7 @@ module rdi_top_tb;
     cfg_lock_bad = 2;
     expect_mgmt_reg(ADDR_PERIOD, PERIOD_DEFAULT, "MARKER_PERIOD after management reset");
     expect_mgmt_reg(ADDR_SCRATCH, 32'h0, "SCRATCH after management reset");
+    report_latency(4'hF, "reset");
     core_wait(100);
     remove_markers(0, 1, first);
     wait_sent(0, first);
@@ -2215,6 +2403,7 @@ module rdi_top_tb;
       if (value !== 32'h0000_5A5A + step) fail("SCRATCH after management reset step");
       mgmt_wait(step % 5);
     end
+    report_latency(4'hF, "reset");
     expect_reg(ADDR_STATUS, STATUS_ALL_ALIGNED, "STATUS after management resets");
   endtask
 
@@ -2279,6 +2468,7 @@ module rdi_top_tb;
       expect_locked(4'hF, $sformatf("%s, miss %0d after the lock", what, k));
     end
     wait_valid(4'hF, align_timeout(), what);
+    report_latency(4'hF, "relock");
   endtask
 
   task automatic test_markers();
@@ -2343,6 +2533,7 @@ module rdi_top_tb;
     for (int l = 0; l < LANES; l++) loss[l] += 1 + SINGLES;
     wait_all_sent(4'hF, last);
     wait_valid(4'hF, align_timeout(), "markers resumed");
+    report_latency(4'hF, "relock");
     expect_deskew(d, "after the marker sweep");
     expect_counters_twice(ADDR_LOCK_LOSS, loss, "LOCK_LOSS");
 
@@ -2414,6 +2605,7 @@ module rdi_top_tb;
     wait_down(4'(1 << l), 40, what);
     wait_valid(4'(1 << l), 3 * cfg_period + 400, what);
     pause_delays[l] = 1'b0;
+    report_latency(4'(1 << l), "relock");
 
     read_deskew(after);
     d[l] = earlier ? d[l] + 3 : d[l] - 3;
@@ -2513,6 +2705,7 @@ module rdi_top_tb;
     expect_counters(ADDR_SLIP, zero, "SLIP_COUNT after clear");
 
     wait_valid(4'hF, align_timeout() + (cfg_lock_bad + 1) * cfg_period, "after the slips");
+    report_latency(4'hF, "relock");
     expect_deskew(d, "after the slips");
     expect_counters(ADDR_SLIP, zero, "SLIP_COUNT after realignment");
     expect_reg(ADDR_STATUS, STATUS_ALL_ALIGNED, "STATUS");
@@ -2544,6 +2737,12 @@ module rdi_top_tb;
         removed_high[l][i] = 0;
       end
       for (int i = 0; i < FAKE_LIMIT; i++) fake_position[l][i] = 0;
+      for (int i = 0; i < 6; i++) entry_writer[l][i] = -1;
+      for (int i = 0; i < WRITES; i++) begin
+        read_writer[l][i] = -1;
+        read_edge[l][i]   = 0;
+      end
+      for (int i = 0; i < HISTORY; i++) cycle_capture[l][i] = -1;
     end
     $display("run %s seed %0d period %0d ps", test_name, seed, period_ps);
 
