@@ -79,3 +79,31 @@ export PDN_M7_WIDTH   = 0.544
 export PDN_M7_SPACING = 0.256
 export PDN_M7_PITCH   = 10.8
 export PDN_M7_OFFSET  = 2.0
+
+# ---- clock tree --------------------------------------------------------------
+# Trunk and leaf cells are SLVT, as the core insertion budget needs. Trunk
+# columns and the pitch of trunk buffers are in um.
+export CTS_BUFFERS             = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER         = BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE        = 20
+export CTS_CLUSTER_DIAMETER    = 40
+export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_SL
+export CLOCK_TRUNK_PITCH       = 120
+export CLOCK_PARTITION_TRUNK_X = 96
+export CLOCK_REGISTER_TRUNK_X  = 122
+
+# Taps are balanced to the latest one within the tolerance (ps) by pad
+# buffers of about the given delay (ps), measured again after each round.
+export CLOCK_PAD_BUFFER        = BUFx4_ASAP7_75t_SL
+export CLOCK_PAD_DELAY         = 21
+export CLOCK_BALANCE_TOLERANCE = 8
+
+# Least and most core insertion inside a partition, pin to register (ps).
+# These are the placed partition's figures with its own tree, to be replaced
+# by those of the routed partition.
+export LANE_CORE_INSERTION_SLOW = 200 266
+export LANE_CORE_INSERTION_FAST = 110 160
+
+# Hold is repaired with 10 ps in hand, as in the partition.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 10

@@ -121,3 +121,10 @@ top-check: $(TOP_BUILD)/3_place.odb flow/common/check_stage.tcl scripts/check_fl
 	CHECK_LEVEL=rdi_top CHECK_DESIGN=$< CHECK_SETTINGS=$(TOP_VARS) \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl > $(TOP_LOGS)/3_place_floorplan.log 2>&1 \
 	  || { grep FAIL $(TOP_LOGS)/3_place_floorplan.log; exit 1; }
+
+# ---- clock tree ----------------------------------------------------------------
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_LOGS)/4_cts.log 2>&1
+
+.PHONY: top-cts
+top-cts: $(TOP_BUILD)/4_cts.odb
