@@ -109,17 +109,20 @@ checks-placed: $(CHECKS_PLACED)/rdi_lane.spef $(CHECKS_PLACED)/rdi_top.spef
 # Clock report, slow and fast
 # ============================================================================
 
+# Insertion has no meaning with ideal clocks, so this report always
+# propagates them.
 .PHONY: clock-report-slow clock-report-fast
 clock-report: clock-report-slow clock-report-fast
 
 clock-report-slow clock-report-fast: clock-report-%: scripts/clock_report.tcl scripts/flat_timing.session.tcl $(CHECK_INPUTS)
-	$(call run_check,clock_report_$*$(CHECK_RUN),$(CHECK_ENV) $(call check_spef,$*) \
-	  CHECK_CORNER=$* CHECK_MODE=func $(CHECK_STA) scripts/clock_report.tcl)
+	$(call run_check,clock_report_$*,$(CHECK_ENV) $(call check_spef,$*) \
+	  CHECK_CORNER=$* CHECK_MODE=func CHECK_CLOCKS=propagated $(CHECK_STA) scripts/clock_report.tcl)
 
 # A bank cut off from the core tree
 clock-report-fails: scripts/clock_report.tcl tests/cases/clock_report_bank_off.sdc $(CHECK_INPUTS)
 	$(call expect_fail,clock_report_fails,$(CHECK_ENV) $(call check_spef,slow) CHECK_CORNER=slow \
-	  CHECK_MODE=func CHECK_REPORT_DIR=$(CHECKS_DIR)/cases CHECK_EXTRA_SDC=tests/cases/clock_report_bank_off.sdc \
+	  CHECK_MODE=func CHECK_CLOCKS=propagated CHECK_REPORT_DIR=$(CHECKS_DIR)/cases \
+	  CHECK_EXTRA_SDC=tests/cases/clock_report_bank_off.sdc \
 	  $(CHECK_STA) scripts/clock_report.tcl,^FAIL clock_report func slow: clk_core does not reach u_lines1.u_bank2.u_ram/clk)
 
 # ============================================================================
