@@ -25,7 +25,7 @@ set skew_limit     150
 array set buses {}
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
-  if { [regexp {^(.*sync)\.meta\[(\d+)\]} $name -> prefix bit] } {
+  if { [regexp {^(.*sync)\.meta(?:_reg)?\[(\d+)\]} $name -> prefix bit] } {
     lappend buses($prefix) [list $bit $cell]
   }
 }
