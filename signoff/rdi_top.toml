@@ -158,3 +158,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the layout flow"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+[[coverage.exclude]]
+module = "rdi_marker_lock"
+text   = ["default: begin"]
+reason = "the lock state is reset to SEARCH and only ever loaded with SEARCH, VERIFY or LOCKED, so the fourth code never occurs"
+
+[[coverage.exclude]]
+module = "rdi_register_port"
+text   = ["default: begin"]
+reason = "the port state is reset to IDLE and only ever loaded with one of its six named states, so the two other codes never occur"
