@@ -499,7 +499,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--snapshots", type=int, default=4)
-    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--timeout", type=int, default=7200)
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
