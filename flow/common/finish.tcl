@@ -12,11 +12,18 @@ filler_placement [env_list FILL_CELLS]
 check_placement -verbose
 global_connect
 
+# ---- outputs ---------------------------------------------------------------
+# Written ahead of extraction, which drops the router's patches.
+write_db $::env(STAGE_OUTPUT)
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+
 # ---- extraction ------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+read_spef -corner slow $results/6_final.spef
+read_spef -corner fast $results/6_final.spef
 
 # ---- reports ---------------------------------------------------------------
 report_worst_slack -max -digits 1 > $reports/6_final_slack.rpt
@@ -31,8 +38,3 @@ report_clock_latency -include_internal_latency > $reports/6_final_latency.rpt
 report_clock_skew -digits 1 >> $reports/6_final_latency.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
 report_design_area > $reports/6_final_area.rpt
-
-# ---- outputs ---------------------------------------------------------------
-write_db $::env(STAGE_OUTPUT)
-write_def $results/6_final.def
-write_verilog $results/6_final.v

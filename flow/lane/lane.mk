@@ -42,7 +42,7 @@ LANE_ENV = ORFS_VARS=$(LANE_VARS) FLOW_SDC=$(LANE_FLOW)/flow_func.sdc \
            SCAN_REGISTERS=$(LANE_BUILD)/1_registers.txt
 
 LANE_OPENROAD = mkdir -p $(LANE_LOGS) $(LANE_REPORTS) && \
-                $(LANE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ /usr/bin/time -f '%e s elapsed' \
+                $(LANE_ENV) $(STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ /usr/bin/time -f '%e s elapsed' \
                 openroad -no_init -no_splash -threads $(LANE_THREADS) -exit
 
 LANE_COMMON = $(LANE_VARS) $(LANE_FLOW)/flow_func.sdc $(LANE_SDC) flow/common/open_stage.tcl
@@ -63,20 +63,37 @@ $(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/3_1_gpl.odb $(LANE_FLOW)/place.tcl $(LA
 	$(LANE_OPENROAD) $(LANE_FLOW)/place.tcl > $(LANE_LOGS)/3_place.log 2>&1
 
 # After the tree every stage reads the constraints against the built tree.
-LANE_ROUTED = CLOCK_TREE_BUILT=1 LEVEL_RESULTS=$(LANE_RESULTS)
+$(LANE_BUILD)/5_1_grt.odb $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/5_4_eco_shift.odb \
+  $(LANE_BUILD)/6_final.odb: \
+  STAGE_ENV = CLOCK_TREE_BUILT=1 LEVEL_RESULTS=$(LANE_RESULTS)
 
 $(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/3_place.odb $(LANE_FLOW)/cts.tcl $(LANE_COMMON)
 	$(LANE_OPENROAD) $(LANE_FLOW)/cts.tcl > $(LANE_LOGS)/4_cts.log 2>&1
 
 $(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/4_cts.odb flow/common/global_route.tcl $(LANE_COMMON)
-	$(LANE_ROUTED) $(LANE_OPENROAD) flow/common/global_route.tcl > $(LANE_LOGS)/5_1_grt.log 2>&1
+	$(LANE_OPENROAD) flow/common/global_route.tcl > $(LANE_LOGS)/5_1_grt.log 2>&1
 
 $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/common/detail_route.tcl $(LANE_COMMON)
-	$(LANE_ROUTED) $(LANE_OPENROAD) flow/common/detail_route.tcl > $(LANE_LOGS)/5_2_route.log 2>&1
+	$(LANE_OPENROAD) flow/common/detail_route.tcl > $(LANE_LOGS)/5_2_route.log 2>&1
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_2_route.odb flow/common/finish.tcl $(LANE_COMMON)
+# Slew and hold repaired on extracted wiring, the functional mode first
+$(LANE_BUILD)/%.spef: $(LANE_BUILD)/%.odb flow/common/extract.tcl
+	ORFS_VARS=$(LANE_VARS) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	  openroad -no_init -no_splash -threads $(LANE_THREADS) -exit flow/common/extract.tcl > $(LANE_LOGS)/$*_extract.log 2>&1
+
+$(LANE_BUILD)/5_3_eco.odb: STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(LANE_BUILD)/5_2_route.spef
+$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_2_route.spef flow/common/eco.tcl $(LANE_COMMON)
+	$(LANE_OPENROAD) flow/common/eco.tcl > $(LANE_LOGS)/5_3_eco.log 2>&1
+
+$(LANE_BUILD)/5_4_eco_shift.odb: STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_lane_shift.sdc \
+                                             STAGE_SPEF=$(LANE_BUILD)/5_3_eco.spef
+$(LANE_BUILD)/5_4_eco_shift.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/5_3_eco.spef flow/common/eco.tcl \
+                                 constraints/rdi_lane_shift.sdc $(LANE_COMMON)
+	$(LANE_OPENROAD) flow/common/eco.tcl > $(LANE_LOGS)/5_4_eco_shift.log 2>&1
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_4_eco_shift.odb flow/common/finish.tcl $(LANE_COMMON)
 	mkdir -p $(LANE_RESULTS)
-	$(LANE_ROUTED) $(LANE_OPENROAD) flow/common/finish.tcl > $(LANE_LOGS)/6_final.log 2>&1
+	$(LANE_OPENROAD) flow/common/finish.tcl > $(LANE_LOGS)/6_final.log 2>&1
 
 # The flow's own stream-out merges the cell layouts into the final DEF.
 $(LANE_BUILD)/final/rdi_lane.gds: $(LANE_BUILD)/6_final.odb
@@ -87,11 +104,12 @@ $(LANE_BUILD)/final/rdi_lane.gds: $(LANE_BUILD)/6_final.odb
 	cp $(LANE_RESULTS)/6_final.v $(LANE_BUILD)/final/rdi_lane.v
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-gpl lane-place
-.PHONY: lane-cts lane-grt lane-route lane-final lane-gds
+.PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-gds
 
 lane-cts: $(LANE_BUILD)/4_cts.odb
 lane-grt: $(LANE_BUILD)/5_1_grt.odb
 lane-route: $(LANE_BUILD)/5_2_route.odb
+lane-eco: $(LANE_BUILD)/5_4_eco_shift.odb
 lane-final: $(LANE_BUILD)/6_final.odb
 lane-gds: $(LANE_BUILD)/final/rdi_lane.gds
 

@@ -98,12 +98,16 @@ export CLOCK_PAD_BUFFER        = BUFx4_ASAP7_75t_SL
 export CLOCK_PAD_DELAY         = 21
 export CLOCK_BALANCE_TOLERANCE = 8
 
-# Least and most core insertion inside a partition, pin to register (ps).
-# These are the placed partition's figures with its own tree, to be replaced
-# by those of the routed partition.
-export LANE_CORE_INSERTION_SLOW = 200 266
-export LANE_CORE_INSERTION_FAST = 110 160
-
 # Hold is repaired with 10 ps in hand, as in the partition.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 10
+
+# ---- routing -----------------------------------------------------------------
+export PLACE_DONT_USE_CELLS         = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+export ROUTING_LAYER_ADJUSTMENT     = 0.25
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# ---- layout ------------------------------------------------------------------
+# The banks have an abstract only, so their outlines stay empty in the GDS.
+export ADDITIONAL_GDS  = build/rdi_lane/final/rdi_lane.gds
+export GDS_ALLOW_EMPTY = fakeram7_64x256

@@ -404,25 +404,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# The partition views time their ports against an ideal clock at the pin.
-# The partition's mean core insertion is added to each clk_core pin as wire
-# delay, so that repair sees partition registers where the flat design has
-# them, not 200 ps early.
-foreach scene {slow fast} {
-  set sdf_file $::env(LEVEL_BUILD)/4_cts_lane_insertion_$scene.sdf
-  set sdf [open $sdf_file w]
-  puts $sdf "(DELAYFILE\n (SDFVERSION \"3.0\")\n (DESIGN \"$::env(DESIGN_NAME)\")\n (DIVIDER /)\n (TIMESCALE 1ps)"
-  puts $sdf " (CELL\n  (CELLTYPE \"$::env(DESIGN_NAME)\")\n  (INSTANCE)\n  (DELAY\n   (INCREMENT"
-  set insertion [dict get $lane_insertion $scene]
-  foreach pin [get_pins u_lane*/clk_core] {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    puts $sdf [format "    (INTERCONNECT %s %s (%.1f::%.1f))" [get_full_name $driver] [get_full_name $pin] $insertion $insertion]
-  }
-  puts $sdf "   )\n  )\n )\n)"
-  close $sdf
-  read_sdf -scene $scene $sdf_file
-}
-
+# The routed partition's views carry its own tree, so the timer sees its
+# registers behind each clk_core pin as the flat design has them.
 set reports $::env(LEVEL_REPORTS)
 report_worst_slack -max -digits 1 > $reports/4_cts_before_repair.rpt
 report_worst_slack -min -digits 1 >> $reports/4_cts_before_repair.rpt
@@ -490,7 +473,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Insertion by group, with the pins' own arrival. A partition's registers
 # sit between its pin arrival plus the least and the most of its internal
 # insertion.
-sta::remove_delay_slew_annotations
 set partition_pins [get_pins u_lane*/clk_core]
 set bank_pins {}
 set top_pins {}

@@ -10,30 +10,23 @@ TOP_ABSTRACT := $(TOP_BUILD)/abstract
 TOP_THREADS  ?= 4
 
 # ---- partition views ---------------------------------------------------------
-# The partition flow's views win once they exist. Until then the top runs on
-# a provisional abstract made from the partition's ports. Either Liberty is
-# used without its clock tree and clk_scan arcs, because the top is placed
-# with ideal clocks in the functional mode.
-LANE_VIEWS       ?= build/rdi_lane/views
-LANE_LEF         ?= $(firstword $(wildcard $(LANE_VIEWS)/rdi_lane.lef) $(TOP_ABSTRACT)/rdi_lane.lef)
-LANE_SOURCE_SLOW ?= $(firstword $(wildcard $(LANE_VIEWS)/rdi_lane_slow.lib) $(TOP_ABSTRACT)/rdi_lane_slow.lib)
-LANE_SOURCE_FAST ?= $(firstword $(wildcard $(LANE_VIEWS)/rdi_lane_fast.lib) $(TOP_ABSTRACT)/rdi_lane_fast.lib)
-LANE_LIB_SLOW    := $(TOP_BUILD)/views/rdi_lane_slow.lib
-LANE_LIB_FAST    := $(TOP_BUILD)/views/rdi_lane_fast.lib
-LANE_VIEW_FILES   = $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
+# The routed partition's views win once they exist. Until then only synthesis
+# can run, on a provisional abstract made from the partition's ports.
+LANE_VIEWS    ?= build/rdi_lane/views
+LANE_LEF      ?= $(firstword $(wildcard $(LANE_VIEWS)/rdi_lane.lef) $(TOP_ABSTRACT)/rdi_lane.lef)
+LANE_LIB_SLOW ?= $(firstword $(wildcard $(LANE_VIEWS)/rdi_lane_slow.lib) $(TOP_ABSTRACT)/rdi_lane_slow.lib)
+LANE_LIB_FAST ?= $(firstword $(wildcard $(LANE_VIEWS)/rdi_lane_fast.lib) $(TOP_ABSTRACT)/rdi_lane_fast.lib)
+LANE_VIEW_FILES = $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
 
 $(TOP_ABSTRACT)/rdi_lane.lef: $(TOP_FLOW)/lane_abstract.py rtl/lane/rdi_lane.sv rtl/common/rdi_pkg.sv
 	python3 $(TOP_FLOW)/lane_abstract.py --rtl rtl --out $(TOP_ABSTRACT)
 
 $(TOP_ABSTRACT)/rdi_lane_slow.lib $(TOP_ABSTRACT)/rdi_lane_fast.lib: $(TOP_ABSTRACT)/rdi_lane.lef
 
-$(LANE_LIB_SLOW): $(LANE_SOURCE_SLOW) $(TOP_FLOW)/ideal_clock_view.py
-	mkdir -p $(dir $@)
-	python3 $(TOP_FLOW)/ideal_clock_view.py $< $@
-
-$(LANE_LIB_FAST): $(LANE_SOURCE_FAST) $(TOP_FLOW)/ideal_clock_view.py
-	mkdir -p $(dir $@)
-	python3 $(TOP_FLOW)/ideal_clock_view.py $< $@
+# The partition's least and most core insertion, pin to register, as its
+# views give them (ps). The top's tree aims each clk_core pin that much early.
+LANE_INSERTION = LANE_CORE_INSERTION_SLOW="$(shell python3 $(TOP_FLOW)/lane_insertion.py $(LANE_LIB_SLOW))" \
+                 LANE_CORE_INSERTION_FAST="$(shell python3 $(TOP_FLOW)/lane_insertion.py $(LANE_LIB_FAST))"
 
 # ---- synthesis ---------------------------------------------------------------
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so the
@@ -64,12 +57,12 @@ $(TOP_VARS): $(TOP_FLOW)/config.mk $(LANE_VIEW_FILES)
 
 # ---- stages in openroad --------------------------------------------------------
 # Each stage reads the database of the stage before and writes its own.
-TOP_ENV = ORFS_VARS=$(TOP_VARS) FLOW_SDC=$(TOP_FLOW)/flow_func.sdc \
+TOP_ENV = ORFS_VARS=$(TOP_VARS) FLOW_SDC=$(TOP_FLOW)/flow_func.sdc $(LANE_INSERTION) \
           LEVEL_BUILD=$(TOP_BUILD) LEVEL_REPORTS=$(TOP_REPORTS) \
           SCAN_REGISTERS=$(TOP_BUILD)/1_registers.txt
 
 TOP_OPENROAD = mkdir -p $(TOP_LOGS) $(TOP_REPORTS) && \
-               $(TOP_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ /usr/bin/time -f '%e s elapsed' \
+               $(TOP_ENV) $(STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ /usr/bin/time -f '%e s elapsed' \
                openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 TOP_COMMON = $(TOP_VARS) $(TOP_FLOW)/flow_func.sdc $(TOP_SDC) flow/common/open_stage.tcl
@@ -128,3 +121,31 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)
 
 .PHONY: top-cts
 top-cts: $(TOP_BUILD)/4_cts.odb
+
+# ---- routing and outputs -------------------------------------------------------
+$(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/6_final.odb: \
+  STAGE_ENV = CLOCK_TREE_BUILT=1 LEVEL_RESULTS=$(TOP_RESULTS)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) flow/common/global_route.tcl > $(TOP_LOGS)/5_1_grt.log 2>&1
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/common/detail_route.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) flow/common/detail_route.tcl > $(TOP_LOGS)/5_2_route.log 2>&1
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb flow/common/finish.tcl $(TOP_COMMON)
+	mkdir -p $(TOP_RESULTS)
+	$(TOP_OPENROAD) flow/common/finish.tcl > $(TOP_LOGS)/6_final.log 2>&1
+
+# The flow's own stream-out merges the cell, bank and partition layouts.
+$(TOP_BUILD)/final/rdi_top.gds: $(TOP_BUILD)/6_final.odb build/rdi_lane/final/rdi_lane.gds
+	$(TOP_ORFS) do-gds > $(TOP_LOGS)/6_gds.log 2>&1
+	mkdir -p $(dir $@)
+	cp $(TOP_RESULTS)/6_final.gds $@
+	cp $< $(TOP_BUILD)/final/rdi_top.odb
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/rdi_top.v
+
+.PHONY: top-grt top-route top-final top-gds
+top-grt: $(TOP_BUILD)/5_1_grt.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/final/rdi_top.gds

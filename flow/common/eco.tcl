@@ -1,0 +1,90 @@
+# ============================================================================
+# eco.tcl : last slew and hold repairs on the routed database
+# ============================================================================
+
+# One mode a stage, because the flow's sessions hold one set of constraints.
+# The functional round repairs slew and hold; the shift round repairs the hold
+# of paths that share clk_scan, such as those between synchronisers.
+source flow/common/open_stage.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(PLACE_DONT_USE_CELLS)
+set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
+
+# ---- extracted parasitics ------------------------------------------------------
+set reports $::env(LEVEL_REPORTS)
+read_spef -corner slow $::env(STAGE_SPEF)
+read_spef -corner fast $::env(STAGE_SPEF)
+
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
+  -digits 1 > $reports/${stage}_before.rpt
+report_check_types -max_slew -max_capacitance -violators >> $reports/${stage}_before.rpt
+
+# ---- repairs -------------------------------------------------------------------
+# A net keeps its wires only if its pins and their cells stayed as they were.
+proc net_pins { net } {
+  lsort [lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]
+  }]
+}
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+
+# The margins leave room for the rerouted nets.
+global_route -start_incremental
+if { $::env(ECO_MODE) eq "func" } {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+detailed_placement
+check_placement -verbose
+
+set touched 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [net_pins $net] } {
+    continue
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+utl::info FLW 122 "ECO rewires $touched nets."
+global_route -end_incremental
+
+set route_args [list -output_drc $reports/${stage}_drc.rpt -or_seed 42 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+
+set round 0
+while { [check_antennas] && $round < 3 } {
+  repair_antennas -ratio_margin 10
+  detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $reports/${stage}_antennas.rpt
+
+if { ![design_is_routed] } {
+  utl::error FLW 121 "Design has unrouted nets after the ECO."
+}
+
+write_db $::env(STAGE_OUTPUT)
+
+# ---- reports -------------------------------------------------------------------
+# Estimates on the global routes of the rewired nets, extracted wiring elsewhere
+estimate_parasitics -global_routing
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end \
+  -digits 1 > $reports/${stage}_after.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end \
+  -digits 1 >> $reports/${stage}_after.rpt
+report_check_types -max_slew -max_capacitance -violators >> $reports/${stage}_after.rpt
