@@ -167,16 +167,27 @@ module rdi_elastic_buffer
   end
 
   // ---- checks ----------------------------------------------------------------
+  // The checks wait for the first reset of their side, because a gate-level
+  // run starts the registers from arbitrary values.
+  logic write_checks_armed = 1'b0;
+  logic read_checks_armed  = 1'b0;
+
   // one bit per Gray step
   always @(posedge clk_lane) begin
-    if (!write_reset && (wptr_gray_next != wptr_gray)) begin
+    if (write_reset) begin
+      write_checks_armed <= 1'b1;
+    end
+    if (write_checks_armed && !write_reset && (wptr_gray_next != wptr_gray)) begin
       assert (((wptr_gray_next ^ wptr_gray) & ((wptr_gray_next ^ wptr_gray) - 1'b1)) == '0);
     end
   end
 
   // read index in range, select matches
   always @(posedge clk_core) begin
-    if (!read_reset) begin
+    if (read_reset) begin
+      read_checks_armed <= 1'b1;
+    end
+    if (read_checks_armed && !read_reset) begin
       assert (read_index <= INDEX_LAST);
       assert (read_select == (EB_DEPTH'(1) << read_index));
     end

@@ -105,8 +105,15 @@ module rdi_bank_ctrl
   end
 
   // ---- slot checks ----
+  // The checks wait for the first reset, because a gate-level run starts the
+  // registers from arbitrary values.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && !reset) begin
       single_access : assert (!(|write_slot && |read_slot));
       write_in_slot : assert (!(ce && we) || WRITE_PHASES[frame_phase]);
       read_in_slot  : assert (!(ce && !we) || READ_PHASES[frame_phase]);
