@@ -5,6 +5,10 @@
 source flow/common/open_stage.tcl
 source flow/top/clock_trunk.tcl
 
+# Placement gave the top's registers the partition's insertion as ideal
+# latency. The trees measured below must see their own arrivals instead.
+unset_clock_latency [all_registers -clock_pins]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
