@@ -8,7 +8,7 @@ THREADS     ?= 4
 FLOW_HOME   ?= /opt/orfs/flow
 export THREADS FLOW_HOME
 
-.PHONY: all ci test model bench bench-lane early floorplan-check place clean
+.PHONY: all ci test model bench bench-lane early floorplan-check place signoff clean
 
 all: place
 
@@ -39,6 +39,10 @@ bench-lane:
 -include scripts/scan.mk
 
 place: lane-place top-place
+
+# Every level to GDS, the sign-off command on each, then the own checks
+signoff:
+	bash scripts/signoff_all.sh
 
 clean:
 	rm -rf build/*

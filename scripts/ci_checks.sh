@@ -33,13 +33,16 @@ signoff_function() {
   verdict "$LOGS/function_$level.log"
 }
 
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 export FUNCTION_CHECKS
 start function_rdi_top signoff_function rdi_top
 start function_rdi_lane signoff_function rdi_lane
 
 # ---- reference model --------------------------------------------------------
 start model make --no-print-directory model
+
+# ---- four-state run and the latency check, each with its failing case -------
+start four_state make --no-print-directory four-state four-state-fails latency-fails
 
 # ---- partition through global placement, then early sign-off ----------------
 lane_flow() {

@@ -64,7 +64,29 @@ global_route -end_incremental
 
 set route_args [list -output_drc $reports/${stage}_drc.rpt -or_seed 42 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
+
+# A new cell can take the last access point of an untouched neighbour's pin,
+# and the router then stops (DRT-1231). That pin's net is unrouted and the
+# route repeated.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {tee -variable route_log [list detailed_route {*}$route_args]} message]
+  if { !$failed } {
+    break
+  }
+  if { $attempt > 5 || ![regexp {Pin (\S+) does not have access point} "$route_log $message" -> pin_name] } {
+    utl::error FLW 123 "ECO routing failed: $message"
+  }
+  set pin_name [string map {"\\" ""} $pin_name]
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  utl::info FLW 124 "Rerouting [$net getName] for the access of $pin_name."
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+}
 
 set round 0
 while { [check_antennas] && $round < 3 } {
