@@ -43,11 +43,8 @@ set_timing_derate -late  -net_delay  1.05
 set lane_clock [at_mean_arrival clk_lane]
 set west_inputs [get_ports {lane_valid lane_hard* lane_mdiff*}]
 
-# The west data arrives with the lane clock at the partition's pin, not at its
-# registers, because the top has no register on a lane clock to align to. The
-# partition therefore holds its own tree's insertion on these inputs.
-set_input_delay -clock clk_lane -max 430 $west_inputs
-set_input_delay -clock clk_lane -min 0   $west_inputs
+set_input_delay {*}$lane_clock -max 430 $west_inputs
+set_input_delay {*}$lane_clock -min 0   $west_inputs
 
 # ============================================================================
 # East interface, clk_core

@@ -113,12 +113,11 @@ wire to the partition pins. The lane clock reaches the partition's
 partition budget is 376 + 46 + 8 (wire and rounding) = 430 ps, which leaves
 941 - 28 - 430 = 483 ps inside the partition for the route to the capture
 registers and their setup. The minimum stays at 0, because data and clock
-pass matching strip buffers. Both figures count from the lane clock at the
-partition's pin rather than from its registers' mean arrival, because the top
-has no register on a lane clock to which its own budget could align. The
-partition therefore absorbs the insertion of its own lane tree, 103 to 121 ps
-at the fast corner in the first routed partition, on these inputs, and the
-top needs no hold buffers at the partition pins.
+pass matching strip buffers. Both figures count from the mean arrival of the
+partition's capture registers. The top has no register on a lane clock, so its
+own budget counts from the clock at its port, and the partition's lane tree
+(103 to 121 ps at the fast corner in the first routed partition) stands
+between the two. That gap is open at the top (see the README).
 
 **Frame phase.** Each partition takes ``frame_phase`` from a register of its
 own in the top. That register drives only the two partition pins and its own
@@ -157,7 +156,7 @@ the same figures as ``[[timing.port]]`` entries.
 =============================================  ====  ============  =======  ===
 Ports                                          Dir   Clock         Max      Min
 =============================================  ====  ============  =======  ===
-``lane_valid``, ``lane_hard``, ``lane_mdiff``  in    ``clk_lane``  430 ps   0 (at the pin)
+``lane_valid``, ``lane_hard``, ``lane_mdiff``  in    ``clk_lane``  430 ps   0
 ``frame_phase``                                in    ``clk_core``  160 ps   0
 ``config_*``                                   in    ``clk_core``  380 ps   0
 ``pack_*``, ``status_*``                       out   ``clk_core``  450 ps   0
