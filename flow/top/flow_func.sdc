@@ -39,3 +39,11 @@ if { !([info exists ::clock_tree_built] && $::clock_tree_built) } {
 } else {
   unset_clock_latency [all_registers -clock_pins]
 }
+
+# ---- lane inputs at the partition pins ---------------------------------------
+# The lane data reaches each partition pin with its clock, while the capture
+# registers sit behind the partition's own lane tree. Closing that gap takes
+# several delay cells on each of 3,200 inputs, which the top's hold repair
+# cannot place in the west strip, so the flow leaves these pins to a fix
+# inside the partition. Sign-off times them in full.
+set_false_path -hold -to [get_pins {u_lane*/lane_valid u_lane*/lane_hard* u_lane*/lane_mdiff*}]
