@@ -181,3 +181,11 @@ $(LANE_REPORTS)/3_place.png: $(LANE_BUILD)/3_place.odb flow/top/image.tcl flow/t
 
 .PHONY: lane-image
 lane-image: $(LANE_REPORTS)/3_place.png
+
+# ---- routed layout picture -----------------------------------------------------
+$(LANE_REPORTS)/6_final.png: $(LANE_BUILD)/final/rdi_lane.gds flow/common/gds_image.py
+	$(PYTHON_EXE) flow/common/gds_image.py $< $@ --width 500 \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(LANE_LOGS)/6_final_image.log 2>&1
+
+.PHONY: lane-routed-image
+lane-routed-image: $(LANE_REPORTS)/6_final.png

@@ -149,3 +149,11 @@ top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/final/rdi_top.gds
+
+# ---- routed layout picture -----------------------------------------------------
+$(TOP_REPORTS)/6_final.png: $(TOP_BUILD)/final/rdi_top.gds flow/common/gds_image.py
+	$(PYTHON_EXE) flow/common/gds_image.py $< $@ --width 700 \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(TOP_LOGS)/6_final_image.log 2>&1
+
+.PHONY: top-routed-image
+top-routed-image: $(TOP_REPORTS)/6_final.png
