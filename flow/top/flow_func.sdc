@@ -19,27 +19,6 @@ foreach clock {clk_core clk_mgmt} {
 # path. Only its hold is kept, for repair.
 set_false_path -setup -from [get_ports scan_en]
 
-# ---- partition insertion before the tree -------------------------------------
-# The partition views carry their own core insertion behind each clk_core pin,
-# while the top's registers and banks sit at the ideal edge. Until the tree is
-# built, they are given the partition's mean slow-corner insertion as ideal
-# latency, so paths across the boundary are timed as the tree will align them.
-if { !([info exists ::clock_tree_built] && $::clock_tree_built) } {
-  set lane_insertion [regexp -all -inline {\S+} $::env(LANE_CORE_INSERTION_SLOW)]
-  if { [llength $lane_insertion] != 2 } {
-    error "LANE_CORE_INSERTION_SLOW must give the least and most insertion"
-  }
-  set top_clock_pins {}
-  foreach pin [all_registers -clock_pins] {
-    if { ![string match u_lane* [get_full_name $pin]] } {
-      lappend top_clock_pins $pin
-    }
-  }
-  set_clock_latency [expr {([lindex $lane_insertion 0] + [lindex $lane_insertion 1]) / 2.0}] $top_clock_pins
-} else {
-  unset_clock_latency [all_registers -clock_pins]
-}
-
 # ---- lane inputs at the partition pins ---------------------------------------
 # The lane data reaches each partition pin with its clock, while the capture
 # registers sit behind the partition's own lane tree. Closing that gap takes
