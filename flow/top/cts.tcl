@@ -114,6 +114,26 @@ foreach pair {{0 1} {2 3}} half {south north} {
 }
 
 # ============================================================================
+# Scan clock to the partitions
+# ============================================================================
+
+# clk_scan is idle in func, but its port net reaches the four partitions over
+# 400 um and its slew broke the limit (644 ps). It follows the partition trunk
+# with buffers of its own, so that shift sees a sharp clock at every pin.
+set scan_pins [get_pins u_lane*/clk_scan]
+lassign [port_location clk_scan] scan_x -
+set scan_start [list $scan_x [expr {$core_south + 3.0}]]
+set scan_root [clock_buffer clk_scan $scan_pins $trunk_buffer $scan_start clock_scan_root]
+set scan_centre [clock_chain [clock_output_net $scan_root] $scan_pins $trunk_buffer $scan_start \
+                   [list [expr {$partition_x - 4.0}] $partition_centre] $pitch clock_scan_trunk]
+foreach pair {{0 1} {2 3}} half {south north} {
+  set pins [lmap lane $pair {get_pins u_lane$lane/clk_scan}]
+  lassign [clock_centroid $pins] - quarter_y
+  clock_chain $scan_centre $pins $trunk_buffer [list [expr {$partition_x - 4.0}] $partition_centre] \
+    [list [expr {$partition_x - 4.0}] $quarter_y] $pitch clock_scan_$half
+}
+
+# ============================================================================
 # Register trunk, core_clock
 # ============================================================================
 
