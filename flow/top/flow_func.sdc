@@ -19,6 +19,13 @@ foreach clock {clk_core clk_mgmt} {
 # path. Only its hold is kept, for repair.
 set_false_path -setup -from [get_ports scan_en]
 
+# ---- clock slew before the tree ----------------------------------------------
+# OpenSTA carries the real slew of an unbuffered clock net into ideal clocks.
+# At the top that was 6 to 10 ns at every register, and placement repair then
+# chased setup misses of 12 ns that no layout has. A leaf slew stands in until
+# the tree is built, when propagated clocks replace it.
+set_clock_transition 30 [all_clocks]
+
 # ---- lane inputs at the partition pins ---------------------------------------
 # The lane data reaches each partition pin with its clock, while the capture
 # registers sit behind the partition's own lane tree. Closing that gap takes
