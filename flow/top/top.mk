@@ -123,7 +123,8 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)
 top-cts: $(TOP_BUILD)/4_cts.odb
 
 # ---- routing and outputs -------------------------------------------------------
-$(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/6_final.odb: \
+$(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_4_eco_shift.odb \
+  $(TOP_BUILD)/6_final.odb: \
   STAGE_ENV = CLOCK_TREE_BUILT=1 LEVEL_RESULTS=$(TOP_RESULTS)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl $(TOP_COMMON)
@@ -132,7 +133,22 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl $(
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/common/detail_route.tcl $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/detail_route.tcl > $(TOP_LOGS)/5_2_route.log 2>&1
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb flow/common/finish.tcl $(TOP_COMMON)
+# Slew and hold repaired on extracted wiring, the functional mode first
+$(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/common/extract.tcl
+	ORFS_VARS=$(TOP_VARS) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/common/extract.tcl > $(TOP_LOGS)/$*_extract.log 2>&1
+
+$(TOP_BUILD)/5_3_eco.odb: STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(TOP_BUILD)/5_2_route.spef
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1
+
+$(TOP_BUILD)/5_4_eco_shift.odb: STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_top_shift.sdc \
+                                            STAGE_SPEF=$(TOP_BUILD)/5_3_eco.spef
+$(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl \
+                                constraints/rdi_top_shift.sdc $(TOP_COMMON)
+	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_4_eco_shift.log 2>&1
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_eco_shift.odb flow/common/finish.tcl $(TOP_COMMON)
 	mkdir -p $(TOP_RESULTS)
 	$(TOP_OPENROAD) flow/common/finish.tcl > $(TOP_LOGS)/6_final.log 2>&1
 
@@ -144,9 +160,10 @@ $(TOP_BUILD)/final/rdi_top.gds: $(TOP_BUILD)/6_final.odb build/rdi_lane/final/rd
 	cp $< $(TOP_BUILD)/final/rdi_top.odb
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/rdi_top.v
 
-.PHONY: top-grt top-route top-final top-gds
+.PHONY: top-grt top-route top-eco top-final top-gds
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco: $(TOP_BUILD)/5_4_eco_shift.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/final/rdi_top.gds
 
