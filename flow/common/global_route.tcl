@@ -29,6 +29,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
+# Guides give the congestion picture of the stage.
+write_guides $::env(LEVEL_BUILD)/5_1_grt.guide
+
 # ---- antennas --------------------------------------------------------------
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
