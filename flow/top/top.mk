@@ -178,7 +178,8 @@ top-routed-image: $(TOP_REPORTS)/6_final.png
 # ---- global-route demand picture -----------------------------------------------
 $(TOP_REPORTS)/5_1_congestion.png: $(TOP_BUILD)/5_1_grt.odb flow/common/congestion_image.py
 	$(PYTHON_EXE) flow/common/congestion_image.py $(TOP_BUILD)/5_1_grt.guide $@ \
-	  --die $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT) > $(TOP_LOGS)/5_1_congestion.log 2>&1
+	  --die $(shell awk '/^export TOP_DIE_(WIDTH|HEIGHT) /{print $$4}' $(TOP_FLOW)/config.mk) \
+	  > $(TOP_LOGS)/5_1_congestion.log 2>&1
 
 .PHONY: top-congestion-image
 top-congestion-image: $(TOP_REPORTS)/5_1_congestion.png
