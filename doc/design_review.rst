@@ -259,15 +259,18 @@ the crossing check of sign-off as well.
 |      | rule that each bank's controller sits within   |          | of the top rises from 6,374 (top-2) to     |                      |
 |      | 20 um of its pins.                             |          | 6,539.                                     |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
-| R29  | Partition views written from the routed        | serious  | Open. Timing the inputs against the        | top sign-off, hold   |
-|      | partition carry its lane tree, 103 to 121 ps   |          | partition pin moved the repair into the    | in func at FF        |
-|      | at the fast corner. The top has no register on |          | partition, where it needed about 200 ps on |                      |
-|      | a lane clock, so its port budget for the lane  |          | each of 801 inputs and stopped at 4,751    |                      |
-|      | inputs counts from the clock at its port, and  |          | buffers. The proposed fix is an early      |                      |
-|      | 3,200 inputs reach the partition pins about    |          | clock branch for the capture registers, so |                      |
-|      | 100 ps before the capture registers' clock     |          | that few delay cells close the rest. The   |                      |
-|      | (top clock-tree trial on lane-3 views).        |          | top's flow leaves these pins unrepaired,   |                      |
-|      |                                                |          | and sign-off times them.                   |                      |
+| R29  | Partition views written from the routed        | serious  | Open. With the inputs timed against the    | top sign-off, hold   |
+|      | partition carry its lane tree, 103 to 121 ps   |          | partition pin, hold repair with buffers    | in func at FF; r29   |
+|      | at the fast corner. The top has no register on |          | alone stopped at 4,751 cells. With the HB  | study                |
+|      | a lane clock, so its port budget for the lane  |          | delay cells freed for that repair it       |                      |
+|      | inputs counts from the clock at its port, and  |          | closed with 3,288 cells and left 40 ps of  |                      |
+|      | 3,200 inputs reach the partition pins about    |          | west setup at the slow corner, and an      |                      |
+|      | 100 ps before the capture registers' clock     |          | early capture branch saved 424 more but    |                      |
+|      | (top clock-tree trial on lane-3 views).        |          | used the lane skew target                  |                      |
+|      |                                                |          | (runs/r29_study.rst, placement estimates). |                      |
+|      |                                                |          | The HB repair is the fix to take. Until    |                      |
+|      |                                                |          | then the top's flow leaves these pins      |                      |
+|      |                                                |          | unrepaired, and sign-off times them.       |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
 | R30  | The top's own cells crowd into a strip about   | minor    | No change. Global routing of that          | top global route     |
 |      | 15 um wide along the bank column's pin edge    |          | placement used 9.1% of the resources, at   |                      |
