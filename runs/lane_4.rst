@@ -54,10 +54,10 @@ Static IR drop              0.55%            0.49%
 Power in the workload       21.2 mW          22.2 mW
 ==========================  ===============  ===============
 
-The clock tree stage added 2,482 hold buffers against the few of lane-3,
-mostly on the configuration and scan inputs, which cost 57 ps of setup on
-paths into the capture registers. Utilization after routing is 62.3% against
-the 54% at which the outline was derived.
+The clock-tree stage added 2,482 hold buffers, with the configuration inputs
+at the head of its hold report, where lane-3's added few. The paths that set
+the lower setup slack were not read. Utilization after routing is 62.3%
+against the 54% at which the outline was derived.
 
 3. What stays open
 ==================
