@@ -8,8 +8,8 @@ Implementation runs
 
 The following table lists every run that decided something. Timing is at the
 slow corner with 5% derates and 28 ps setup uncertainty, and hold at the fast
-corner, both with ideal clocks. Overflow and DRC counts exist only once a run
-routes.
+corner. Placed runs have ideal clocks. Routed runs give sign-off's figures,
+with its own extraction, and the worst of both modes.
 
 =======  ==========  ===============  =========  ======  ========  ========  =====  ===========
 Run      Commit      Stage reached    WNS        TNS     Hold      Overflow  DRC    Area (um2)
@@ -21,9 +21,19 @@ lane-2   d68cfe6     detailed place,  +107.4 ps  0       +1.4 ps   --        -- 
 top-1    d37c091     detailed place   +107.5 ps  0       -3.0 ps   --        --     --
 top-2    d68cfe6     detailed place,  +68.0 ps   0       -2.3 ps   0         --     3,884.8
                      global route
+lane-3   956d8af     GDS, sign-off    +123.0 ps  0       -5.9 ps   0         9,915  3,894.0
+                     (FAIL)
+top-3    2b2c573     clock tree,      +17.9 ps   0       +10.0 ps  0         --     --
+                     global route
+                     (trials)
+lane-4   9891e85     GDS, sign-off    +65.7 ps   0       +1.2 ps   0         0      4,116.7
+                     (PASS)
 =======  ==========  ===============  =========  ======  ========  ========  =====  ===========
 
 Area is the placed cell area without taps, of the partition or of the top's
-own cells. The records are ``lane_1.rst``, ``lane_2.rst``, ``top_1.rst`` and
-``top_2.rst``, and the synthesis counts and ``EB_DEPTH`` are in
-``synthesis.rst``.
+own cells, and sign-off's cell area for routed runs. top-3 timing is on
+routed estimates after global routing. The records are ``lane_1.rst`` to
+``lane_4.rst`` and ``top_1.rst`` to ``top_3.rst``, the partition's hold study
+is ``r29_study.rst``, and the synthesis counts and ``EB_DEPTH`` are in
+``synthesis.rst``. ``signoff.csv`` holds the figures of the last sign-off run
+of each level, which the command's record check compares.
