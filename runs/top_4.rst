@@ -1,0 +1,62 @@
+.. ==========================================================================
+.. top_4.rst : top on the routed partition's views, up to detailed routing
+.. ==========================================================================
+
+====================================================
+top-4: rdi_top on the lane-4 views at 591ac2f
+====================================================
+
+The top was rebuilt from synthesis with ``make top-gds`` on 6 threads, on the
+views of the routed lane-4 partition written before its ECO rounds (their
+clk_core insertion differs from the final views by 0.1 ps). The run reached
+detailed routing, which had not finished when this record was written, so
+there is no GDS and no sign-off report yet.
+
+1. Clock tree
+=============
+
+The core trunks of ``flow/top/cts.tcl`` aim each partition's clk_core pin
+earlier by the partition's own insertion, read from its views (139.5 to
+159.2 ps at the slow corner, 92.0 to 105.6 ps at the fast corner). The
+stage's report, on placement estimates::
+
+    group                              corner   pins      min     mean      max   spread
+    partition registers, most inside   slow       4    579.3    579.4    579.5      0.2
+    bank clk pins                      slow      12    559.3    567.4    579.6     20.3
+    top core registers                 slow    6445    536.5    552.4    577.2     40.7
+    core, partitions and top           slow            536.5             579.6     43.1
+    east registers, off their mean     slow                                        22.5
+
+Core insertion is at most 579.6 ps against 595 ps, and skew 43.1 ps against
+100 ps (38.0 ps at the fast corner). The east output registers sit within
+22.5 ps of their mean against 40 ps. The stage added 2,190 hold buffers,
+against 14,210 in the top-3 trial, which ran out of buffers on the lane pins
+that the flow now leaves to the partition.
+
+2. Global and detailed routing
+==============================
+
+===========================  ===============
+Figure                       top-4
+===========================  ===============
+Top cells, placed, no taps   23,847
+Setup WNS, SS, tree stage    +13.5 ps
+Hold WNS, FF, tree stage     +9.7 ps
+Global-route usage           9.41%
+Overflow                     0
+Setup WNS, SS, routed est.   +12.4 ps
+Hold WNS, FF, routed est.    +10.1 ps
+Hold buffers at global route 30
+===========================  ===============
+
+The demand picture (``rdi_top_congestion.png``) is hottest along the bank
+column's pin edge, with a peak tile at 93% of its tracks and 0.43% of tiles
+above 80%. Detailed routing fell from 8,575 violations in its first pass to
+1,230, 979 and 38, and then held at 11 to 12 for the later passes.
+
+3. Not done in this run
+=======================
+
+The ECO rounds, fill, GDS, the sign-off run and the project's flat checks
+were not reached. Hold at the partitions' lane pins is excluded from the
+flow's repair and will fail in sign-off (review row R29).

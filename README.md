@@ -10,59 +10,89 @@ outer RS decoder. It is built in ASAP7 at 1.0625 GHz (941 ps) as a lane
 partition `rdi_lane`, hardened once and placed four times, inside the top
 `rdi_top`.
 
-<img src="runs/rdi_top_place.png" alt="rdi_top placed" height="420"> <img src="runs/rdi_lane_place.png" alt="rdi_lane placed" height="140">
+<img src="runs/rdi_top_place.png" alt="rdi_top placed" height="420"> <img src="runs/rdi_top_congestion.png" alt="rdi_top global-route demand" height="420"> <img src="runs/rdi_lane_routed.png" alt="rdi_lane routed" height="140">
 
-The placed top (left, 190.6 x 569.2 um) with the four partitions in lane order
-from the south and the bank column flush east, and one placed partition
-(right, 71.1 x 98.8 um).
+From left: the placed top (191.484 x 569.160 um, run top-2) with the four
+partitions in lane order from the south and the bank column flush east; the
+top's global-route demand after its clock tree (run top-4, white none, red
+full tracks), hottest along the bank pin edge; the routed partition (71.064 x
+98.820 um, run lane-4), drawn from its GDS on the routing layers.
+
+## Status
+
+The partition `rdi_lane` is **signed off**: `signoff run
+signoff/rdi_lane.toml` gave SIGNOFF PASS at both modes and corners (run
+lane-4, flow 9891e85, RTL 6884625). The top `rdi_top` is **not signed off**. Its
+run on the routed partition's views (top-4) has a clock tree within the core
+targets and routes globally without overflow, and was still in detailed
+routing when this table was written, so it has no GDS and no sign-off report
+yet. One known miss waits for it: hold at the partitions' lane pins (review
+row R29).
+
+**RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
+reason from a report, a review or a failing test, and rerun the bench, the
+mutants and coverage. The frozen outline is a die of 191.484 x 569.160 um
+(108,985 um2) for the top and 71.064 x 98.820 um for the partition, and both
+floorplan scripts take these as fixed figures.
 
 ## Targets and measured results
 
-The design is **not signed off**. It is placed at both levels with ideal
-clocks; clock trees, routing, GDS and the full sign-off run are still to come.
-Each figure names the run record in `runs/` and the commit it was made from.
+Each figure names its run record in `runs/` and the commit of the run. The
+banks are timed through the kit's typical-only SRAM model, so every top
+timing figure is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench output throughput | at least 850 Gb/s | 850.16 Gb/s | `signoff --only bench`, fd4f356 |
-| Bench runs | every run passes, under 40 s | 12 of 12 pass | `signoff --only bench`, fd4f356 |
-| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | `signoff rdi_top --only mutants`, fd4f356 |
-| Mutants, partition | 26 of 30, 14 of 20 control | 24 of 30 (open), control passed | `signoff rdi_lane --only mutants`, f724a49 |
-| Partition setup WNS, placed, SS, 5% OCV, 28 ps | no worse than -47 ps | +107.4 ps, TNS 0 | [lane-2](runs/lane_2.rst), d68cfe6 |
-| Top setup WNS, placed, SS, SRAM 10% | no worse than -47 ps | +68.0 ps, TNS 0 | [top-2](runs/top_2.rst), d68cfe6 |
-| Write-pointer bus bound | 250 ps | 135.5 ps (placed estimate) | [lane-2](runs/lane_2.rst), d68cfe6 |
-| Partition placed cells | about 26,000 | 19,666 (24% under plan) | [lane-2](runs/lane_2.rst), d68cfe6 |
-| Top placed cells of its own | about 20,000 | 22,278 | [top-2](runs/top_2.rst), d68cfe6 |
-| Partition utilization, aspect | 54%, about 1.4:1 | 54.9%, 1.391 | [lane-2](runs/lane_2.rst), d68cfe6 |
-| Top outline, channels | about 3:1, at most 12 um | 190.6 x 569.2 um, 9.98 um | [top-2](runs/top_2.rst), d68cfe6 |
-| SLVT share | at most 28% of cells | 6.0% partition (placed) | [lane-2](runs/lane_2.rst), d68cfe6 |
+| Bench output throughput | at least 850 Gb/s | 850.16 Gb/s | [lane-4](runs/lane_4.rst), sign-off bench, 6884625 |
+| Bench runs | every run passes, under 40 s | 12 of 12 top runs, 6 of 6 partition runs | [lane-4](runs/lane_4.rst), 6884625 |
+| Mutants, partition | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | [lane-4](runs/lane_4.rst), 6884625 |
+| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff rdi_top --only mutants`, 1a9d33c |
+| Coverage, partition | 90% lines and branches | 100%, 100% | [lane-4](runs/lane_4.rst), 6884625 |
+| Coverage, top | 90% lines and branches | 100%, 99.2% | `signoff rdi_top --only coverage`, e451eb3 |
+| Partition sign-off | SIGNOFF PASS | PASS, 26 checks | [lane-4](runs/lane_4.rst), 9891e85 |
+| Partition setup, func, SS | no negative slack | +65.7 ps | [lane-4](runs/lane_4.rst), 9891e85 |
+| Partition hold, func and shift, FF | no negative slack | +6.6 ps, +1.2 ps | [lane-4](runs/lane_4.rst), 9891e85 |
+| Partition DRC, routing, LVS | clean | 0, 0, pass | [lane-4](runs/lane_4.rst), 9891e85 |
+| Partition static IR drop | at most 1% | 0.49% | [lane-4](runs/lane_4.rst), 9891e85 |
+| Partition cells | 40,000 at most | 25,213 placed | [lane-4](runs/lane_4.rst), 9891e85 |
+| Partition utilization, aspect | 54%, about 1.4:1 | 62.3% routed (54% at floorplan), 1.39 | [lane-4](runs/lane_4.rst), 9891e85 |
+| Lane clock arrival inside the partition | part of 350 ps from the top port | 190 ps SS, 119 ps FF (mean) | [lane-4](runs/lane_4.rst), 9891e85 |
+| Port registers off their mean, partition | 30 ps (ASAP7) | 22.3 ps | [lane-4](runs/lane_4.rst), 9891e85 |
+| Core insertion, flat | at most 595 ps | 579.6 ps SS (tree-stage estimate) | [top-4](runs/top_4.rst), 591ac2f |
+| Core skew, partitions and top | at most 100 ps | 43.1 ps SS, 38.0 ps FF (tree-stage estimate) | [top-4](runs/top_4.rst), 591ac2f |
+| East output registers off their mean | at most 40 ps | 22.5 ps SS (tree-stage estimate) | [top-4](runs/top_4.rst), 591ac2f |
+| Top global route | no overflow | 9.41% usage, 0 overflow | [top-4](runs/top_4.rst), 591ac2f |
+| Top setup and hold, routed estimate | no negative slack | +12.4 ps, +10.1 ps (lane pins excluded) | [top-4](runs/top_4.rst), 591ac2f |
+| Top sign-off | SIGNOFF PASS | not run (no GDS yet) | open |
+| Top die area (goal) | at most 109,000 um2 | 108,985 um2 | [top-4](runs/top_4.rst), 591ac2f |
+| Top channels | at most 12 um | 9.852, 10.044, 10.044 um | [top-4](runs/top_4.rst), 591ac2f |
 | `EB_DEPTH` | 4 to 6, derived safe | 6 (only safe depth) | [synthesis](runs/synthesis.rst) |
-| Core insertion, skew | 595 ps, 100 ps | not measured (no tree) | open |
-| Lane insertion, skew | 350 ps, 80 ps | not measured (no tree) | open |
-| Gray-bus skew and delay | 150 ps, 700 ps | not measured (not routed) | open |
-| Static IR drop | 1% partition, 2% top | not measured | open |
-| Setup and hold, every mode and corner | no negative slack | not measured (not routed) | open |
-| DRC, LVS | clean | not run | open |
-
-The partition figures come from its placed database with estimated
-parasitics. The top is timed through the partition's timing views written from
-that placed database, and the banks through the kit's typical-only SRAM
-model, so every top figure is an estimate.
+| Gray-bus skew and delay | 150 ps, 250 ps pointer bound | not run on routed databases | open |
+| SLVT share | at most 28% of cells | not run on final netlists | open |
+| Hold at the partitions' lane pins | no negative slack | about -100 ps FF (tree-stage trial) | open, R29 |
 
 ## What is closed and what is open
 
-Closed: the specification with the elastic-buffer depth derivation, the
-reference model, the RTL of both levels at full size, the self-checking
-testbench (12 runs, all passing), constraints for `func` and `shift` at both
-levels, synthesis, floorplan, power grid, scan insertion and placement at both
-levels within the placed timing target.
+Closed: the specification, the reference model, the RTL at full size and its
+freeze, the top testbench (12 runs) and the partition's own testbench (6 runs),
+coverage and mutants at both levels, constraints for `func` and `shift`, and
+the partition from synthesis through clock trees, routing, two ECO rounds,
+fill and GDS to SIGNOFF PASS, with its views written from the routed database
+one corner per session. The top's designed core trunk meets the core
+insertion, skew and port-register targets at the tree stage.
 
-Open: one mutant short of the bar in the partition's general draw (listed
-in `signoff/pending`), the clock
-trees, routing, GDS, the partition's routed views, the full sign-off run, and
-the project's own clock, Gray-bus, flat-timing, cell-mix, scan-shift,
-four-state and latency scripts. Items that fail a sign-off check stand in
-`signoff/pending` with their figure.
+Open:
+
+- The top's detailed routing, ECO rounds, GDS and its full sign-off run.
+- Hold at the partitions' lane pins (R29). The partition's tree puts its
+  capture registers about 100 ps behind its `clk_lane` pin at the fast
+  corner, and the top's port budget counts from the pin. The study in
+  `runs/r29_study.rst` closes it with HB delay cells inside the partition.
+- The project's own Gray-bus, flat clock, flat timing, cell-mix and bank-read
+  checks on the signed-off outputs of both levels. They are written and seen to
+  fail on bad inputs, and have run only on placed databases so far.
+- The scan flush of the top's routed netlist, and the four-state and latency
+  checks beside `make signoff`.
 
 ## Test command
 
@@ -71,10 +101,11 @@ make test
 ```
 
 `.ci/run` calls it on a clean checkout. It runs, side by side, `signoff run
---only lock,design,bench,mutants` on both levels, the reference model's
-self-test, the partition flow through global placement with its checks (which
-fail on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an open supply pin), the floorplan check and its failing
+--only lock,design,bench,mutants,coverage` on both levels, the reference
+model's self-test, the four-state simulation and the latency check with their
+failing cases, the partition flow through global placement with its checks
+(which fail on an unconstrained endpoint, a constraint that matches nothing,
+an illegal macro or an open supply pin), the floorplan check and its failing
 bad-input case, top-level synthesis, and `signoff run --early` on the
 partition's placed database and the top's netlist.
 
@@ -83,21 +114,25 @@ partition's placed database and the top's netlist.
 The project needs the installed sign-off command `signoff`, whose verdict is
 the project's sign-off. It also needs OpenROAD, OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with
-its Python module (`$PYTHON_EXE`), Python 3 and GNU make, and the ASAP7 kit of
-OpenROAD-flow-scripts.
+its Python module (`$PYTHON_EXE`), Python 3 with NumPy and GNU make, and the
+ASAP7 kit of OpenROAD-flow-scripts.
 
 ## Building
 
 | Target | Result |
 |---|---|
-| `make lane-place` | partition synthesis to `build/rdi_lane/3_place.odb` |
-| `make lane-views` | partition abstract and Liberty views (slow, typical, fast) |
-| `make top-place` | top synthesis to `build/rdi_top/3_place.odb` |
+| `make lane-gds` | partition from synthesis to `build/rdi_lane/final/rdi_lane.gds` |
+| `make lane-views` | partition abstract and Liberty views (slow, typical, fast) from the routed database |
+| `make top-gds` | top from synthesis to `build/rdi_top/final/rdi_top.gds`, on the partition views |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
+| `make project-checks` | clock report, Gray-bus report, flat timing, cell mix, bank read check |
+| `make scan-flush-lane`, `make scan-flush-top` | scan shift simulation through every chain |
+| `make four-state`, `make latency` | four-state Icarus run, latency check |
 | `make model` | reference model self-test, depth study, vector check |
-| `make bench` | `signoff --only lock,design,bench` on the top |
 | `make test` | the checks of continuous integration |
 
-`build/` holds every generated file and is never committed.
+`build/` holds every generated file and is never committed. Partition stages
+run on 4 threads and top stages on 6.
 
 ## Documents
 
@@ -105,4 +140,5 @@ The specification is `doc/specification.rst`, the ports and registers
 `doc/interface.rst`, the plan with floorplan and clocking `doc/plan.rst`, the
 constraints `doc/constraints.rst`, the review table `doc/design_review.rst` and
 the integration notes `doc/integration.rst`. The testbench runs are listed in
-`tb/runs.rst` and the reference model in `model/README.rst`.
+`tb/runs.rst`, the scan flush in `tb/scan/scan_flush.rst` and the reference
+model in `model/README.rst`.
