@@ -59,7 +59,19 @@ at the head of its hold report, where lane-3's added few. The paths that set
 the lower setup slack were not read. Utilization after routing is 62.3%
 against the 54% at which the outline was derived.
 
-3. What stays open
+3. Scan flush
+=============
+
+``make scan-flush-lane`` on sign-off's netlist of this layout
+(``build/signoff/rdi_lane/layout/final.v``) shifted a pattern through all four
+chains with ``test_mode`` and ``scan_en`` high and the functional clocks low::
+
+    chain  level     listed on  moves on  listed  measured  polarity  in place  result
+    0      rdi_lane  clk_lane   clk_lane    1535      1535  inverted      1535  pass
+    3      rdi_lane  clk_core   clk_core    1794      1794  true          1794  pass
+    PASS: 4 of 4 chains flush as listed
+
+4. What stays open
 ==================
 
 The partition's views place its capture registers 92 to 106 ps behind its

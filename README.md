@@ -53,6 +53,7 @@ timing figure is an estimate.
 | Partition setup, func, SS | no negative slack | +65.7 ps | [lane-4](runs/lane_4.rst), 9891e85 |
 | Partition hold, func and shift, FF | no negative slack | +6.6 ps, +1.2 ps | [lane-4](runs/lane_4.rst), 9891e85 |
 | Partition DRC, routing, LVS | clean | 0, 0, pass | [lane-4](runs/lane_4.rst), 9891e85 |
+| Scan shift through every partition chain | every chain flushes at its listed length | 4 of 4 (1535, 1534, 1795, 1794) on the signed-off netlist | [lane-4](runs/lane_4.rst), `make scan-flush-lane`, 9891e85 |
 | Partition static IR drop | at most 1% | 0.49% | [lane-4](runs/lane_4.rst), 9891e85 |
 | Partition cells | 40,000 at most | 25,213 placed | [lane-4](runs/lane_4.rst), 9891e85 |
 | Partition utilization, aspect | 54%, about 1.4:1 | 62.3% routed (54% at floorplan), 1.39 | [lane-4](runs/lane_4.rst), 9891e85 |
