@@ -49,6 +49,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_SDC) $(LANE_VIEW_
 	/usr/bin/time -f '%e s elapsed' sh -c "$(TOP_ORFS) do-yosys-canonicalize do-yosys" \
 	  > $(TOP_LOGS)/1_synth.log 2>&1
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
+	mkdir -p $(TOP_BUILD)/synth && cp $@ $(TOP_BUILD)/synth/rdi_top.v
 	cp $(TOP_RESULTS)/1_2_registers.txt $(TOP_BUILD)/1_registers.txt
 	cp $(TOP_BUILD)/orfs/reports/asap7/rdi_top/base/synth_stat.txt $(TOP_REPORTS)/1_synth_stat.txt
 
