@@ -10,13 +10,13 @@ outer RS decoder. It is built in ASAP7 at 1.0625 GHz (941 ps) as a lane
 partition `rdi_lane`, hardened once and placed four times, inside the top
 `rdi_top`.
 
-<img src="runs/rdi_top_place.png" alt="rdi_top placed" height="420"> <img src="runs/rdi_top_congestion.png" alt="rdi_top global-route demand" height="420"> <img src="runs/rdi_lane_routed.png" alt="rdi_lane routed" height="140">
+<img src="runs/rdi_top_routed.png" alt="rdi_top routed" height="420"> <img src="runs/rdi_top_congestion.png" alt="rdi_top global-route demand" height="420"> <img src="runs/rdi_lane_routed.png" alt="rdi_lane routed" height="140">
 
-From left: the placed top (191.484 x 569.160 um, run top-2) with the four
-partitions in lane order from the south and the bank column flush east; the
-top's global-route demand after its clock tree (run top-4, white none, red
-full tracks), hottest along the bank pin edge; the routed partition (71.064 x
-98.820 um, run lane-4), drawn from its GDS on the routing layers.
+From left: the routed top (191.484 x 569.160 um, run top-4), drawn from its
+GDS on the routing layers, with the four partitions in lane order from the
+south and the bank column flush east under the M6 bus; the top's global-route
+demand after its clock tree (run top-4, white none, red full tracks), hottest
+along the bank pin edge; the routed partition (71.064 x 98.820 um, run lane-4).
 
 ## Status
 
