@@ -26,7 +26,7 @@ proc clock_centroid { pins } {
 # as an odb instance.
 proc clock_buffer { net loads cell location name } {
   set inst [insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
-              -location $location -buffer_name $name -net_name $name]
+              -location $location -buffer_name $name -net_name ${name}_net]
   return [sta::sta_to_db_inst $inst]
 }
 
