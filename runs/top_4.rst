@@ -8,9 +8,15 @@ top-4: rdi_top on the lane-4 views at 591ac2f
 
 The top was rebuilt from synthesis with ``make top-gds`` on 6 threads, on the
 views of the routed lane-4 partition written before its ECO rounds (their
-clk_core insertion differs from the final views by 0.1 ps). The run reached
-detailed routing, which had not finished when this record was written, so
-there is no GDS and no sign-off report yet.
+clk_core insertion differs from the final views by 0.1 ps). Detailed routing
+ran its 64 passes in about 2 h and ended with 11 violations. For time, the
+make run was stopped there: the two ECO rounds were not run, and the fill,
+extraction and output stage (``flow/common/finish.tcl``) and the flow's
+stream-out were run by hand on ``5_2_route.odb``. Sign-off's Yosys then
+refused the netlist, because the trunk buffers and their nets shared names;
+``flow/top/rename_clock_nets.tcl`` renamed 102 nets on the routed database,
+and the trunk script now names its nets apart. The sign-off run is on that
+database.
 
 1. Clock tree
 =============
@@ -54,9 +60,11 @@ column's pin edge, with a peak tile at 93% of its tracks and 0.43% of tiles
 above 80%. Detailed routing fell from 8,575 violations in its first pass to
 1,230, 979 and 38, and then held at 11 to 12 for the later passes.
 
-3. Not done in this run
-=======================
+3. Routed, before the ECO rounds
+================================
 
-The ECO rounds, fill, GDS, the sign-off run and the project's flat checks
-were not reached. Hold at the partitions' lane pins is excluded from the
-flow's repair and will fail in sign-off (review row R29).
+The flow's own report after fill, on its extraction, read setup +14.1 ps and
+hold -12.8 ps (TNS -21.1 ps) in the flow's constraints, which leave the lane
+pins out, with no slew or capacitance miss. The ECO rounds would have taken
+the remaining hold. Hold at the partitions' lane pins is excluded from the
+flow's repair and fails in sign-off (review row R29).
