@@ -22,12 +22,15 @@ along the bank pin edge; the routed partition (71.064 x 98.820 um, run lane-4).
 
 The partition `rdi_lane` is **signed off**: `signoff run
 signoff/rdi_lane.toml` gave SIGNOFF PASS at both modes and corners (run
-lane-4, flow 9891e85, RTL 6884625). The top `rdi_top` is **not signed off**. Its
-run on the routed partition's views (top-4) has a clock tree within the core
-targets and routes globally without overflow, and was still in detailed
-routing when this table was written, so it has no GDS and no sign-off report
-yet. One known miss waits for it: hold at the partitions' lane pins (review
-row R29).
+lane-4, flow 9891e85, RTL 6884625). The top `rdi_top` is **not signed off**.
+Its run on the routed partition's views (top-4) has a clock tree within the
+core targets, routes without overflow and has a GDS, made without its two ECO
+rounds. Its first full sign-off run was under way at this writing: lock,
+design, size, structure, placement, equivalence, crossings, parasitics,
+electrical, corners, grid, LVS, macros, power and the bench had passed, and
+slack was open on three rows of `signoff/pending` (hold at the lane pins,
+review row R29; `scan_en` setup in `shift`; hold in `shift`, which the
+skipped ECO rounds would take).
 
 **RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
 reason from a report, a review or a failing test, and rerun the bench, the
@@ -64,13 +67,14 @@ timing figure is an estimate.
 | East output registers off their mean | at most 40 ps | 22.5 ps SS (tree-stage estimate) | [top-4](runs/top_4.rst), 591ac2f |
 | Top global route | no overflow | 9.41% usage, 0 overflow | [top-4](runs/top_4.rst), 591ac2f |
 | Top setup and hold, routed estimate | no negative slack | +12.4 ps, +10.1 ps (lane pins excluded) | [top-4](runs/top_4.rst), 591ac2f |
-| Top sign-off | SIGNOFF PASS | not run (no GDS yet) | open |
+| Top sign-off | SIGNOFF PASS | first run under way; slack open on 3 pending rows | [top-4](runs/top_4.rst), 591ac2f |
 | Top die area (goal) | at most 109,000 um2 | 108,985 um2 | [top-4](runs/top_4.rst), 591ac2f |
 | Top channels | at most 12 um | 9.852, 10.044, 10.044 um | [top-4](runs/top_4.rst), 591ac2f |
 | `EB_DEPTH` | 4 to 6, derived safe | 6 (only safe depth) | [synthesis](runs/synthesis.rst) |
 | Gray-bus skew and delay | 150 ps, 250 ps pointer bound | not run on routed databases | open |
 | SLVT share | at most 28% of cells | not run on final netlists | open |
-| Hold at the partitions' lane pins | no negative slack | about -100 ps FF (tree-stage trial) | open, R29 |
+| Hold at the partitions' lane pins | no negative slack | -108.1 ps SS, -86.0 ps FF, 3,204 endpoints | [top-4](runs/top_4.rst), 591ac2f, open (R29) |
+| Top setup and hold in `shift` | no negative slack | setup -2.25 ns (`scan_en`), hold -93.9 ps SS | [top-4](runs/top_4.rst), 591ac2f, open |
 
 ## What is closed and what is open
 
@@ -84,7 +88,10 @@ insertion, skew and port-register targets at the tree stage.
 
 Open:
 
-- The top's detailed routing, ECO rounds, GDS and its full sign-off run.
+- The top's ECO rounds (skipped in top-4 for time) and a sign-off run on a
+  top built end to end by `make top-gds`.
+- `scan_en` in the top's `shift` mode: the flow cuts its setup, and the
+  buffer chain it got misses by 2.25 ns.
 - Hold at the partitions' lane pins (R29). The partition's tree puts its
   capture registers about 100 ps behind its `clk_lane` pin at the fast
   corner, and the top's port budget counts from the pin. The study in
