@@ -68,3 +68,34 @@ hold -12.8 ps (TNS -21.1 ps) in the flow's constraints, which leave the lane
 pins out, with no slew or capacitance miss. The ECO rounds would have taken
 the remaining hold. Hold at the partitions' lane pins is excluded from the
 flow's repair and fails in sign-off (review row R29).
+
+4. Sign-off
+===========
+
+``signoff run signoff/rdi_top.toml --record`` on this database ended::
+
+    SIGNOFF FAIL rdi_top (not signed off): 25 passed; failed: routing, ir, clocks; open: slack
+
+======================  =================================================================
+Check                   Result
+======================  =================================================================
+routing                 11 M4 spacing markers, each at a bank's top pin where the next
+                        bank abuts (for example u_lines0.u_bank0.u_ram and
+                        u_lines0.read_data[216] at 157.172 50.616 um)
+ir                      7.78% on VSS and 7.64% on VDD against 2%, worst at a bank; the
+                        configuration's feed points stop at x = 144.28 um and leave the
+                        bank column's M7 straps unfed
+clocks                  one pin at 63.0 ps slew at TT against 60 ps
+                        (u_deskew.config_aligned[1]_reg/CLK)
+slack (open)            hold func -108.1 ps SS, -86.0 ps FF at the lane pins (R29);
+                        setup shift -2.25 ns on scan_en; hold shift -93.9 ps SS
+passed                  drc (0), lvs, equiv, crossings, electrical, gatesim (24 of 24),
+                        bench, coverage (100% lines, 99.3% branches), mutants (27 of 30,
+                        18 of 20), grid, macros, power (210.3 mW), sdc, goals (die area)
+======================  =================================================================
+
+Sign-off's own clock figures for the top's registers, routed and extracted,
+are 425.5 ps of latency and 117.1 ps of skew, against the tree stage's 43.1 ps
+estimate over the top and partition registers together. That gap was not
+traced. Setup in func at SS is +4.2 ps.
+

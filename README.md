@@ -25,12 +25,15 @@ signoff/rdi_lane.toml` gave SIGNOFF PASS at both modes and corners (run
 lane-4, flow 9891e85, RTL 6884625). The top `rdi_top` is **not signed off**.
 Its run on the routed partition's views (top-4) has a clock tree within the
 core targets, routes without overflow and has a GDS, made without its two ECO
-rounds. Its first full sign-off run was under way at this writing: lock,
-design, size, structure, placement, equivalence, crossings, parasitics,
-electrical, corners, grid, LVS, macros, power and the bench had passed, and
-slack was open on three rows of `signoff/pending` (hold at the lane pins,
-review row R29; `scan_en` setup in `shift`; hold in `shift`, which the
-skipped ECO rounds would take).
+rounds. Its first full sign-off run (`signoff run
+signoff/rdi_top.toml --record`) ended SIGNOFF FAIL with 25 checks passed,
+among them DRC (0), LVS, equivalence, crossings, electrical, gatesim, the bench,
+coverage and mutants. It failed on routing (11 M4 spacing markers where banks
+abut), static IR drop (7.8% against 2%, with the feed points of the
+configuration stopping short of the bank column) and one clock pin's slew
+(63 ps against 60 ps at TT), and slack is open on three rows of
+`signoff/pending` (hold at the lane pins, review row R29; `scan_en` setup in
+`shift`; hold in `shift`, which the skipped ECO rounds would take).
 
 **RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
 reason from a report, a review or a failing test, and rerun the bench, the
@@ -67,7 +70,11 @@ timing figure is an estimate.
 | East output registers off their mean | at most 40 ps | 22.5 ps SS (tree-stage estimate) | [top-4](runs/top_4.rst), 591ac2f |
 | Top global route | no overflow | 9.41% usage, 0 overflow | [top-4](runs/top_4.rst), 591ac2f |
 | Top setup and hold, routed estimate | no negative slack | +12.4 ps, +10.1 ps (lane pins excluded) | [top-4](runs/top_4.rst), 591ac2f |
-| Top sign-off | SIGNOFF PASS | first run under way; slack open on 3 pending rows | [top-4](runs/top_4.rst), 591ac2f |
+| Top sign-off | SIGNOFF PASS | FAIL: routing, IR drop, clock slew; slack open | [top-4](runs/top_4.rst), 591ac2f |
+| Top setup, func, SS (sign-off) | no negative slack | +4.2 ps | [top-4](runs/top_4.rst), 591ac2f |
+| Top DRC, LVS | clean | 0, pass; 11 router markers | [top-4](runs/top_4.rst), 591ac2f |
+| Top static IR drop | at most 2% | 7.8% (feed points short of the bank column) | [top-4](runs/top_4.rst), 591ac2f, open |
+| Top clock skew, own registers (sign-off, routed) | at most 100 ps | 117.1 ps | [top-4](runs/top_4.rst), 591ac2f, open |
 | Top die area (goal) | at most 109,000 um2 | 108,985 um2 | [top-4](runs/top_4.rst), 591ac2f |
 | Top channels | at most 12 um | 9.852, 10.044, 10.044 um | [top-4](runs/top_4.rst), 591ac2f |
 | `EB_DEPTH` | 4 to 6, derived safe | 6 (only safe depth) | [synthesis](runs/synthesis.rst) |
