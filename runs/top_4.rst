@@ -94,6 +94,11 @@ passed                  drc (0), lvs, equiv, crossings, electrical, gatesim (24 
                         18 of 20), grid, macros, power (210.3 mW), sdc, goals (die area)
 ======================  =================================================================
 
+The configuration's feed points were then completed with the column over the
+banks, and ``signoff run signoff/rdi_top.toml --only ir`` read 5.40% on VDD
+and 5.01% on VSS, now worst inside ``u_lane1``, whose grid the top joins only
+through the partition's M6 strap pins.
+
 Sign-off's own clock figures for the top's registers, routed and extracted,
 are 425.5 ps of latency and 117.1 ps of skew, against the tree stage's 43.1 ps
 estimate over the top and partition registers together. That gap was not

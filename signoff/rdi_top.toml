@@ -74,7 +74,8 @@ load_ff   = 10.0
 # ============================================================================
 
 # The chip grid feeds the top from above, at one point on each supply's M7
-# strap every 43.2 um across and 47.25 um up. Bank power comes from the limits.
+# strap every 43.2 um across the whole die, over the bank column too, and
+# 47.25 um up. Bank power comes from the limits.
 [power]
 sources.VDD = [
   ["M7",  14.68,  25.00], ["M7",  14.68,  72.25], ["M7",  14.68, 119.50], ["M7",  14.68, 166.75],
@@ -89,6 +90,9 @@ sources.VDD = [
   ["M7", 144.28,  25.00], ["M7", 144.28,  72.25], ["M7", 144.28, 119.50], ["M7", 144.28, 166.75],
   ["M7", 144.28, 214.00], ["M7", 144.28, 261.25], ["M7", 144.28, 308.50], ["M7", 144.28, 355.75],
   ["M7", 144.28, 403.00], ["M7", 144.28, 450.25], ["M7", 144.28, 497.50], ["M7", 144.28, 544.75],
+  ["M7", 187.48,  25.00], ["M7", 187.48,  72.25], ["M7", 187.48, 119.50], ["M7", 187.48, 166.75],
+  ["M7", 187.48, 214.00], ["M7", 187.48, 261.25], ["M7", 187.48, 308.50], ["M7", 187.48, 355.75],
+  ["M7", 187.48, 403.00], ["M7", 187.48, 450.25], ["M7", 187.48, 497.50], ["M7", 187.48, 544.75],
 ]
 sources.VSS = [
   ["M7",  13.88,  25.00], ["M7",  13.88,  72.25], ["M7",  13.88, 119.50], ["M7",  13.88, 166.75],
@@ -103,6 +107,9 @@ sources.VSS = [
   ["M7", 143.48,  25.00], ["M7", 143.48,  72.25], ["M7", 143.48, 119.50], ["M7", 143.48, 166.75],
   ["M7", 143.48, 214.00], ["M7", 143.48, 261.25], ["M7", 143.48, 308.50], ["M7", 143.48, 355.75],
   ["M7", 143.48, 403.00], ["M7", 143.48, 450.25], ["M7", 143.48, 497.50], ["M7", 143.48, 544.75],
+  ["M7", 186.68,  25.00], ["M7", 186.68,  72.25], ["M7", 186.68, 119.50], ["M7", 186.68, 166.75],
+  ["M7", 186.68, 214.00], ["M7", 186.68, 261.25], ["M7", 186.68, 308.50], ["M7", 186.68, 355.75],
+  ["M7", 186.68, 403.00], ["M7", 186.68, 450.25], ["M7", 186.68, 497.50], ["M7", 186.68, 544.75],
 ]
 
 # ============================================================================

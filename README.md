@@ -29,8 +29,9 @@ rounds. Its first full sign-off run (`signoff run
 signoff/rdi_top.toml --record`) ended SIGNOFF FAIL with 25 checks passed,
 among them DRC (0), LVS, equivalence, crossings, electrical, gatesim, the bench,
 coverage and mutants. It failed on routing (11 M4 spacing markers where banks
-abut), static IR drop (7.8% against 2%, with the feed points of the
-configuration stopping short of the bank column) and one clock pin's slew
+abut), static IR drop (7.8% against 2%, 5.4% once the configuration's feed
+points covered the bank column too, now worst inside a partition) and one
+clock pin's slew
 (63 ps against 60 ps at TT), and slack is open on three rows of
 `signoff/pending` (hold at the lane pins, review row R29; `scan_en` setup in
 `shift`; hold in `shift`, which the skipped ECO rounds would take).
@@ -73,7 +74,7 @@ timing figure is an estimate.
 | Top sign-off | SIGNOFF PASS | FAIL: routing, IR drop, clock slew; slack open | [top-4](runs/top_4.rst), 591ac2f |
 | Top setup, func, SS (sign-off) | no negative slack | +4.2 ps | [top-4](runs/top_4.rst), 591ac2f |
 | Top DRC, LVS | clean | 0, pass; 11 router markers | [top-4](runs/top_4.rst), 591ac2f |
-| Top static IR drop | at most 2% | 7.8% (feed points short of the bank column) | [top-4](runs/top_4.rst), 591ac2f, open |
+| Top static IR drop | at most 2% | 5.4%, worst inside a partition (7.8% before the feed points covered the bank column) | [top-4](runs/top_4.rst), 591ac2f, open |
 | Top clock skew, own registers (sign-off, routed) | at most 100 ps | 117.1 ps | [top-4](runs/top_4.rst), 591ac2f, open |
 | Top die area (goal) | at most 109,000 um2 | 108,985 um2 | [top-4](runs/top_4.rst), 591ac2f |
 | Top channels | at most 12 um | 9.852, 10.044, 10.044 um | [top-4](runs/top_4.rst), 591ac2f |
