@@ -40,11 +40,14 @@ set_timing_derate -late  -net_delay  1.05
 # West interface, clk_lane
 # ============================================================================
 
-set lane_clock [at_mean_arrival clk_lane]
+set lane_clock  [at_mean_arrival clk_lane]
 set west_inputs [get_ports {lane_valid lane_hard* lane_mdiff*}]
 
-set_input_delay {*}$lane_clock -max 430 $west_inputs
-set_input_delay {*}$lane_clock -min 0   $west_inputs
+# The top has no register on a lane clock, so the data reaches these pins
+# with clk_lane itself. The budget counts from the clock at the pin, and the
+# lane tree behind it is made up by hold repair inside the partition.
+set_input_delay -clock clk_lane -max 430 $west_inputs
+set_input_delay -clock clk_lane -min 0   $west_inputs
 
 # ============================================================================
 # East interface, clk_core

@@ -113,11 +113,14 @@ wire to the partition pins. The lane clock reaches the partition's
 partition budget is 376 + 46 + 8 (wire and rounding) = 430 ps, which leaves
 941 - 28 - 430 = 483 ps inside the partition for the route to the capture
 registers and their setup. The minimum stays at 0, because data and clock
-pass matching strip buffers. Both figures count from the mean arrival of the
-partition's capture registers. The top has no register on a lane clock, so its
-own budget counts from the clock at its port, and the partition's lane tree
-(103 to 121 ps at the fast corner in the first routed partition) stands
-between the two. That gap is open at the top (see the README).
+pass matching strip buffers. The top has no register on a lane clock, so the
+data reaches the partition pins with ``clk_lane`` itself, and both figures
+count from the clock at the ``clk_lane`` pin (``against = "pin"`` in the
+partition's sign-off configuration). The partition's lane tree (about 124 ps
+at the fast corner and 197 ps at the slow one on placement estimates) then
+stands between the pin and the capture registers, and the partition's hold
+repair makes it up with HB delay cells on the west inputs
+(``runs/r29_study.rst``).
 
 **Frame phase.** Each partition takes ``frame_phase`` from a register of its
 own in the top. That register drives only the two partition pins and its own

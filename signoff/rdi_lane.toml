@@ -34,6 +34,7 @@ driver = "BUFx2_ASAP7_75t_R"
 name     = ["lane*"]
 modes    = ["func"]
 input_ns = [0.0, 0.430]
+against  = "pin"
 
 [[timing.port]]
 name     = ["frame_phase*"]

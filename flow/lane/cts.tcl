@@ -37,7 +37,13 @@ report_worst_slack -min -digits 1 >> $reports/4_cts_before_repair.rpt
 # ---- timing repair ---------------------------------------------------------
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+# The west inputs need the lane tree's insertion as data delay, on some 800
+# pins. Buffers alone ran out at the repair's limit, so the HB delay cells,
+# barred elsewhere with the other xp cells, are freed for this repair only.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 
