@@ -1,0 +1,39 @@
+# ============================================================================
+# views.tcl : rdi_top abstract and one timing view
+# ============================================================================
+
+# One corner per session, because with several corners loaded the fast view
+# takes the slow clock-to-output and hides hold misses.
+source $::env(ORFS_VARS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+suppress_message STA 1111
+
+# ---- libraries ---------------------------------------------------------------
+set corner $::env(VIEW_CORNER)
+set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+foreach lib [regexp -all -inline {\S+} $::env($libraries)] {
+  read_liberty $lib
+}
+
+# The banks ship a typical view only, which stands in at every corner. The
+# partition's view is the one of the same corner.
+read_liberty $::env(VIEW_BANK_LIB)
+read_liberty $::env(VIEW_LANE_DIR)/rdi_lane_$corner.lib
+
+# ---- design ------------------------------------------------------------------
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
+report_parasitic_annotation
+
+# ---- views -------------------------------------------------------------------
+set views $::env(VIEW_DIR)
+file mkdir $views
+write_timing_model -library_name rdi_top_$corner -cell_name rdi_top $views/rdi_top_$corner.lib
+
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $views/rdi_top.lef
+}
