@@ -37,6 +37,7 @@ bench-lane:
 -include tb/bench.mk
 -include scripts/scripts.mk
 -include scripts/scan.mk
+-include scripts/handoff.mk
 
 place: lane-place top-place
 
