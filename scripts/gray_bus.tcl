@@ -60,12 +60,18 @@ proc arrival { pin side } {
 }
 
 # The timer keeps the network delay at a clock pin even for an ideal clock,
-# so an ideal clock is taken to arrive at zero.
+# so an ideal clock is taken to arrive at zero. Only the active edge is read,
+# because the other edge arrives half a period later.
 proc clock_arrival { pin side } {
   if { $::clocks eq "ideal" } {
     return 0.0
   }
-  return [arrival $pin $side]
+  set edge [expr {[string match DFFL* [get_property [get_cells -of_objects $pin] ref_name]] ? "fall" : "rise"}]
+  set value [get_property $pin arrival_${side}_$edge]
+  if { ![string is double -strict $value] || abs($value) > 1e6 } {
+    check_fail "no $side clock arrival at [get_full_name $pin]"
+  }
+  return $value
 }
 
 # ============================================================================
