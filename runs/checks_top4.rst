@@ -2,9 +2,9 @@
 .. checks_top4.rst : project checks on the routed top-4 and lane-4
 .. ==========================================================================
 
-=====================================================
+======================================================
 checks-top4: project checks on routed, extracted views
-=====================================================
+======================================================
 
 1. Inputs and method
 ====================
