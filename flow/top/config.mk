@@ -48,7 +48,7 @@ export TOP_DIE_HEIGHT    = 569.160
 export TOP_WEST_STRIP    = 15.0
 export TOP_LOGIC_WIDTH   = 70.0
 export TOP_CORE_MARGIN   = 1.08
-export TOP_COLUMN_MARGIN = 2.7
+export TOP_BANK_GAP      = 0.432
 export TOP_CHANNEL       = 10.0
 export TOP_MACRO_HALO    = 2.0
 export MIN_ROUTING_LAYER = M2
@@ -77,7 +77,7 @@ export PDN_M6_PITCH   = 5.4
 export PDN_M6_OFFSET  = 0.513
 export PDN_M7_WIDTH   = 0.544
 export PDN_M7_SPACING = 0.256
-export PDN_M7_PITCH   = 10.8
+export PDN_M7_PITCH   = 5.4
 export PDN_M7_OFFSET  = 2.0
 
 # ---- clock tree --------------------------------------------------------------

@@ -295,7 +295,7 @@ lappend leaf_nets [clock_chain [clock_output_net $mgmt_root] $mgmt_sinks $trunk_
 repair_clock_inverters
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 
 # Each bank hangs on the leaf net of its own tap whose driver is nearest.
 foreach bank $banks {

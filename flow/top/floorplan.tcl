@@ -34,7 +34,7 @@ set row_height  [microns [$site getHeight]]
 set west_strip    $::env(TOP_WEST_STRIP)
 set logic_width   $::env(TOP_LOGIC_WIDTH)
 set core_margin   $::env(TOP_CORE_MARGIN)
-set column_margin $::env(TOP_COLUMN_MARGIN)
+set bank_gap      $::env(TOP_BANK_GAP)
 set channel       $::env(TOP_CHANNEL)
 set macro_halo    $::env(TOP_MACRO_HALO)
 set bank_count    12
@@ -52,7 +52,7 @@ set core_width  [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set logic_width [expr {$core_width - $west_strip - $lane_width - $bank_width}]
 if { $logic_width < $::env(TOP_LOGIC_WIDTH) - 2 * $site_width || \
-     $core_height < $bank_count * $bank_height + 2 * $column_margin } {
+     $core_height < $bank_count * $bank_height + ($bank_count - 1) * $bank_gap } {
   utl::error FLW 130 [format "Blocks do not fit the frozen die: logic region %.3f um wide" $logic_width]
 }
 set core_x0     $core_margin
@@ -97,12 +97,16 @@ if {[llength $banks] != $bank_count} {
 }
 set banks [lsort -integer -index 0 $banks]
 
+# Abutted banks left no room for the read-data wire of a bank's top pin
+# beside the next bank's obstruction (11 M4 spacing markers in top-4), so
+# the banks stand apart and the column is centred in the core.
+set column  [expr {$bank_count * $bank_height + ($bank_count - 1) * $bank_gap}]
 set bank_x  [expr {$core_x1 - $bank_width}]
-set bank_y0 [snap_up [expr {$core_y0 + $column_margin}] 0.048]
+set bank_y0 [snap_up [expr {$core_y0 + ($core_height - $column) / 2.0}] 0.048]
 set halo [expr {round($macro_halo / [ord::dbu_to_microns 1])}]
 foreach entry $banks {
   lassign $entry index name
-  set y [expr {$bank_y0 + $index * $bank_height}]
+  set y [expr {$bank_y0 + $index * ($bank_height + $bank_gap)}]
   place_inst -name $name -origin [list $bank_x $y] -orientation R0 -status FIRM
   odb::dbBox_create [$block findInst $name] $halo $halo $halo $halo
 }

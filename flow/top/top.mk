@@ -7,7 +7,7 @@ TOP_BUILD    := build/rdi_top
 TOP_LOGS     := $(TOP_BUILD)/logs
 TOP_REPORTS  := $(TOP_BUILD)/reports
 TOP_ABSTRACT := $(TOP_BUILD)/abstract
-TOP_THREADS  ?= 6
+TOP_THREADS  ?= 8
 
 # ---- partition views ---------------------------------------------------------
 # The routed partition's views win once they exist. Until then only synthesis
