@@ -73,43 +73,140 @@ load_ff   = 10.0
 # Power
 # ============================================================================
 
-# The chip grid feeds the top from above, at one point on each supply's M7
-# strap every 43.2 um across the whole die, over the bank column too, and
-# 47.25 um up. Bank power comes from the limits.
+# The chip grid feeds the top from above at the plan's pitch, on every
+# fourth M7 strap of each rail (21.6 um across) and every 20 um up. The
+# source lists are written by scripts/power_sources.py. Bank power comes from
+# the limits.
 [power]
 sources.VDD = [
-  ["M7",  14.68,  25.00], ["M7",  14.68,  72.25], ["M7",  14.68, 119.50], ["M7",  14.68, 166.75],
-  ["M7",  14.68, 214.00], ["M7",  14.68, 261.25], ["M7",  14.68, 308.50], ["M7",  14.68, 355.75],
-  ["M7",  14.68, 403.00], ["M7",  14.68, 450.25], ["M7",  14.68, 497.50], ["M7",  14.68, 544.75],
-  ["M7",  57.88,  25.00], ["M7",  57.88,  72.25], ["M7",  57.88, 119.50], ["M7",  57.88, 166.75],
-  ["M7",  57.88, 214.00], ["M7",  57.88, 261.25], ["M7",  57.88, 308.50], ["M7",  57.88, 355.75],
-  ["M7",  57.88, 403.00], ["M7",  57.88, 450.25], ["M7",  57.88, 497.50], ["M7",  57.88, 544.75],
-  ["M7", 101.08,  25.00], ["M7", 101.08,  72.25], ["M7", 101.08, 119.50], ["M7", 101.08, 166.75],
-  ["M7", 101.08, 214.00], ["M7", 101.08, 261.25], ["M7", 101.08, 308.50], ["M7", 101.08, 355.75],
-  ["M7", 101.08, 403.00], ["M7", 101.08, 450.25], ["M7", 101.08, 497.50], ["M7", 101.08, 544.75],
-  ["M7", 144.28,  25.00], ["M7", 144.28,  72.25], ["M7", 144.28, 119.50], ["M7", 144.28, 166.75],
-  ["M7", 144.28, 214.00], ["M7", 144.28, 261.25], ["M7", 144.28, 308.50], ["M7", 144.28, 355.75],
-  ["M7", 144.28, 403.00], ["M7", 144.28, 450.25], ["M7", 144.28, 497.50], ["M7", 144.28, 544.75],
-  ["M7", 187.48,  25.00], ["M7", 187.48,  72.25], ["M7", 187.48, 119.50], ["M7", 187.48, 166.75],
-  ["M7", 187.48, 214.00], ["M7", 187.48, 261.25], ["M7", 187.48, 308.50], ["M7", 187.48, 355.75],
-  ["M7", 187.48, 403.00], ["M7", 187.48, 450.25], ["M7", 187.48, 497.50], ["M7", 187.48, 544.75],
+  ["M7",   14.68,   14.58], ["M7",   14.68,   34.58], ["M7",   14.68,   54.58], ["M7",   14.68,   74.58],
+  ["M7",   14.68,   94.58], ["M7",   14.68,  114.58], ["M7",   14.68,  134.58], ["M7",   14.68,  154.58],
+  ["M7",   14.68,  174.58], ["M7",   14.68,  194.58], ["M7",   14.68,  214.58], ["M7",   14.68,  234.58],
+  ["M7",   14.68,  254.58], ["M7",   14.68,  274.58], ["M7",   14.68,  294.58], ["M7",   14.68,  314.58],
+  ["M7",   14.68,  334.58], ["M7",   14.68,  354.58], ["M7",   14.68,  374.58], ["M7",   14.68,  394.58],
+  ["M7",   14.68,  414.58], ["M7",   14.68,  434.58], ["M7",   14.68,  454.58], ["M7",   14.68,  474.58],
+  ["M7",   14.68,  494.58], ["M7",   14.68,  514.58], ["M7",   14.68,  534.58], ["M7",   14.68,  554.58],
+  ["M7",   36.28,   14.58], ["M7",   36.28,   34.58], ["M7",   36.28,   54.58], ["M7",   36.28,   74.58],
+  ["M7",   36.28,   94.58], ["M7",   36.28,  114.58], ["M7",   36.28,  134.58], ["M7",   36.28,  154.58],
+  ["M7",   36.28,  174.58], ["M7",   36.28,  194.58], ["M7",   36.28,  214.58], ["M7",   36.28,  234.58],
+  ["M7",   36.28,  254.58], ["M7",   36.28,  274.58], ["M7",   36.28,  294.58], ["M7",   36.28,  314.58],
+  ["M7",   36.28,  334.58], ["M7",   36.28,  354.58], ["M7",   36.28,  374.58], ["M7",   36.28,  394.58],
+  ["M7",   36.28,  414.58], ["M7",   36.28,  434.58], ["M7",   36.28,  454.58], ["M7",   36.28,  474.58],
+  ["M7",   36.28,  494.58], ["M7",   36.28,  514.58], ["M7",   36.28,  534.58], ["M7",   36.28,  554.58],
+  ["M7",   57.88,   14.58], ["M7",   57.88,   34.58], ["M7",   57.88,   54.58], ["M7",   57.88,   74.58],
+  ["M7",   57.88,   94.58], ["M7",   57.88,  114.58], ["M7",   57.88,  134.58], ["M7",   57.88,  154.58],
+  ["M7",   57.88,  174.58], ["M7",   57.88,  194.58], ["M7",   57.88,  214.58], ["M7",   57.88,  234.58],
+  ["M7",   57.88,  254.58], ["M7",   57.88,  274.58], ["M7",   57.88,  294.58], ["M7",   57.88,  314.58],
+  ["M7",   57.88,  334.58], ["M7",   57.88,  354.58], ["M7",   57.88,  374.58], ["M7",   57.88,  394.58],
+  ["M7",   57.88,  414.58], ["M7",   57.88,  434.58], ["M7",   57.88,  454.58], ["M7",   57.88,  474.58],
+  ["M7",   57.88,  494.58], ["M7",   57.88,  514.58], ["M7",   57.88,  534.58], ["M7",   57.88,  554.58],
+  ["M7",   79.48,   14.58], ["M7",   79.48,   34.58], ["M7",   79.48,   54.58], ["M7",   79.48,   74.58],
+  ["M7",   79.48,   94.58], ["M7",   79.48,  114.58], ["M7",   79.48,  134.58], ["M7",   79.48,  154.58],
+  ["M7",   79.48,  174.58], ["M7",   79.48,  194.58], ["M7",   79.48,  214.58], ["M7",   79.48,  234.58],
+  ["M7",   79.48,  254.58], ["M7",   79.48,  274.58], ["M7",   79.48,  294.58], ["M7",   79.48,  314.58],
+  ["M7",   79.48,  334.58], ["M7",   79.48,  354.58], ["M7",   79.48,  374.58], ["M7",   79.48,  394.58],
+  ["M7",   79.48,  414.58], ["M7",   79.48,  434.58], ["M7",   79.48,  454.58], ["M7",   79.48,  474.58],
+  ["M7",   79.48,  494.58], ["M7",   79.48,  514.58], ["M7",   79.48,  534.58], ["M7",   79.48,  554.58],
+  ["M7",  101.08,   14.58], ["M7",  101.08,   34.58], ["M7",  101.08,   54.58], ["M7",  101.08,   74.58],
+  ["M7",  101.08,   94.58], ["M7",  101.08,  114.58], ["M7",  101.08,  134.58], ["M7",  101.08,  154.58],
+  ["M7",  101.08,  174.58], ["M7",  101.08,  194.58], ["M7",  101.08,  214.58], ["M7",  101.08,  234.58],
+  ["M7",  101.08,  254.58], ["M7",  101.08,  274.58], ["M7",  101.08,  294.58], ["M7",  101.08,  314.58],
+  ["M7",  101.08,  334.58], ["M7",  101.08,  354.58], ["M7",  101.08,  374.58], ["M7",  101.08,  394.58],
+  ["M7",  101.08,  414.58], ["M7",  101.08,  434.58], ["M7",  101.08,  454.58], ["M7",  101.08,  474.58],
+  ["M7",  101.08,  494.58], ["M7",  101.08,  514.58], ["M7",  101.08,  534.58], ["M7",  101.08,  554.58],
+  ["M7",  122.68,   14.58], ["M7",  122.68,   34.58], ["M7",  122.68,   54.58], ["M7",  122.68,   74.58],
+  ["M7",  122.68,   94.58], ["M7",  122.68,  114.58], ["M7",  122.68,  134.58], ["M7",  122.68,  154.58],
+  ["M7",  122.68,  174.58], ["M7",  122.68,  194.58], ["M7",  122.68,  214.58], ["M7",  122.68,  234.58],
+  ["M7",  122.68,  254.58], ["M7",  122.68,  274.58], ["M7",  122.68,  294.58], ["M7",  122.68,  314.58],
+  ["M7",  122.68,  334.58], ["M7",  122.68,  354.58], ["M7",  122.68,  374.58], ["M7",  122.68,  394.58],
+  ["M7",  122.68,  414.58], ["M7",  122.68,  434.58], ["M7",  122.68,  454.58], ["M7",  122.68,  474.58],
+  ["M7",  122.68,  494.58], ["M7",  122.68,  514.58], ["M7",  122.68,  534.58], ["M7",  122.68,  554.58],
+  ["M7",  144.28,   14.58], ["M7",  144.28,   34.58], ["M7",  144.28,   54.58], ["M7",  144.28,   74.58],
+  ["M7",  144.28,   94.58], ["M7",  144.28,  114.58], ["M7",  144.28,  134.58], ["M7",  144.28,  154.58],
+  ["M7",  144.28,  174.58], ["M7",  144.28,  194.58], ["M7",  144.28,  214.58], ["M7",  144.28,  234.58],
+  ["M7",  144.28,  254.58], ["M7",  144.28,  274.58], ["M7",  144.28,  294.58], ["M7",  144.28,  314.58],
+  ["M7",  144.28,  334.58], ["M7",  144.28,  354.58], ["M7",  144.28,  374.58], ["M7",  144.28,  394.58],
+  ["M7",  144.28,  414.58], ["M7",  144.28,  434.58], ["M7",  144.28,  454.58], ["M7",  144.28,  474.58],
+  ["M7",  144.28,  494.58], ["M7",  144.28,  514.58], ["M7",  144.28,  534.58], ["M7",  144.28,  554.58],
+  ["M7",  165.88,   14.58], ["M7",  165.88,   34.58], ["M7",  165.88,   54.58], ["M7",  165.88,   74.58],
+  ["M7",  165.88,   94.58], ["M7",  165.88,  114.58], ["M7",  165.88,  134.58], ["M7",  165.88,  154.58],
+  ["M7",  165.88,  174.58], ["M7",  165.88,  194.58], ["M7",  165.88,  214.58], ["M7",  165.88,  234.58],
+  ["M7",  165.88,  254.58], ["M7",  165.88,  274.58], ["M7",  165.88,  294.58], ["M7",  165.88,  314.58],
+  ["M7",  165.88,  334.58], ["M7",  165.88,  354.58], ["M7",  165.88,  374.58], ["M7",  165.88,  394.58],
+  ["M7",  165.88,  414.58], ["M7",  165.88,  434.58], ["M7",  165.88,  454.58], ["M7",  165.88,  474.58],
+  ["M7",  165.88,  494.58], ["M7",  165.88,  514.58], ["M7",  165.88,  534.58], ["M7",  165.88,  554.58],
+  ["M7",  187.48,   14.58], ["M7",  187.48,   34.58], ["M7",  187.48,   54.58], ["M7",  187.48,   74.58],
+  ["M7",  187.48,   94.58], ["M7",  187.48,  114.58], ["M7",  187.48,  134.58], ["M7",  187.48,  154.58],
+  ["M7",  187.48,  174.58], ["M7",  187.48,  194.58], ["M7",  187.48,  214.58], ["M7",  187.48,  234.58],
+  ["M7",  187.48,  254.58], ["M7",  187.48,  274.58], ["M7",  187.48,  294.58], ["M7",  187.48,  314.58],
+  ["M7",  187.48,  334.58], ["M7",  187.48,  354.58], ["M7",  187.48,  374.58], ["M7",  187.48,  394.58],
+  ["M7",  187.48,  414.58], ["M7",  187.48,  434.58], ["M7",  187.48,  454.58], ["M7",  187.48,  474.58],
+  ["M7",  187.48,  494.58], ["M7",  187.48,  514.58], ["M7",  187.48,  534.58], ["M7",  187.48,  554.58],
 ]
 sources.VSS = [
-  ["M7",  13.88,  25.00], ["M7",  13.88,  72.25], ["M7",  13.88, 119.50], ["M7",  13.88, 166.75],
-  ["M7",  13.88, 214.00], ["M7",  13.88, 261.25], ["M7",  13.88, 308.50], ["M7",  13.88, 355.75],
-  ["M7",  13.88, 403.00], ["M7",  13.88, 450.25], ["M7",  13.88, 497.50], ["M7",  13.88, 544.75],
-  ["M7",  57.08,  25.00], ["M7",  57.08,  72.25], ["M7",  57.08, 119.50], ["M7",  57.08, 166.75],
-  ["M7",  57.08, 214.00], ["M7",  57.08, 261.25], ["M7",  57.08, 308.50], ["M7",  57.08, 355.75],
-  ["M7",  57.08, 403.00], ["M7",  57.08, 450.25], ["M7",  57.08, 497.50], ["M7",  57.08, 544.75],
-  ["M7", 100.28,  25.00], ["M7", 100.28,  72.25], ["M7", 100.28, 119.50], ["M7", 100.28, 166.75],
-  ["M7", 100.28, 214.00], ["M7", 100.28, 261.25], ["M7", 100.28, 308.50], ["M7", 100.28, 355.75],
-  ["M7", 100.28, 403.00], ["M7", 100.28, 450.25], ["M7", 100.28, 497.50], ["M7", 100.28, 544.75],
-  ["M7", 143.48,  25.00], ["M7", 143.48,  72.25], ["M7", 143.48, 119.50], ["M7", 143.48, 166.75],
-  ["M7", 143.48, 214.00], ["M7", 143.48, 261.25], ["M7", 143.48, 308.50], ["M7", 143.48, 355.75],
-  ["M7", 143.48, 403.00], ["M7", 143.48, 450.25], ["M7", 143.48, 497.50], ["M7", 143.48, 544.75],
-  ["M7", 186.68,  25.00], ["M7", 186.68,  72.25], ["M7", 186.68, 119.50], ["M7", 186.68, 166.75],
-  ["M7", 186.68, 214.00], ["M7", 186.68, 261.25], ["M7", 186.68, 308.50], ["M7", 186.68, 355.75],
-  ["M7", 186.68, 403.00], ["M7", 186.68, 450.25], ["M7", 186.68, 497.50], ["M7", 186.68, 544.75],
+  ["M7",   13.88,   14.58], ["M7",   13.88,   34.58], ["M7",   13.88,   54.58], ["M7",   13.88,   74.58],
+  ["M7",   13.88,   94.58], ["M7",   13.88,  114.58], ["M7",   13.88,  134.58], ["M7",   13.88,  154.58],
+  ["M7",   13.88,  174.58], ["M7",   13.88,  194.58], ["M7",   13.88,  214.58], ["M7",   13.88,  234.58],
+  ["M7",   13.88,  254.58], ["M7",   13.88,  274.58], ["M7",   13.88,  294.58], ["M7",   13.88,  314.58],
+  ["M7",   13.88,  334.58], ["M7",   13.88,  354.58], ["M7",   13.88,  374.58], ["M7",   13.88,  394.58],
+  ["M7",   13.88,  414.58], ["M7",   13.88,  434.58], ["M7",   13.88,  454.58], ["M7",   13.88,  474.58],
+  ["M7",   13.88,  494.58], ["M7",   13.88,  514.58], ["M7",   13.88,  534.58], ["M7",   13.88,  554.58],
+  ["M7",   35.48,   14.58], ["M7",   35.48,   34.58], ["M7",   35.48,   54.58], ["M7",   35.48,   74.58],
+  ["M7",   35.48,   94.58], ["M7",   35.48,  114.58], ["M7",   35.48,  134.58], ["M7",   35.48,  154.58],
+  ["M7",   35.48,  174.58], ["M7",   35.48,  194.58], ["M7",   35.48,  214.58], ["M7",   35.48,  234.58],
+  ["M7",   35.48,  254.58], ["M7",   35.48,  274.58], ["M7",   35.48,  294.58], ["M7",   35.48,  314.58],
+  ["M7",   35.48,  334.58], ["M7",   35.48,  354.58], ["M7",   35.48,  374.58], ["M7",   35.48,  394.58],
+  ["M7",   35.48,  414.58], ["M7",   35.48,  434.58], ["M7",   35.48,  454.58], ["M7",   35.48,  474.58],
+  ["M7",   35.48,  494.58], ["M7",   35.48,  514.58], ["M7",   35.48,  534.58], ["M7",   35.48,  554.58],
+  ["M7",   57.08,   14.58], ["M7",   57.08,   34.58], ["M7",   57.08,   54.58], ["M7",   57.08,   74.58],
+  ["M7",   57.08,   94.58], ["M7",   57.08,  114.58], ["M7",   57.08,  134.58], ["M7",   57.08,  154.58],
+  ["M7",   57.08,  174.58], ["M7",   57.08,  194.58], ["M7",   57.08,  214.58], ["M7",   57.08,  234.58],
+  ["M7",   57.08,  254.58], ["M7",   57.08,  274.58], ["M7",   57.08,  294.58], ["M7",   57.08,  314.58],
+  ["M7",   57.08,  334.58], ["M7",   57.08,  354.58], ["M7",   57.08,  374.58], ["M7",   57.08,  394.58],
+  ["M7",   57.08,  414.58], ["M7",   57.08,  434.58], ["M7",   57.08,  454.58], ["M7",   57.08,  474.58],
+  ["M7",   57.08,  494.58], ["M7",   57.08,  514.58], ["M7",   57.08,  534.58], ["M7",   57.08,  554.58],
+  ["M7",   78.68,   14.58], ["M7",   78.68,   34.58], ["M7",   78.68,   54.58], ["M7",   78.68,   74.58],
+  ["M7",   78.68,   94.58], ["M7",   78.68,  114.58], ["M7",   78.68,  134.58], ["M7",   78.68,  154.58],
+  ["M7",   78.68,  174.58], ["M7",   78.68,  194.58], ["M7",   78.68,  214.58], ["M7",   78.68,  234.58],
+  ["M7",   78.68,  254.58], ["M7",   78.68,  274.58], ["M7",   78.68,  294.58], ["M7",   78.68,  314.58],
+  ["M7",   78.68,  334.58], ["M7",   78.68,  354.58], ["M7",   78.68,  374.58], ["M7",   78.68,  394.58],
+  ["M7",   78.68,  414.58], ["M7",   78.68,  434.58], ["M7",   78.68,  454.58], ["M7",   78.68,  474.58],
+  ["M7",   78.68,  494.58], ["M7",   78.68,  514.58], ["M7",   78.68,  534.58], ["M7",   78.68,  554.58],
+  ["M7",  100.28,   14.58], ["M7",  100.28,   34.58], ["M7",  100.28,   54.58], ["M7",  100.28,   74.58],
+  ["M7",  100.28,   94.58], ["M7",  100.28,  114.58], ["M7",  100.28,  134.58], ["M7",  100.28,  154.58],
+  ["M7",  100.28,  174.58], ["M7",  100.28,  194.58], ["M7",  100.28,  214.58], ["M7",  100.28,  234.58],
+  ["M7",  100.28,  254.58], ["M7",  100.28,  274.58], ["M7",  100.28,  294.58], ["M7",  100.28,  314.58],
+  ["M7",  100.28,  334.58], ["M7",  100.28,  354.58], ["M7",  100.28,  374.58], ["M7",  100.28,  394.58],
+  ["M7",  100.28,  414.58], ["M7",  100.28,  434.58], ["M7",  100.28,  454.58], ["M7",  100.28,  474.58],
+  ["M7",  100.28,  494.58], ["M7",  100.28,  514.58], ["M7",  100.28,  534.58], ["M7",  100.28,  554.58],
+  ["M7",  121.88,   14.58], ["M7",  121.88,   34.58], ["M7",  121.88,   54.58], ["M7",  121.88,   74.58],
+  ["M7",  121.88,   94.58], ["M7",  121.88,  114.58], ["M7",  121.88,  134.58], ["M7",  121.88,  154.58],
+  ["M7",  121.88,  174.58], ["M7",  121.88,  194.58], ["M7",  121.88,  214.58], ["M7",  121.88,  234.58],
+  ["M7",  121.88,  254.58], ["M7",  121.88,  274.58], ["M7",  121.88,  294.58], ["M7",  121.88,  314.58],
+  ["M7",  121.88,  334.58], ["M7",  121.88,  354.58], ["M7",  121.88,  374.58], ["M7",  121.88,  394.58],
+  ["M7",  121.88,  414.58], ["M7",  121.88,  434.58], ["M7",  121.88,  454.58], ["M7",  121.88,  474.58],
+  ["M7",  121.88,  494.58], ["M7",  121.88,  514.58], ["M7",  121.88,  534.58], ["M7",  121.88,  554.58],
+  ["M7",  143.48,   14.58], ["M7",  143.48,   34.58], ["M7",  143.48,   54.58], ["M7",  143.48,   74.58],
+  ["M7",  143.48,   94.58], ["M7",  143.48,  114.58], ["M7",  143.48,  134.58], ["M7",  143.48,  154.58],
+  ["M7",  143.48,  174.58], ["M7",  143.48,  194.58], ["M7",  143.48,  214.58], ["M7",  143.48,  234.58],
+  ["M7",  143.48,  254.58], ["M7",  143.48,  274.58], ["M7",  143.48,  294.58], ["M7",  143.48,  314.58],
+  ["M7",  143.48,  334.58], ["M7",  143.48,  354.58], ["M7",  143.48,  374.58], ["M7",  143.48,  394.58],
+  ["M7",  143.48,  414.58], ["M7",  143.48,  434.58], ["M7",  143.48,  454.58], ["M7",  143.48,  474.58],
+  ["M7",  143.48,  494.58], ["M7",  143.48,  514.58], ["M7",  143.48,  534.58], ["M7",  143.48,  554.58],
+  ["M7",  165.08,   14.58], ["M7",  165.08,   34.58], ["M7",  165.08,   54.58], ["M7",  165.08,   74.58],
+  ["M7",  165.08,   94.58], ["M7",  165.08,  114.58], ["M7",  165.08,  134.58], ["M7",  165.08,  154.58],
+  ["M7",  165.08,  174.58], ["M7",  165.08,  194.58], ["M7",  165.08,  214.58], ["M7",  165.08,  234.58],
+  ["M7",  165.08,  254.58], ["M7",  165.08,  274.58], ["M7",  165.08,  294.58], ["M7",  165.08,  314.58],
+  ["M7",  165.08,  334.58], ["M7",  165.08,  354.58], ["M7",  165.08,  374.58], ["M7",  165.08,  394.58],
+  ["M7",  165.08,  414.58], ["M7",  165.08,  434.58], ["M7",  165.08,  454.58], ["M7",  165.08,  474.58],
+  ["M7",  165.08,  494.58], ["M7",  165.08,  514.58], ["M7",  165.08,  534.58], ["M7",  165.08,  554.58],
+  ["M7",  186.68,   14.58], ["M7",  186.68,   34.58], ["M7",  186.68,   54.58], ["M7",  186.68,   74.58],
+  ["M7",  186.68,   94.58], ["M7",  186.68,  114.58], ["M7",  186.68,  134.58], ["M7",  186.68,  154.58],
+  ["M7",  186.68,  174.58], ["M7",  186.68,  194.58], ["M7",  186.68,  214.58], ["M7",  186.68,  234.58],
+  ["M7",  186.68,  254.58], ["M7",  186.68,  274.58], ["M7",  186.68,  294.58], ["M7",  186.68,  314.58],
+  ["M7",  186.68,  334.58], ["M7",  186.68,  354.58], ["M7",  186.68,  374.58], ["M7",  186.68,  394.58],
+  ["M7",  186.68,  414.58], ["M7",  186.68,  434.58], ["M7",  186.68,  454.58], ["M7",  186.68,  474.58],
+  ["M7",  186.68,  494.58], ["M7",  186.68,  514.58], ["M7",  186.68,  534.58], ["M7",  186.68,  554.58],
 ]
 
 # ============================================================================
