@@ -41,7 +41,13 @@ global_route -start_incremental
 if { $::env(ECO_MODE) eq "func" } {
   repair_design -slew_margin 10 -cap_margin 10
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+# The top is judged flat as well, where partition-to-bank hold read about
+# 8 ps worse than on the partition views (top-4), so it asks a wider margin.
+set hold_margin 5
+if { [info exists ::env(ECO_HOLD_MARGIN)] } {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 

@@ -139,12 +139,12 @@ $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/common/extract.tcl
 	ORFS_VARS=$(TOP_VARS) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/common/extract.tcl > $(TOP_LOGS)/$*_extract.log 2>&1
 
-$(TOP_BUILD)/5_3_eco.odb: STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(TOP_BUILD)/5_2_route.spef
+$(TOP_BUILD)/5_3_eco.odb: STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(TOP_BUILD)/5_2_route.spef ECO_HOLD_MARGIN=15
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1
 
 $(TOP_BUILD)/5_4_eco_shift.odb: STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_top_shift.sdc \
-                                            STAGE_SPEF=$(TOP_BUILD)/5_3_eco.spef
+                                            STAGE_SPEF=$(TOP_BUILD)/5_3_eco.spef ECO_HOLD_MARGIN=15
 $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl \
                                 constraints/rdi_top_shift.sdc $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_4_eco_shift.log 2>&1
