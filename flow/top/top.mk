@@ -126,7 +126,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 # ---- routing and outputs -------------------------------------------------------
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_4_eco_shift.odb \
   $(TOP_BUILD)/6_final.odb: \
-  STAGE_ENV = CLOCK_TREE_BUILT=1 LEVEL_RESULTS=$(TOP_RESULTS)
+  private STAGE_ENV = CLOCK_TREE_BUILT=1 LEVEL_RESULTS=$(TOP_RESULTS)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/global_route.tcl > $(TOP_LOGS)/5_1_grt.log 2>&1
@@ -139,11 +139,11 @@ $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/common/extract.tcl
 	ORFS_VARS=$(TOP_VARS) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/common/extract.tcl > $(TOP_LOGS)/$*_extract.log 2>&1
 
-$(TOP_BUILD)/5_3_eco.odb: STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(TOP_BUILD)/5_2_route.spef ECO_HOLD_MARGIN=15
+$(TOP_BUILD)/5_3_eco.odb: private STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(TOP_BUILD)/5_2_route.spef ECO_HOLD_MARGIN=15
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1
 
-$(TOP_BUILD)/5_4_eco_shift.odb: STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_top_shift.sdc \
+$(TOP_BUILD)/5_4_eco_shift.odb: private STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_top_shift.sdc \
                                             STAGE_SPEF=$(TOP_BUILD)/5_3_eco.spef ECO_HOLD_MARGIN=15
 $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl \
                                 constraints/rdi_top_shift.sdc $(TOP_COMMON)
