@@ -40,6 +40,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 if { $::env(ECO_MODE) eq "func" } {
   repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 5 -repair_tns 100
 }
 # The top is judged flat as well, where partition-to-bank hold read about
 # 8 ps worse than on the partition views (top-4), so it asks a wider margin.
@@ -47,7 +48,16 @@ set hold_margin 5
 if { [info exists ::env(ECO_HOLD_MARGIN)] } {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
+# The partition's west inputs are held by delay cells, which its hold
+# repair may take again here.
+set delay_cells [expr {[info exists ::env(ECO_DELAY_CELLS)] ? $::env(ECO_DELAY_CELLS) : {}}]
+if { [llength $delay_cells] > 0 } {
+  unset_dont_use $delay_cells
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+if { [llength $delay_cells] > 0 } {
+  set_dont_use $delay_cells
+}
 detailed_placement
 check_placement -verbose
 

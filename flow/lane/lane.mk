@@ -77,16 +77,18 @@ $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/common/detail_route.
 	$(LANE_OPENROAD) flow/common/detail_route.tcl > $(LANE_LOGS)/5_2_route.log 2>&1
 
 # Slew and hold repaired on extracted wiring, the functional mode first
+LANE_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 $(LANE_BUILD)/%.spef: $(LANE_BUILD)/%.odb flow/common/extract.tcl
 	ORFS_VARS=$(LANE_VARS) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
 	  openroad -no_init -no_splash -threads $(LANE_THREADS) -exit flow/common/extract.tcl > $(LANE_LOGS)/$*_extract.log 2>&1
 
-$(LANE_BUILD)/5_3_eco.odb: STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(LANE_BUILD)/5_2_route.spef
+$(LANE_BUILD)/5_3_eco.odb: STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(LANE_BUILD)/5_2_route.spef \
+                           ECO_DELAY_CELLS='$(LANE_DELAY_CELLS)'
 $(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_2_route.spef flow/common/eco.tcl $(LANE_COMMON)
 	$(LANE_OPENROAD) flow/common/eco.tcl > $(LANE_LOGS)/5_3_eco.log 2>&1
 
 $(LANE_BUILD)/5_4_eco_shift.odb: STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_lane_shift.sdc \
-                                             STAGE_SPEF=$(LANE_BUILD)/5_3_eco.spef
+                                             STAGE_SPEF=$(LANE_BUILD)/5_3_eco.spef ECO_DELAY_CELLS='$(LANE_DELAY_CELLS)'
 $(LANE_BUILD)/5_4_eco_shift.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/5_3_eco.spef flow/common/eco.tcl \
                                  constraints/rdi_lane_shift.sdc $(LANE_COMMON)
 	$(LANE_OPENROAD) flow/common/eco.tcl > $(LANE_LOGS)/5_4_eco_shift.log 2>&1
