@@ -104,7 +104,7 @@ s32           3.2 0.256 10.8 5.652         -4.492, -7.148    1.47%          1.38
 b16           1.6 0.256 10.8 2.712         -9.032, -10.088   2.86% probe    3.38% probe    partitions                   n/a
 s54           0.544 0.256 5.4 1.58         both -5.82        2.96% probe    n/a            banks                        n/a
 k5            3 x 0.544 a rail, 1.232      both -5.82        2.79% probe    2.78% probe    banks                        37.7 34.9 34.7%
-q4            4 x 0.544 a rail, 0.8        both -5.82        2.70% probe    2.71% probe    banks                        50.4 46.6 48.2%
+q4            4 x 0.544 a rail, 0.8        both -5.82        2.70%          2.71%          u_lines2.u_bank1             50.4 46.6 48.2%
 ============  ===========================  ================  =============  =============  ===========================  ================
 
 The s variants center each M7 pair on the partition pin centre (VSS at
@@ -121,7 +121,7 @@ k5 and q4 build a wide rail from 0.544 um straps, 3 or 4 of them for each
 rail, with the feed point on the strap nearest the partition centre. Their
 offsets were ``4.516 5.748 6.98`` (k5, pdngen dropped the two straps set
 0.072 um apart, so 3 were kept) and ``4.58 5.38 6.18 6.98`` (q4, spacing
-2.656). The probes read 2.70% to 2.79%. Such a bundle is joined only through
+2.656). They read 2.70% to 2.79% (q4 from sign-off, k5 by probe). Such a bundle is joined only through
 M6 under each point, so it does not come close to a solid strap of the same
 width.
 
@@ -158,13 +158,17 @@ variant, so the east bus tracks are kept.
 =========
 
 No DRC-legal, top-only M7 grid that was tried meets 2% at the 43.2 x
-47.25 um feed pitch. The best legal ones are q4 (2.70%, 2.71% probe) and
+47.25 um feed pitch. The best legal ones are q4 (2.70%, 2.71% from sign-off) and
 s054 (3.09%, 3.00% from sign-off). The centred pair (s054) is needed in
 every case, because it moves the partitions below the banks. Beyond that,
 2% needs a solid fed strap about 2.4 um wide (s24, 1.88% and 1.67% from
 sign-off), and M7 allows at most 0.64 um.
 
-Not run: the routing and DRC checks on any variant, a rebuilt top with the
-variant grid, and a sign-off run of the feed pitch of 20 um that the plan
-gives for the top, which the configuration adopted after this study began
-(ddaf095, 21.6 x 20 um, with M7 at 5.4 um).
+The plan gives the top a feed pitch of 20 um, and the configuration took
+21.6 x 20 um with M7 at 5.4 um after this study began (ddaf095). One run
+was made at that pitch. With the M7 pair centred as in s54 (0.544 0.256 5.4
+1.58, feed x moved by -5.82 um), sign-off read 1.13% on VDD and 1.11% on
+VSS (``build/ir_study/so_s54_plan``).
+
+Not run: the routing and DRC checks on any variant, and a rebuilt top with
+a variant grid.
