@@ -9,19 +9,56 @@ Purleywood-RDI integration notes
 1. Block
 ========
 
-Purleywood-RDI is delivered as one hard macro, ``rdi_top``, in ASAP7. It holds
-four copies of the hardened lane partition ``rdi_lane`` and twelve
-``fakeram7_64x256`` banks. The DSP carries two of these blocks, each serving
-four of its eight line lanes. The ports are listed in the *Purleywood-RDI
-interface*, section 1, and the pin edges and layers in the *Purleywood-RDI
-implementation plan*, section 3.4.
+Purleywood-RDI is delivered as one hard macro, ``rdi_top``, built in ASAP7 at
+1.0625 GHz (941 ps). It takes four 212.5 Gb/s line lanes on its west edge and
+delivers 850 Gb/s of deinterleaved symbols with their reliabilities on its
+east edge. The DSP carries two of these blocks, each serving four of its
+eight line lanes. The ports and their functions are listed in the
+*Purleywood-RDI interface*, section 1.
 
-2. Hand-off views
-=================
+Every measured figure in these notes names the run that produced it. The runs are
+recorded in ``runs/`` (top-4, lane-4, checks-top4, top-ir).
 
-The Makefile builds every view below for both levels from a clean checkout.
-The chip uses the views of the top. The partition views are needed only to
-rebuild the top or to time it flat.
+1.1 Outline and partitions
+--------------------------
+
+The die is 191.484 x 569.160 um (108,985 um²) with the core 1.08 um inside
+each edge. It holds four copies of the hardened lane partition ``rdi_lane``
+(71.064 x 98.820 um) stacked along the west edge behind a 15 um strip of port
+buffers, and twelve ``fakeram7_64x256`` banks in a column flush with the east
+core edge. Every copy is placed in ``R0`` from one set of views and with no
+parameter override, so ``EB_DEPTH`` is always the value set in ``rdi_pkg``.
+
+The following table gives the placement of the routed top of run top-4.
+
+===============================  =====================  =====================  ======
+Instances                        Origin (um)            Size (um)              Orient
+===============================  =====================  =====================  ======
+``u_lane0``                      16.128, 71.808         71.064 x 98.820        R0
+``u_lane1``                      16.128, 180.480        71.064 x 98.820        R0
+``u_lane2``                      16.128, 289.344        71.064 x 98.820        R0
+``u_lane3``                      16.128, 398.208        71.064 x 98.820        R0
+``u_lines<l>.u_bank<b>.u_ram``   157.154, 3.792 + 46.8  33.25 x 46.8           R0
+                                 (3l + b)
+===============================  =====================  =====================  ======
+
+The channels between the partitions are 9.852, 10.044 and 10.044 um (top-4),
+against a limit of 12 um. The banks of top-4 abut. The flow now places them
+0.432 um apart with the column centred in the core (commit 1ff4048), so the
+next top run moves the banks by up to 2.4 um and the east pins with them.
+
+Each copy takes the clock, reset and data ports of its own lane from the west
+edge, and chains ``scan_in[4l+3:4l]`` and ``scan_out[4l+3:4l]``. All copies
+share ``clk_core``, ``rst_core_n``, the marker-lock configuration and the test
+ports. Each takes ``frame_phase`` from a register of its own in the top and
+has its own deskew remainder and ``config_aligned``.
+
+1.2 Hand-off views
+------------------
+
+``make handoff`` copies the views below for both levels into
+``build/handoff`` with a manifest. The chip uses the views of the top. The
+partition views are needed only to rebuild the top or to time it flat.
 
 The following table lists the views.
 
@@ -34,7 +71,8 @@ LEF abstract  outline, pins and obstructions (M1 to M6 with supply pins on M6
               top)
 Liberty       one timing model for each corner below
 Netlist       final Verilog netlist with the scan chains stitched
-SPEF          parasitics from the single set of extraction rules of the kit
+SPEF          parasitics from the single set of extraction rules of the kit,
+              so the SS, TT and FF files are identical
 SDC           constraints for ``func`` and for ``shift``
 ============  ================================================================
 
@@ -48,71 +86,502 @@ TT      0.70 V  25 C         power and static drop
 FF      0.77 V  0 C          setup and hold
 ======  ======  ===========  ======================
 
-The banks come with an abstract layout and a model for the typical corner
-only, so every figure that rests on bank timing or layout is an estimate. The
-Gray-bus report and the results of the latency check are delivered with the
-views.
+The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
+is not part of the hand-off set. The banks come with an abstract layout and a
+model for the typical corner only, so every figure that rests on bank timing
+or layout is an estimate. The top is timed with the Liberty view of the
+partition, so the top's own slack leaves out the paths inside the partition.
+The flat timing check of the project covers both levels together.
 
-3. Partition placement
-======================
+2. Pin map
+==========
 
-``rdi_top`` instantiates ``rdi_lane`` four times, as ``u_lane0`` to
-``u_lane3``, from one set of views and with no parameter override, so that
-``EB_DEPTH`` is always the value set in ``rdi_pkg``. The copies are placed in
-``R0`` in a stack along the west edge, lane 0 in the south and lane 3 in the
-north, with channels of at most 12 um. Each copy takes the clock, reset and
-data ports of its own lane from the west edge, and chains
-``scan_in[4l+3:4l]`` and ``scan_out[4l+3:4l]``. All copies share ``clk_core``,
-``rst_core_n``, ``frame_phase``, the marker-lock configuration and the test
-ports, and each has its own deskew remainder and ``config_aligned``.
+Every signal pin is a rectangle on the die edge, 0.240 um deep, as wide as
+the minimum width of its layer (0.024 um on M4 and M5, 0.032 um on M6). The
+abstract obstructs M1 to M7 over the whole outline, so the chip reaches each
+pin from outside the outline on the pin's own layer and routes over the block
+only from M8 up.
 
-The top is timed with the Liberty view of the partition, so the top's own
-slack leaves out the paths inside the partition. The flat timing check of the
-project covers both levels together.
+The west pins of lane ``l`` are level with the partition pin that each feeds,
+on the same layer, so the west strip carries straight wires and port buffers
+only. The east pins of lane ``l`` lie level with its banks ``3l`` to ``3l+2``
+on M6 tracks clear of the M6 supply straps, symbol by symbol from the south.
+The north and south pins lie on M5 tracks clear of the M5 straps, over the top
+logic, except the partition scan ports, which sit under the partition stack.
 
-4. Clocks and resets
-====================
+The following table gives the signal pins of the top-4 abstract by edge and
+bus. It was written by ``scripts/pin_map.py`` from
+``build/handoff/rdi_top/rdi_top.lef`` (run top-4) with ``--split scan_in=16
+--split scan_out=16``. A span is measured along the edge from the die's
+south-west corner, in y on the west and east edges and in x on the north and
+south edges. The pitch is the median step between neighbouring pins of the
+row, with the smallest step in parentheses where it differs. A bus that is
+split across two layers has a row for each layer, and its bits are shared
+between the layers as the partition's pins are.
 
-The following table gives the clocks that the chip must deliver.
+=====  ===================  ====  =====  ==================  =================
+Edge   Port                 Pins  Layer  Span (um)           Pitch (um)
+=====  ===================  ====  =====  ==================  =================
+west   ``lane0_hard``       109   M4     72.876 to 165.324   0.480
+west   ``lane0_mdiff``      273   M6     73.040 to 169.424   0.256 (0.192 min)
+west   ``lane0_mdiff``      327   M4     73.116 to 169.548   0.240 (0.096 min)
+west   ``rst_lane0_n``      1     M4     121.116 to 121.116  --
+west   ``clk_lane0``        1     M6     121.232 to 121.232  --
+west   ``lane0_valid``      1     M4     121.356 to 121.356  --
+west   ``lane0_hard``       91    M6     121.488 to 169.168  0.512 (0.448 min)
+west   ``lane1_hard``       109   M4     181.548 to 273.996  0.480
+west   ``lane1_mdiff``      273   M6     181.712 to 278.096  0.256 (0.192 min)
+west   ``lane1_mdiff``      327   M4     181.788 to 278.220  0.240 (0.096 min)
+west   ``rst_lane1_n``      1     M4     229.788 to 229.788  --
+west   ``clk_lane1``        1     M6     229.904 to 229.904  --
+west   ``lane1_valid``      1     M4     230.028 to 230.028  --
+west   ``lane1_hard``       91    M6     230.160 to 277.840  0.512 (0.448 min)
+west   ``lane2_hard``       109   M4     290.412 to 382.860  0.480
+west   ``lane2_mdiff``      273   M6     290.576 to 386.960  0.256 (0.192 min)
+west   ``lane2_mdiff``      327   M4     290.652 to 387.084  0.240 (0.096 min)
+west   ``rst_lane2_n``      1     M4     338.652 to 338.652  --
+west   ``clk_lane2``        1     M6     338.768 to 338.768  --
+west   ``lane2_valid``      1     M4     338.892 to 338.892  --
+west   ``lane2_hard``       91    M6     339.024 to 386.704  0.512 (0.448 min)
+west   ``lane3_hard``       109   M4     399.276 to 491.724  0.480
+west   ``lane3_mdiff``      273   M6     399.440 to 495.824  0.256 (0.192 min)
+west   ``lane3_mdiff``      327   M4     399.516 to 495.948  0.240 (0.096 min)
+west   ``rst_lane3_n``      1     M4     447.516 to 447.516  --
+west   ``clk_lane3``        1     M6     447.632 to 447.632  --
+west   ``lane3_valid``      1     M4     447.756 to 447.756  --
+west   ``lane3_hard``       91    M6     447.888 to 495.568  0.512 (0.448 min)
+east   ``rs0_sym[199:0]``   200   M6     5.008 to 140.752    0.448 (0.384 min)
+east   ``rs0_rel[59:0]``    60    M6     10.384 to 142.992   0.448
+east   ``rs1_sym[199:0]``   200   M6     145.424 to 281.104  0.448 (0.384 min)
+east   ``rs1_rel[59:0]``    60    M6     150.736 to 283.344  0.448
+east   ``rs_valid[3:0]``    4     M6     283.792 to 285.008  0.384
+east   ``rs_frame``         1     M6     285.392 to 285.392  --
+east   ``rs2_sym[199:0]``   200   M6     285.840 to 421.520  0.448 (0.384 min)
+east   ``rs2_rel[59:0]``    60    M6     291.152 to 423.760  0.448
+east   ``rs3_sym[199:0]``   200   M6     426.192 to 561.936  0.448 (0.384 min)
+east   ``rs3_rel[59:0]``    60    M6     431.504 to 564.176  0.448 (0.384 min)
+north  ``reg_req``          1     M5     89.532 to 89.532    --
+north  ``reg_write``        1     M5     90.300 to 90.300    --
+north  ``reg_addr[11:0]``   12    M5     91.068 to 100.428   0.768 (0.720 min)
+north  ``reg_wdata[31:0]``  32    M5     101.196 to 127.212  0.768 (0.720 min)
+north  ``reg_ack``          1     M5     127.980 to 127.980  --
+north  ``reg_rdata[31:0]``  32    M5     128.700 to 154.812  0.768 (0.720 min)
+south  ``scan_in[15:0]``    16    M5     19.068 to 81.804    4.320 (3.744 min)
+south  ``scan_out[15:0]``   16    M5     20.988 to 84.252    4.320 (3.792 min)
+south  ``scan_in[19:16]``   4     M5     91.164 to 117.660   9.024 (8.448 min)
+south  ``scan_out[19:16]``  4     M5     95.628 to 122.172   9.024 (8.496 min)
+south  ``scan_en``          1     M5     126.636 to 126.636  --
+south  ``test_mode``        1     M5     130.620 to 130.620  --
+south  ``rst_core_n``       1     M5     135.132 to 135.132  --
+south  ``clk_core``         1     M5     139.644 to 139.644  --
+south  ``clk_scan``         1     M5     144.156 to 144.156  --
+south  ``clk_mgmt``         1     M5     148.668 to 148.668  --
+south  ``rst_mgmt_n``       1     M5     153.180 to 153.180  --
+=====  ===================  ====  =====  ==================  =================
 
-===============  ==========  ==========================  ============================================
-Clock            Frequency   Relation                    Requirement at the port
-===============  ==========  ==========================  ============================================
-``clk_lane<l>``  1.0625 GHz  frequency-locked to         phase wander at most one lane cycle (941 ps)
-                             ``clk_core``, arbitrary     either way from its value when the elastic
-                             phase                       buffer starts reading
-``clk_core``     1.0625 GHz  locked to the line          --
-                             reference
-``clk_mgmt``     100 MHz     asynchronous                --
-``clk_scan``     100 MHz     used only in ``shift``      --
-===============  ==========  ==========================  ============================================
+The abstract has 4,383 signal pins. The supply pins are given in section 5.
+
+3. Clocks
+=========
+
+3.1 Clock list
+--------------
+
+Every clock is defined on its own port under the port's name. Each clock root
+passes through an ``rdi_clock_mux`` in the level that owns its registers, and
+``test_mode`` high selects ``clk_scan``. The lane, core and management clocks
+are mutually asynchronous, and every path between them is bounded inside the
+block by a maximum delay of at most 700 ps.
+
+The following table lists the clocks.
+
+===============  ==========  ======  ======  =============================================
+Clock            Kind        Period  Mode    Requirement on the source
+===============  ==========  ======  ======  =============================================
+``clk_lane<l>``  functional  941 ps  func    frequency-locked to ``clk_core`` at any phase,
+                                             wander at most one lane cycle (941 ps) either
+                                             way from its phase when the elastic buffer
+                                             starts reading
+``clk_core``     functional  941 ps  func    none beyond the uncertainty below
+``clk_mgmt``     management  10 ns   func    asynchronous to every other clock
+``clk_scan``     scan        10 ns   shift   used only with ``test_mode`` high
+===============  ==========  ======  ======  =============================================
 
 The constraints take 28 ps of setup and 8 ps of hold uncertainty on every
 clock, which must cover the jitter of the sources. A lane whose phase wanders
-further than one cycle either way may slip. A slip is counted in ``SLIP_COUNT<l>``,
-and the lane is aligned again. A lane clock that is not frequency-locked to ``clk_core``
-slips over and over, because the elastic buffer has no full test.
+further than one cycle either way may slip. A slip is counted in
+``SLIP_COUNT<l>``, and the lane is aligned again. A lane clock that is not
+frequency-locked to ``clk_core`` slips over and over, because the elastic
+buffer has no full test.
+
+In each mode the constraints hold the clock ports that the multiplexers
+deselect at 0 (``clk_scan`` in ``func``, every other clock in ``shift``).
+The chip should hold them low in the same way, because a toggling
+deselected clock is not timed.
+
+3.2 Insertion and skew
+----------------------
+
+Insertion is counted from the clock port of ``rdi_top`` to every flip-flop
+and bank clock pin, partition registers included. Every port budget of
+section 4 counts from the mean arrival of the port's clock at the block's
+port registers, so the chip's tree must reach each clock pin earlier than the
+chip's own registers by that arrival.
+
+The following table gives the targets of the plan.
+
+===============  ==================  ======  =============================
+Clock            Insertion, at most  Skew    Port registers off their mean
+===============  ==================  ======  =============================
+``clk_core``     595 ps              100 ps  40 ps (east output registers)
+``clk_lane<l>``  350 ps              80 ps   40 ps (capture registers)
+``clk_mgmt``     --                  --      5% of 10 ns
+``clk_scan``     --                  --      5% of 10 ns
+===============  ==================  ======  =============================
+
+The following table gives the measured figures. The checks-top4 figures are
+late arrivals with the 5% derates from the flat clock report on the routed
+and extracted top-4 with lane-4 linked in. The top-4 tree-stage figures come
+from placement estimates. The top-4 sign-off figures come from sign-off's own
+extraction of the top with the partitions as views, and its mean arrival on
+``clk_core`` equals the mean of early and late arrival in the flat report.
+
+===============  =====================================  ============  ============  ======  ======================
+Clock            Measure                                SS            FF            Limit   Run
+===============  =====================================  ============  ============  ======  ======================
+``clk_core``     latest arrival, 20,858 sinks           480.4 ps      341.7 ps      595 ps  checks-top4
+``clk_core``     earliest arrival                       429.4 ps      304.8 ps      --      checks-top4
+``clk_core``     skew                                   51.1 ps       36.9 ps       100 ps  checks-top4
+``clk_core``     east output registers, range           436.0 to      306.1 to      --      checks-top4
+                                                        471.7 ps      335.8 ps
+``clk_core``     east output registers off their mean   25.0 ps       19.7 ps       40 ps   checks-top4
+``clk_core``     latest arrival, tree stage             579.6 ps      --            595 ps  top-4, tree stage
+``clk_core``     skew, tree stage                       43.1 ps       38.0 ps       100 ps  top-4, tree stage
+``clk_core``     mean arrival, top registers            417.3 ps      294.7 ps      --      top-4 sign-off
+``clk_core``     skew, top registers                    117.1 ps      --            100 ps  top-4 sign-off, open
+``clk_lane<l>``  latest arrival, 3,079 sinks a lane     227.0 ps      143.7 ps      350 ps  checks-top4
+``clk_lane<l>``  earliest arrival                       204.1 ps      125.9 ps      --      checks-top4
+``clk_lane<l>``  skew                                   21.8 ps       17.3 ps       80 ps   checks-top4
+``clk_lane<l>``  capture registers, range               204.1 to      127.0 to      --      checks-top4
+                                                        220.2 ps      137.7 ps
+``clk_lane<l>``  capture registers off their mean       8.8 ps        5.9 ps        40 ps   checks-top4
+``clk_mgmt``     mean arrival, register block           323.6 ps      236.9 ps      --      top-4 sign-off
+``clk_scan``     mean arrival, top registers (shift)    425.5 ps      299.1 ps      --      top-4 sign-off
+===============  =====================================  ============  ============  ======  ======================
+
+The lane figures are the worst of the four lanes, which lie within 1.2 ps of
+each other. The late spread of the 6,418 top registers on ``clk_core`` in the
+flat report is 42.3 ps at SS, and a figure near the sign-off skew of
+117.1 ps appears there only when the latest late arrival is set against the
+earliest early one (checks-top4). Which measure sign-off takes was not read.
+The clock report has no TT corner, and sign-off reports no figure for the
+lane clock pins of the top.
+
+4. Port budgets
+===============
+
+Each budget is the delay allowed outside the block, counted from the mean
+arrival of the port's clock at the block's own port registers. An input
+budget is the time from that clock edge to the data at the pin, and an output
+budget the time from the pin to the capturing register outside, setup
+included. The minimum delay outside is 0 on every port. Every input, the
+clocks included, is taken as driven by a ``BUFx2_ASAP7_75t_R``. The figures
+are those of ``constraints/rdi_top_func.sdc`` and
+``constraints/rdi_top_shift.sdc``, and sign-off holds the same figures as
+``[[timing.port]]`` entries in ``signoff/rdi_top.limits.toml`` and
+``signoff/rdi_top.toml``.
+
+4.1 Functional mode
+-------------------
+
+The following table gives the budgets in ``func`` and what they leave inside
+the block after the setup uncertainty.
+
+==========  ============================  ===  ===============  =======  =====  ========================
+Interface   Ports                         Dir  Clock            Outside  Load   Left inside the block
+==========  ============================  ===  ===============  =======  =====  ========================
+West        ``lane<l>_valid``,            in   ``clk_lane<l>``  376 ps   --     941 - 376 - 28 = 537 ps
+            ``lane<l>_hard``,
+            ``lane<l>_mdiff``
+East        ``rs<l>_sym``,                out  ``clk_core``     470 ps   10 fF  941 - 470 - 28 = 443 ps
+            ``rs<l>_rel``,
+            ``rs_valid``, ``rs_frame``
+Register    ``reg_req``, ``reg_write``,   in   ``clk_mgmt``     4 ns     --     10 - 4 - 0.028 = 5.97 ns
+            ``reg_addr``, ``reg_wdata``
+Register    ``reg_ack``, ``reg_rdata``    out  ``clk_mgmt``     4 ns     4 fF   10 - 4 - 0.028 = 5.97 ns
+Scan        ``scan_in``                   in   chain clock      100 ps   --     941 - 100 - 28 = 813 ps
+Scan        ``scan_out``                  out  chain clock      100 ps   4 fF   941 - 100 - 28 = 813 ps
+==========  ============================  ===  ===============  =======  =====  ========================
+
+The 537 ps on the west side cover the port buffers in the west strip and the
+wire to the capture registers, which have no logic ahead of them. The 443 ps
+on the east side cover the clock-to-output of the output registers and the
+wire across the bank column on M6. The chain clock of each scan port is given
+in section 6. Chain 19 runs on ``clk_mgmt``, so its 100 ps leave 9.87 ns
+inside.
+
+4.2 Shift mode
+--------------
+
+In ``shift`` every data port is timed against ``clk_scan``. The following
+table gives the budgets.
+
+==========  ============================  ===  ============  =======  =====
+Interface   Ports                         Dir  Clock         Outside  Load
+==========  ============================  ===  ============  =======  =====
+West        ``lane<l>_*``                 in   ``clk_scan``  4 ns     --
+Register    ``reg_req``, ``reg_write``,   in   ``clk_scan``  4 ns     --
+            ``reg_addr``, ``reg_wdata``
+Scan        ``scan_en``, ``scan_in``      in   ``clk_scan``  4 ns     --
+East        ``rs<l>_sym``,                out  ``clk_scan``  4 ns     10 fF
+            ``rs<l>_rel``,
+            ``rs_valid``, ``rs_frame``
+Register    ``reg_ack``, ``reg_rdata``    out  ``clk_scan``  4 ns     4 fF
+Scan        ``scan_out``                  out  ``clk_scan``  4 ns     4 fF
+==========  ============================  ===  ============  =======  =====
+
+Each of these budgets leaves 10 - 4 - 0.028 = 5.97 ns inside the block.
+
+4.3 Static ports and resets
+---------------------------
+
+The following table gives the ports that carry no budget against a clock.
+
+=============  ==============================================================
+Port           Constraint
+=============  ==============================================================
+``test_mode``  held at 0 in ``func`` and at 1 in ``shift``
+``scan_en``    held at 0 in ``func``, timed as a data input in ``shift``
+resets         ``rst_lane<l>_n``, ``rst_core_n`` and ``rst_mgmt_n`` are
+               asynchronous, with at most 700 ps from the port to every
+               synchroniser clear pin in both modes, no input delay and no
+               hold check
+=============  ==============================================================
+
+The chip's reset wiring needs no timing against any clock of the block,
+because release is synchronised inside in every domain that uses it.
+
+5. Power
+========
+
+5.1 Supplies and grid
+---------------------
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``, at 0.70 V
+typical. Each level carries its own grid, and the two join where the top's M7
+straps cross the partition's M6 supply pins. The top's supply pins are its M7
+straps, which run the full core height (y = 1.071 to 568.089 um), VSS first
+and VDD 0.8 um east of it.
+
+The following table gives the grid by level and layer. Widths, spacings
+between the VDD and VSS strap of a pair, pitches and offsets are in um, and
+offsets count from the core edge to the centre of the first strap.
+
+=========  ======  ==========  =====  =======  =====  ======  ===========================
+Level      Layer   Direction   Width  Spacing  Pitch  Offset  Use
+=========  ======  ==========  =====  =======  =====  ======  ===========================
+Partition  M1, M2  horizontal  0.018  --       0.54   0       cell rails
+Partition  M5      vertical    0.120  0.072    5.4    0.300   straps
+Partition  M6      horizontal  0.288  0.096    5.4    0.513   straps, the supply pins
+Top        M1, M2  horizontal  0.018  --       0.54   0       cell rails in the top's rows
+Top        M5      vertical    0.120  0.072    5.4    0.300   straps over the top logic and
+                                                              the banks, joining each bank's
+                                                              M4 stripes
+Top        M6      horizontal  0.288  0.096    5.4    0.513   straps over the top logic and
+                                                              the bank column, between the
+                                                              east-bus tracks
+Top        M7      vertical    0.544  0.256    5.4    2.0     straps over the whole die,
+                                                              the supply pins
+=========  ======  ==========  =====  =======  =====  ======  ===========================
+
+The M7 pitch is that of ``flow/top/config.mk`` since commit 1ff4048. The
+top-4 abstract was built at 10.8 um and has 18 straps a rail, VSS at
+x = 3.080 + 10.8k um and VDD at x = 3.880 + 10.8k um. At 5.4 um the same
+offset gives 35 straps a rail (VSS at x = 3.080 + 5.4k um), and no abstract
+has been written at that pitch yet.
+
+5.2 Feed points
+---------------
+
+The chip grid must feed the block from above onto its M7 straps at no fewer
+points than the sign-off configuration uses, because the static drop of
+section 5.4 assumes them. These are one point a rail on every fourth M7
+strap, 21.6 um across, at every 20 um up. They are written by
+``scripts/power_sources.py`` into the ``[power]`` section of
+``signoff/rdi_top.toml``.
+
+The following table gives the points.
+
+=====  ===================  ============================  ======
+Rail   x (um)               y (um)                        Points
+=====  ===================  ============================  ======
+VSS    13.88 + 21.6k,       14.58 + 20j, j = 0 to 27      252
+       k = 0 to 8
+VDD    14.68 + 21.6k,       14.58 + 20j, j = 0 to 27      252
+       k = 0 to 8
+=====  ===================  ============================  ======
+
+The points lie on every second strap of the top-4 grid as well, so the same
+list serves both M7 pitches. Sign-off takes each point as a square as wide
+as the strap, so the chip's via stack onto the strap at each point should
+cover the strap's width.
+
+5.3 Static drop budget
+----------------------
+
+The static drop limit is 3% of the supply on each rail, shared between the
+levels because their drops add. The following table gives the budget at the
+typical supply.
+
+=========  ===========  ========  ====================================
+Level      Static drop  At 0.7 V  Fed from
+=========  ===========  ========  ====================================
+Partition  1%           7 mV      its M6 supply pins
+Top        2%           14 mV     the feed points of section 5.2
+Total      3%           21 mV
+=========  ===========  ========  ====================================
+
+Each bank is taken at 5 mW at full rate, 60 mW for the column. The power of
+the logic is taken from the sign-off workload, in which the whole block drew
+210.3 mW (top-4 sign-off) and one partition 22.2 mW (lane-4).
+
+5.4 Measured drop
+-----------------
+
+The following table gives the static drop read by sign-off's ``ir`` check.
+Rows with the grid replaced rest on the routed top-4 database with its supply
+wiring removed and rebuilt with the commands of ``flow/top/pdn.tcl`` and the
+M7 stripe shown. Signal wiring was left in place, so shorts between the new
+straps and signal wires were not counted, and no such grid has been routed
+or checked for DRC in a built top.
+
+=========  ========  ===========  =====================  ======  ======  ===============================
+Level      Grid      M7 pitch,    Feed points (um)       VDD     VSS     Run
+                     offset (um)
+=========  ========  ===========  =====================  ======  ======  ===============================
+Partition  as built  --           its M6 pins            0.49%   --      lane-4
+Top        as built  10.8, 2.0    43.2 x 47.25, none     7.64%   7.78%   top-4 sign-off
+                                  over the bank column
+Top        as built  10.8, 2.0    43.2 x 47.25           5.40%   5.01%   top-4, ``--only ir``
+Top        replaced  5.4, 2.0     43.2 x 47.25           4.95%   4.57%   top-ir, p54
+Top        as built  10.8, 2.0    21.6 x 20              2.01%   1.93%   ``--only ir`` with the points
+                                                                         of ddaf095, no run record
+Top        replaced  5.4, 2.0     21.6 x 20              1.94%   1.84%   top-ir method, commit ddaf095
+Top        replaced  5.4, 1.58    21.6 x 20              1.13%   1.11%   top-ir, s54 at the plan's pitch
+=========  ========  ===========  =====================  ======  ======  ===============================
+
+With the flow's grid (M7 at 5.4 um, offset 2.0 um) and the plan's feed
+points, the top reads 1.94% on VDD against its 2%, and with the partition's
+0.49% the block comes to 2.43% of its 3%. The partition figure is sign-off's
+worst rail. The offset of 1.58 um in the last row centres the M7 pair on the
+partition pin centres, and it is not the flow's setting.
+
+6. Scan
+=======
+
+6.1 Chains
+----------
+
+In ``shift`` every flip-flop except those of the synchronisers is on one of
+20 chains, from ``scan_in[c]`` to ``scan_out[c]``. Each chain holds the
+flip-flops of one functional clock, which is its chain clock in ``func``. The
+kit's scan flip-flop has only a QN output, so a chain with an odd number of
+flip-flops returns its stream inverted.
+
+The following table gives the chains.
+
+==========  =============  ===============  ======  ========  ===========================
+Chain       Level          Chain clock      Length  Polarity  Run
+==========  =============  ===============  ======  ========  ===========================
+``4l``      ``u_lane<l>``  ``clk_lane<l>``  1,535   inverted  lane-4, ``scan-flush-lane``
+``4l+1``    ``u_lane<l>``  ``clk_lane<l>``  1,534   true      lane-4, ``scan-flush-lane``
+``4l+2``    ``u_lane<l>``  ``clk_core``     1,795   inverted  lane-4, ``scan-flush-lane``
+``4l+3``    ``u_lane<l>``  ``clk_core``     1,794   true      lane-4, ``scan-flush-lane``
+16          top            ``clk_core``     2,137   inverted  placed top at 4ad5b5e
+17          top            ``clk_core``     2,137   inverted  placed top at 4ad5b5e
+18          top            ``clk_core``     2,136   true      placed top at 4ad5b5e
+19          top            ``clk_mgmt``     113     inverted  placed top at 4ad5b5e
+==========  =============  ===============  ======  ========  ===========================
+
+The partition lengths were measured by the scan flush on the signed-off
+lane-4 netlist, and apply to every copy. The top lengths were measured on a
+placed top at commit 4ad5b5e (``tb/scan/scan_flush.rst``, section 6.2). The
+chain listing of top-4 was not read and its routed netlist has not been
+flushed, so the lengths of chains 16 to 19 in the hand-off netlist are not
+established here. The longest chain sets the load time, 2,137 cycles of
+``clk_scan`` or 21.4 us.
+
+The flip-flops of every ``rdi_sync`` and ``rdi_reset_sync`` are kept off the
+chains, 28 in each partition and 16 in the top.
+
+6.2 Scan control
+----------------
+
+The following table gives the state of the test ports in each mode.
+
+=============  =======  ==============================================
+Port           func     shift
+=============  =======  ==============================================
+``test_mode``  0        1, selects ``clk_scan`` in every multiplexer and
+                        holds every reset synchroniser output inactive
+``scan_en``    0        1 to shift, 0 to capture
+``clk_scan``   low      10 ns
+other clocks   running  low
+resets         in use   high
+=============  =======  ==============================================
+
+The scan flush shifts with ``scan_in`` changed on the falling edge of
+``clk_scan``. Capture through the functional logic and the shift path's
+timing in the routed top have not been simulated. Shift timing at sign-off
+is open (section 9).
+
+7. Resets
+=========
 
 Every reset is asynchronous and active low, and it is synchronised inside the
-block in every domain that uses it. The following table gives the minimum
-length of each reset and the clocks that must run while it is low. A shorter
-reset has no specified effect.
+block in every domain that uses it. Assertion reaches the functional logic on
+the second or third edge of each clock after the port falls, and release on
+the fourth or fifth edge after it rises.
 
-=================  ==================================  ====================================
-Reset              Minimum low time                    Clocks that must run
-=================  ==================================  ====================================
-``rst_lane<l>_n``  4 cycles of ``clk_lane<l>`` and of  ``clk_lane<l>``, ``clk_core``
+The following table gives the minimum low time of each reset and the clocks
+that must run while it is low. A shorter reset has no specified effect.
+
+=================  =====================================  ========  ====================================
+Reset              Minimum low time                       At least  Clocks that must run
+=================  =====================================  ========  ====================================
+``rst_lane<l>_n``  4 cycles of ``clk_lane<l>`` and of     3.764 ns  ``clk_lane<l>``, ``clk_core``
                    ``clk_core``
-``rst_core_n``     4 cycles of ``clk_core`` and of     ``clk_core``, every ``clk_lane<l>``
-                   each ``clk_lane<l>``
-``rst_mgmt_n``     4 cycles of ``clk_mgmt``            ``clk_mgmt``
-=================  ==================================  ====================================
+``rst_core_n``     4 cycles of ``clk_core`` and of each   3.764 ns  ``clk_core``, every ``clk_lane<l>``
+                   ``clk_lane<l>``
+``rst_mgmt_n``     4 cycles of ``clk_mgmt``               40 ns     ``clk_mgmt``
+=================  =====================================  ========  ====================================
 
-Every reset must be applied once after power-up with its clocks running.
-``test_mode`` is static, low in ``func`` and high in ``shift``.
+Every reset must be applied once after power-up with its clocks running. The
+following sequence brings the block up.
 
-5. Register port
+1. Start ``clk_mgmt``, ``clk_core`` and every ``clk_lane<l>`` with
+   ``test_mode`` low and every reset low, and hold the resets for at least
+   their minimum.
+2. Release ``rst_mgmt_n``. The register port acknowledges from the fourth or
+   fifth ``clk_mgmt`` edge after the release.
+3. Release ``rst_core_n``. The register block sends the configuration to the
+   core, and core-side registers acknowledge once it has arrived.
+4. Write the configuration of section 8.2.
+5. Release each ``rst_lane<l>_n``. The lane fetches its configuration from
+   the core before marker search starts.
+6. Send traffic on all four lanes. The first alignment waits for the hold-off
+   of 128 core cycles after the core reset and for every lane to be locked.
+
+A later ``rst_lane<l>_n`` alone stops lane ``l`` and drops ``rs_valid[l]``
+without disturbing the other lanes. A later ``rst_core_n`` clears every core
+register of both levels and forces a first alignment. A later ``rst_mgmt_n``
+returns the configuration to its defaults, which are then sent to the core.
+
+8. Configuration
 ================
+
+8.1 Register port
+-----------------
 
 The register port is a request and acknowledge interface on ``clk_mgmt`` with
 a 12-bit byte address and 32-bit data. Its rules are given in the
@@ -135,46 +604,85 @@ There is no time-out, so a requester that accesses a core-side register while
 ``rst_core_n`` is held low waits until the core is released and has its
 configuration.
 
-6. Port budgets
-===============
+8.2 Registers to program
+------------------------
 
-Each port budget counts from the mean arrival of the port's clock at the
-block's port registers. The minimum delay outside is 0 on every port.
+The block runs from its defaults, so only a line whose marker period or lock
+counts differ from them needs writes. These must be made before the lanes
+carry traffic, because a change of ``MARKER_PERIOD`` while lanes are aligned
+is not hitless. A configuration write is acknowledged once a transfer that
+started after it has delivered the value to the core.
 
-The following table gives the budgets and what they leave inside the block
-after the setup uncertainty.
+The following table gives the accesses of step 4 of section 7, in order.
 
-=============  ===============  =============  ======================  ========================
-Ports          Clock            Delay outside  Drive or load           Left inside the block
-=============  ===============  =============  ======================  ========================
-``lane*`` in   ``clk_lane<l>``  376 ps         ``BUFx2_ASAP7_75t_R``   941 - 376 - 28 = 537 ps
-``rs*`` out    ``clk_core``     470 ps         10 fF                   941 - 470 - 28 = 443 ps
-``reg_*`` in   ``clk_mgmt``     4 ns           ``BUFx2_ASAP7_75t_R``   10 - 4 - 0.028 = 5.97 ns
-``reg_*`` out  ``clk_mgmt``     4 ns           4 fF                    10 - 4 - 0.028 = 5.97 ns
-=============  ===============  =============  ======================  ========================
+=====  ===================  ======  ==============================================  ==========
+Order  Register             Offset  Value                                           Default
+=====  ===================  ======  ==============================================  ==========
+1      ``ID``, read         0x000   must read 0x52444931                            --
+2      ``MARKER_PERIOD``    0x010   marker period ``P`` of the line in lane         1024
+                                    cycles, 128 to 4095
+3      ``LOCK_CONFIG``      0x014   ``LOCK_GOOD`` in 1:0 (markers to lock, less     0x21
+                                    one), ``LOCK_BAD`` in 5:4 (missed markers to
+                                    lose lock, less one)
+=====  ===================  ======  ==============================================  ==========
 
-The 537 ps on the west side cover the port buffers in the west strip and the
-wire to the capture registers, which have no logic ahead of them. The 443 ps
-on the east side cover the clock-to-output of the output registers and the
-wire across the bank column on M6.
+Once traffic runs, ``STATUS`` (0x024) shows the locked lanes in bits 3:0, the
+running read sides in 7:4 and the aligned lanes in 11:8, and bit 12 is set by
+a failed alignment. ``DESKEW<l>`` gives the deskew chosen for each lane. The
+counters ``DESKEW_ERRORS``, ``SLIP_COUNT<l>`` and ``LOCK_LOSS<l>`` start at 0
+after a core reset and are cleared by a write of any value. A write of 1 to
+``CONTROL.REALIGN`` (0x020) forces a new first alignment, for example after
+a change of ``MARKER_PERIOD``.
 
-7. Physical integration
-=======================
+The lanes must reach the block within 32 core cycles of each other at their
+markers. A first alignment with a wider spread raises the deskew error and
+is tried again at the next set of markers.
 
-The first-cut outline is about 200 um by 600 um. It is replaced at RTL freeze
-by an outline derived from the measured cell areas, and the LEF abstract
-carries the frozen one. The block routes on M1 to M7, so the chip routes over
-it only from M8 up.
+9. Known limits and open rows
+=============================
 
-The supplies are ``VDD`` and ``VSS`` on the M7 straps of the top. The chip
-grid must feed them at points no more than 20 um apart in both directions,
-because the static drop budget of the block, 3% of the supply on each rail,
-assumes sources at that pitch. Each bank is taken at 5 mW at full rate.
+``rdi_lane`` is signed off (lane-4, SIGNOFF PASS). ``rdi_top`` is not. Its
+first full sign-off run on top-4 ended SIGNOFF FAIL on routing, static IR
+drop and clock slew, with slack open on three rows of ``signoff/pending``.
+The hand-off set in ``build/handoff`` was written at commit bfadb50 from the
+layouts of lane-4 and top-4, from a tree with 5 tracked files changed, and
+carries that status. The flow has since changed the bank spacing, the M7
+pitch, the timing of ``scan_en`` and the hold and slew repair (commits
+1ff4048 to 6800a05), and no top has been built with these changes yet.
 
-8. Sign-off status
-==================
+The following table lists every open item with its last figure.
 
-The sign-off status of each level is kept in the README and in
-``signoff/pending``, which lists every target not yet met with its best figure
-and its cause. Views delivered before every level has passed sign-off come
-from the best routed database and carry that status.
+==============================  ====================================  ====================  ==================================
+Item                            Figure                                Run                   State
+==============================  ====================================  ====================  ==================================
+Lane-pin hold, ``func``         -108.1 ps SS, -86.0 ps FF on 3,204    top-4 sign-off        open (R29), HB delay cells in the
+                                to 3,782 endpoints                                          partition's hold repair
+                                                                                            (``runs/r29_study.rst``)
+Lane-pin hold, flat             +61.5 ps SS, +22.3 ps FF              checks-top4           met flat, difference from the
+                                                                                            views not traced
+``scan_en`` setup, ``shift``    -2.25 ns SS                           top-4 sign-off        open, flow now times ``scan_en``
+Hold, ``shift``                 -93.9 ps SS, -79.6 ps FF on up to     top-4 sign-off        open, ECO rounds not run in top-4
+                                3,280 endpoints
+Bank hold, ``func``, flat       -20.5 ps FF on 1,126 endpoints        checks-top4           open, not in sign-off's list
+Routing                         11 M4 spacing markers at abutting     top-4 sign-off        open, banks now 0.432 um apart
+                                banks
+Clock slew                      63.0 ps at TT against 60 ps, one pin  top-4 sign-off        open, tree stage now repairs slew
+Clock skew, top registers       117.1 ps against 100 ps               top-4 sign-off        open, late spread 42.3 ps flat
+                                                                                            (checks-top4)
+Static drop, top                5.40% VDD, 5.01% VSS against 2%       top-4, ``--only ir``  pending row, 1.94% and 1.84% with
+                                                                                            the grid replaced (section 5.4)
+Top built end to end            ECO rounds not run, fill and          top-4                 open, ``make top-gds`` in full
+                                stream-out run by hand
+Scan flush, routed top          not run                               --                    open
+Four-state and latency checks   not yet run by ``make signoff``       --                    open
+Bank timing                     typical model only                    --                    every bank figure an estimate
+==============================  ====================================  ====================  ==================================
+
+The project's flat checks (clock report, Gray-bus report, flat timing, cell
+mix and bank read check) have run on the routed top-4 with lane-4 linked in
+(checks-top4). The Gray-bus report, the clock report, the cell mix (8.6% SLVT
+against 28%) and the bank read check passed there, and flat timing failed as
+the table gives.
+
+The interface, section 5, lists the cases where two requests meet. Where it
+gives two possible outcomes, the chip's software must accept either.
