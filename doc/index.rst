@@ -19,7 +19,10 @@ Document                                             Contents
                                                      seen at the ports, requests that meet
 `Implementation plan <plan.rst>`_                    levels, clocking, floorplan, power grid,
                                                      crossings, scan, the project's own checks
-`Integration notes <integration.rst>`_               hand-off views, clock and reset
-                                                     requirements, port budgets, status
+`Integration notes <integration.rst>`_               pin map, clocks, port budgets, power
+                                                     hook-up, scan, resets, configuration,
+                                                     open items
+`Constraints <constraints.rst>`_                     clocks, budgets and exceptions of both
+                                                     levels and modes
 `Design review <design_review.rst>`_                 review findings, fixes and covering runs
 ===================================================  =========================================
