@@ -193,8 +193,11 @@ reset.
 
 The following table gives the outcome wherever two requests can meet on one
 address or resource. Where the order is free, the testbench must accept either
-order. A row that is not yet fixed is open in the design review under the row
-named.
+order. The Rule column gives the section that fixes each outcome, in this
+document or in the specification, and the design review row where one applies.
+The entry "stated here" marks a rule that only this table gives. Every row is
+fixed, except a lowered lock count in the row on a configuration change, for
+which the specification gives no rule yet.
 
 +----------------------------+----------------------------------------------------------------+--------------------+
 | Requests that meet         | Outcome                                                        | Rule               |
@@ -209,17 +212,24 @@ named.
 | Counter event on a         | The counter stays at 0xFFFF.                                   | section 3.2        |
 | saturated counter          |                                                                |                    |
 +----------------------------+----------------------------------------------------------------+--------------------+
-| Counter read and counter   | Not yet fixed. The read returns the value before or after the  | review R23         |
-| event in one core cycle    | event, and the testbench must accept either.                   |                    |
+| Counter read and counter   | The read returns the counter's value from before the event of  | specification 7.4, |
+| event in one core cycle    | that cycle.                                                    | review R23         |
 +----------------------------+----------------------------------------------------------------+--------------------+
 | Configuration write and a  | The register reads back the new value at once. The transfer in | section 3.2        |
 | management-to-core         | progress carries the old value, and the write is acknowledged  |                    |
 | transfer in progress       | when a transfer that started after it has delivered the new    |                    |
 |                            | value.                                                         |                    |
 +----------------------------+----------------------------------------------------------------+--------------------+
-| Configuration change and a | Each lane uses the new values within one core-to-lane transfer | specification 5.3, |
-| locked or aligned lane     | after the core has them. What a changed period or lock count   | review R15         |
-|                            | does to a lane that is locked or aligned is not yet fixed.     |                    |
+| Configuration change and a | Each lane uses the new values within one core-to-lane transfer | specification 5.2, |
+| locked or aligned lane     | after the core has them. A new ``MARKER_PERIOD`` takes effect  | 5.3 and 6.7,       |
+|                            | in a lane at its next expected marker cycle, and the period in | review R15         |
+|                            | progress ends at its old length. The deskew counter wraps to 0 |                    |
+|                            | at the first cycle in which it is at or above the new          |                    |
+|                            | ``P - 1``. A change of period while lanes are aligned is not   |                    |
+|                            | hitless, and a lane whose markers then arrive away from their  |                    |
+|                            | expected count loses its alignment and realigns. What a        |                    |
+|                            | ``LOCK_GOOD`` or ``LOCK_BAD`` lowered below a count in         |                    |
+|                            | progress does is not yet given.                                |                    |
 +----------------------------+----------------------------------------------------------------+--------------------+
 | Core reset and a pending   | No acknowledge while the core is in reset or waiting for its   | specification 2.3  |
 | access to a core-side      | configuration. The access is then performed and acknowledged.  | and 7.4, review    |
@@ -252,31 +262,35 @@ named.
 |                            | then. After a core reset a core-side access is acknowledged    |                    |
 |                            | once the configuration has arrived.                            |                    |
 +----------------------------+----------------------------------------------------------------+--------------------+
-| ``REALIGN`` and an         | Every lane loses its alignment as at a deskew error, with no   | specification 6.7, |
-| alignment                  | count, and the next alignment is a first alignment. A          | review R22         |
-|                            | ``REALIGN`` in the cycle of a lane's alignment, or while a     |                    |
-|                            | first-alignment set is recorded, is not yet fixed.             |                    |
+| ``REALIGN`` and an         | Every lane loses its alignment and starts its hold-off as at a | specification 6.7, |
+| alignment                  | deskew error, but nothing is counted and the deskew error bit  | review R22         |
+|                            | is left as it is. The next alignment is a first alignment.     |                    |
+|                            | ``REALIGN`` wins over an alignment decided in its cycle, and   |                    |
+|                            | that lane ends unaligned. A first-alignment set being recorded |                    |
+|                            | is discarded, and recording starts again when all four lanes   |                    |
+|                            | are ready.                                                     |                    |
 +----------------------------+----------------------------------------------------------------+--------------------+
 | Markers of two lanes in    | Each marker is handled in that cycle, and the order between    | specification 6.7, |
 | one cycle at deskew        | lanes is free. At a first alignment both record the same       | review R21         |
 | control                    | count. When running, a lane needing a deskew over 36 removes   |                    |
 |                            | every lane's alignment, including one that the other marker    |                    |
-|                            | would have aligned. Whether ``DESKEW_ERRORS`` adds 1 or 2 is   |                    |
-|                            | not yet fixed.                                                 |                    |
+|                            | would have aligned. At most one deskew error is counted in a   |                    |
+|                            | cycle, and ``DESKEW_ERRORS`` adds 1.                           |                    |
 +----------------------------+----------------------------------------------------------------+--------------------+
 | Lane reset and a           | The lane copy becomes invalid and the lane's acknowledge       | specification 5.3  |
 | core-to-lane transfer      | falls. The core side is not reset and carries on. The first    |                    |
 |                            | transfer completed after the lane leaves reset loads the copy, |                    |
 |                            | and marker search waits until then.                            |                    |
 +----------------------------+----------------------------------------------------------------+--------------------+
-| Lane reset and traffic     | Lane ``l`` stops and ``rs_valid[l]`` falls. The other lanes,   | specification 2.3, |
-|                            | the banks and the register block are not disturbed.            | review R20         |
-|                            | ``SLIP_COUNT<l>`` and ``LOCK_LOSS<l>`` may each count one.     |                    |
+| Lane reset and traffic     | Lane ``l`` stops and ``rs_valid[l]`` falls. The other lanes,   | section 3.2,       |
+|                            | the banks and the register block are not disturbed. Neither    | specification 2.3  |
+|                            | ``SLIP_COUNT<l>`` nor ``LOCK_LOSS<l>`` counts.                 | and 5.4, review    |
+|                            |                                                                | R20                |
 +----------------------------+----------------------------------------------------------------+--------------------+
-| Slip of an aligned lane    | ``status_slip`` pulses, ``SLIP_COUNT<l>`` counts one, the lane | specification 5.4  |
-|                            | stops being ready, loses its alignment and starts its          | and 6.7, review    |
-|                            | hold-off, and ``rs_valid[l]`` falls. Whether ``LOCK_LOSS<l>``  | R20                |
-|                            | counts is not yet fixed.                                       |                    |
+| Slip of an aligned lane    | ``status_slip`` pulses, ``SLIP_COUNT<l>`` counts one, the lane | section 3.2,       |
+|                            | stops being ready, loses its alignment and starts its          | specification 5.4  |
+|                            | hold-off, and ``rs_valid[l]`` falls. ``LOCK_LOSS<l>`` does not | and 6.7, review    |
+|                            | count.                                                         | R20                |
 +----------------------------+----------------------------------------------------------------+--------------------+
 | Bank accesses of one lane  | No bank is accessed twice in one cycle at any deskew, because  | specification 6.3  |
 |                            | every access keeps its slot.                                   |                    |
