@@ -259,18 +259,14 @@ the crossing check of sign-off as well.
 |      | rule that each bank's controller sits within   |          | of the top rises from 6,374 (top-2) to     |                      |
 |      | 20 um of its pins.                             |          | 6,539.                                     |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
-| R29  | Partition views written from the routed        | serious  | Open. With the inputs timed against the    | top sign-off, hold   |
-|      | partition carry its lane tree, 103 to 121 ps   |          | partition pin, hold repair with buffers    | in func at FF; r29   |
-|      | at the fast corner. The top has no register on |          | alone stopped at 4,751 cells. With the HB  | study                |
-|      | a lane clock, so its port budget for the lane  |          | delay cells freed for that repair it       |                      |
-|      | inputs counts from the clock at its port, and  |          | closed with 3,288 cells and left 40 ps of  |                      |
-|      | 3,200 inputs reach the partition pins about    |          | west setup at the slow corner, and an      |                      |
-|      | 100 ps before the capture registers' clock     |          | early capture branch saved 424 more but    |                      |
-|      | (top clock-tree trial on lane-3 views).        |          | used the lane skew target                  |                      |
-|      |                                                |          | (runs/r29_study.rst, placement estimates). |                      |
-|      |                                                |          | The HB repair is the fix to take. Until    |                      |
-|      |                                                |          | then the top's flow leaves these pins      |                      |
-|      |                                                |          | unrepaired, and sign-off times them.       |                      |
+| R29  | Partition views written from the routed        | serious  | Fixed (lane-5). The west inputs are        | top sign-off, hold   |
+|      | partition carry its lane tree, 103 to 121 ps   |          | timed against the clk_lane pin, and the    | in func at FF;       |
+|      | at the fast corner. The top has no register on |          | tree stage's hold repair may use the HB    | partition sign-off   |
+|      | a lane clock, so its port budget for the lane  |          | delay cells (3,288 added). Routed, four    | (lane-5); r29 study  |
+|      | inputs counts from the clock at its port, and  |          | pins then missed setup by 19.7 ps, so the  | (placement           |
+|      | 3,200 inputs reach the partition pins about    |          | functional ECO repairs setup before hold   | estimates)           |
+|      | 100 ps before the capture registers' clock     |          | (four cells swapped to a faster Vt). The   |                      |
+|      | (top clock-tree trial on lane-3 views).        |          | top's flow now repairs hold at these pins. |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
 | R30  | The top's own cells crowd into a strip about   | minor    | No change. Global routing of that          | top global route     |
 |      | 15 um wide along the bank column's pin edge    |          | placement used 9.1% of the resources, at   |                      |

@@ -28,12 +28,18 @@ top-3    2b2c573     clock tree,      +17.9 ps   0       +10.0 ps  0         -- 
                      (trials)
 lane-4   9891e85     GDS, sign-off    +65.7 ps   0       +1.2 ps   0         0      4,116.7
                      (PASS)
+top-4    591ac2f     GDS without      -2.25 ns   --      -108.1    0         0      4,389.2
+                     ECO, sign-off    (shift)            ps
+                     (FAIL)
+lane-5   f524c93     GDS, sign-off    +7.3 ps    0       +6.3 ps   0         0      4,270.2
+                     (PASS)
 =======  ==========  ===============  =========  ======  ========  ========  =====  ===========
 
 Area is the placed cell area without taps, of the partition or of the top's
 own cells, and sign-off's cell area for routed runs. top-3 timing is on
 routed estimates after global routing. The records are ``lane_1.rst`` to
-``lane_4.rst`` and ``top_1.rst`` to ``top_3.rst``, the partition's hold study
-is ``r29_study.rst``, and the synthesis counts and ``EB_DEPTH`` are in
+``lane_5.rst`` and ``top_1.rst`` to ``top_4.rst``, the partition's hold study
+is ``r29_study.rst``, the top's grid study ``top_ir_study.rst``, the project's
+checks on the routed top-4 ``checks_top4.rst``, and the synthesis counts and ``EB_DEPTH`` are in
 ``synthesis.rst``. ``signoff.csv`` holds the figures of the last sign-off run
 of each level, which the command's record check compares.

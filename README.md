@@ -52,20 +52,20 @@ timing figure is an estimate.
 |---|---|---|---|
 | Bench output throughput | at least 850 Gb/s | 850.16 Gb/s | [lane-4](runs/lane_4.rst), sign-off bench, 6884625 |
 | Bench runs | every run passes, under 40 s | 12 of 12 top runs, 6 of 6 partition runs | [lane-4](runs/lane_4.rst), 6884625 |
-| Mutants, partition | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | [lane-4](runs/lane_4.rst), 6884625 |
+| Mutants, partition | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | [lane-5](runs/lane_5.rst), 6884625 RTL |
 | Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff rdi_top --only mutants`, 1a9d33c |
-| Coverage, partition | 90% lines and branches | 100%, 100% | [lane-4](runs/lane_4.rst), 6884625 |
+| Coverage, partition | 90% lines and branches | 100%, 100% | [lane-5](runs/lane_5.rst), 6884625 RTL |
 | Coverage, top | 90% lines and branches | 100%, 99.2% | `signoff rdi_top --only coverage`, e451eb3 |
-| Partition sign-off | SIGNOFF PASS | PASS, 26 checks | [lane-4](runs/lane_4.rst), 9891e85 |
-| Partition setup, func, SS | no negative slack | +65.7 ps | [lane-4](runs/lane_4.rst), 9891e85 |
-| Partition hold, func and shift, FF | no negative slack | +6.6 ps, +1.2 ps | [lane-4](runs/lane_4.rst), 9891e85 |
-| Partition DRC, routing, LVS | clean | 0, 0, pass | [lane-4](runs/lane_4.rst), 9891e85 |
+| Partition sign-off | SIGNOFF PASS | PASS, 26 checks | [lane-5](runs/lane_5.rst), f524c93 |
+| Partition setup, func, SS | no negative slack | +7.3 ps (west input against the pin) | [lane-5](runs/lane_5.rst), f524c93 |
+| Partition hold, func and shift, FF | no negative slack | +6.5 ps, +6.3 ps | [lane-5](runs/lane_5.rst), f524c93 |
+| Partition DRC, routing, LVS | clean | 0, 0, pass | [lane-5](runs/lane_5.rst), f524c93 |
 | Scan shift through every partition chain | every chain flushes at its listed length | 4 of 4 (1535, 1534, 1795, 1794) on the signed-off netlist | [lane-4](runs/lane_4.rst), `make scan-flush-lane`, 9891e85 |
-| Partition static IR drop | at most 1% | 0.49% | [lane-4](runs/lane_4.rst), 9891e85 |
-| Partition cells | 40,000 at most | 25,213 placed | [lane-4](runs/lane_4.rst), 9891e85 |
-| Partition utilization, aspect | 54%, about 1.4:1 | 62.3% routed (54% at floorplan), 1.39 | [lane-4](runs/lane_4.rst), 9891e85 |
-| Lane clock arrival inside the partition | part of 350 ps from the top port | 190 ps SS, 119 ps FF (mean) | [lane-4](runs/lane_4.rst), 9891e85 |
-| Port registers off their mean, partition | 30 ps (ASAP7) | 22.3 ps | [lane-4](runs/lane_4.rst), 9891e85 |
+| Partition static IR drop | at most 1% | 0.43% | [lane-5](runs/lane_5.rst), f524c93 |
+| Partition cells | 40,000 at most | 26,005 placed (3,285 HB delay cells among them) | [lane-5](runs/lane_5.rst), f524c93 |
+| Partition utilization, aspect | 54%, about 1.4:1 | 64.6% routed (54% at floorplan), 1.39 | [lane-5](runs/lane_5.rst), f524c93 |
+| Lane clock arrival inside the partition | part of 350 ps from the top port | 192 ps SS, 120 ps FF (mean) | [lane-5](runs/lane_5.rst), f524c93 |
+| Port registers off their mean, partition | 47 ps (5% of the period) | 22.0 ps | [lane-5](runs/lane_5.rst), f524c93 |
 | Core insertion, flat | at most 595 ps | 579.6 ps SS (tree-stage estimate) | [top-4](runs/top_4.rst), 591ac2f |
 | Core skew, partitions and top | at most 100 ps | 43.1 ps SS, 38.0 ps FF (tree-stage estimate) | [top-4](runs/top_4.rst), 591ac2f |
 | East output registers off their mean | at most 40 ps | 22.5 ps SS (tree-stage estimate) | [top-4](runs/top_4.rst), 591ac2f |
