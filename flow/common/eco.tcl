@@ -92,9 +92,17 @@ for {set attempt 1} {1} {incr attempt} {
   if { $attempt > 5 || ![regexp {Pin (\S+) does not have access point} "$route_log $message" -> pin_name] } {
     utl::error FLW 123 "ECO routing failed: $message"
   }
-  set pin_name [string map {"\\" ""} $pin_name]
+  # The router prints escaped names, and the database keeps some escapes
+  # (slice\[7\]_reg) and not others.
   set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {"\\" ""} $inst_name]]
+  }
+  if { $inst eq "NULL" } {
+    utl::error FLW 125 "ECO routing failed: no instance $inst_name for $pin_name."
+  }
   set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
   utl::info FLW 124 "Rerouting [$net getName] for the access of $pin_name."
   if { [$net getWire] ne "NULL" } {
