@@ -45,7 +45,7 @@ def spec_fixed():
     raise ValueError("no 'Total, fixed part' row in %s" % SPEC)
 
 
-def check_log(path, fixed, errors):
+def check_log(path, fixed, errors, records):
     name = None
     passed = False
     groups = []
@@ -71,6 +71,7 @@ def check_log(path, fixed, errors):
             current = {"lane": lane, "event": event, "branches": [], "line": number}
             groups.append(current)
         current["branches"].append(branch)
+        records.setdefault((lane, branch, event), []).append((cycles, value))
         if value != fixed:
             errors.append("%s:%d: lane %d branch %d after %s: fixed part %d, specification %d"
                           % (path, number, lane, branch, event, value, fixed))
@@ -99,10 +100,30 @@ def check_log(path, fixed, errors):
     return name, len(groups)
 
 
+def write_table(path, records, fixed):
+    order = {"first": 0, "relock": 1, "reset": 2}
+    rows = [("Lane", "Branch", "Event", "Count", "Latency (cycles)", "Fixed part")]
+    for lane, branch, event in sorted(records, key=lambda key: (key[0], key[1], order[key[2]])):
+        values = records[(lane, branch, event)]
+        cycles = sorted(value[0] for value in values)
+        parts = sorted(set(value[1] for value in values))
+        span = "%d" % cycles[0] if cycles[0] == cycles[-1] else "%d to %d" % (cycles[0], cycles[-1])
+        rows.append((str(lane), str(branch), event, str(len(values)), span,
+                     ", ".join(str(part) for part in parts)))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [".. Written by scripts/latency.py --table; the specification's fixed part is %d." % fixed, "",
+             rule, "  ".join(text.ljust(width) for text, width in zip(rows[0], widths)).rstrip(), rule]
+    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows[1:]]
+    lines.append(rule)
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judge the LATENCY lines of top bench logs")
     parser.add_argument("logs", nargs="+", help="bench run logs")
     parser.add_argument("--all", action="store_true", help="every run of the bench must be among the logs")
+    parser.add_argument("--table", help="write the measurements by lane, branch and event as an RST table")
     args = parser.parse_args()
 
     errors = []
@@ -113,11 +134,12 @@ def main():
         return 1
 
     seen = {}
+    records = {}
     for path in args.logs:
         if not Path(path).is_file():
             errors.append("%s: no such log" % path)
             continue
-        name, count = check_log(path, fixed, errors)
+        name, count = check_log(path, fixed, errors, records)
         if name is not None:
             seen[name] = count
             print("%-12s %3d measurements of 5 branches" % (name, count))
@@ -125,6 +147,9 @@ def main():
         for name in REQUIRED:
             if name not in seen:
                 errors.append("run %s missing" % name)
+
+    if args.table:
+        write_table(args.table, records, fixed)
 
     for error in errors:
         print(error)
