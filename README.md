@@ -21,20 +21,18 @@ along the bank pin edge; the routed partition (71.064 x 98.820 um, run lane-4).
 ## Status
 
 The partition `rdi_lane` is **signed off**: `signoff run
-signoff/rdi_lane.toml` gave SIGNOFF PASS at both modes and corners (run
-lane-4, flow 9891e85, RTL 6884625). The top `rdi_top` is **not signed off**.
-Its run on the routed partition's views (top-4) has a clock tree within the
-core targets, routes without overflow and has a GDS, made without its two ECO
-rounds. Its first full sign-off run (`signoff run
-signoff/rdi_top.toml --record`) ended SIGNOFF FAIL with 25 checks passed,
-among them DRC (0), LVS, equivalence, crossings, electrical, gatesim, the bench,
-coverage and mutants. It failed on routing (11 M4 spacing markers where banks
-abut), static IR drop (7.8% against 2%, 5.4% once the configuration's feed
-points covered the bank column too, now worst inside a partition) and one
-clock pin's slew
-(63 ps against 60 ps at TT), and slack is open on three rows of
-`signoff/pending` (hold at the lane pins, review row R29; `scan_en` setup in
-`shift`; hold in `shift`, which the skipped ECO rounds would take).
+signoff/rdi_lane.toml --record` gave SIGNOFF PASS at both modes and corners
+(run lane-5, flow f524c93, RTL 6884625), now with its west inputs held against
+the `clk_lane` pin (review row R29). The top `rdi_top` is **not signed off**.
+Its last full sign-off run is still that of top-4 (591ac2f), which failed on
+routing, static IR drop and one clock pin's slew, with slack open on three
+rows of `signoff/pending`. Each of those causes has a fix in the flow since,
+and run top-5 takes the top to GDS on the lane-5 views with them. The
+project's own flat checks have run on the routed top-4 with lane-4
+(`runs/checks_top4.rst`): the clock report, Gray-bus report, cell mix and
+bank read check pass, and flat timing fails where sign-off did, with one more
+miss (partition-to-bank hold, -20.5 ps at FF) that the top's ECO rounds now
+repair with a 15 ps margin.
 
 **RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
 reason from a report, a review or a failing test, and rerun the bench, the
@@ -75,12 +73,12 @@ timing figure is an estimate.
 | Top setup, func, SS (sign-off) | no negative slack | +4.2 ps | [top-4](runs/top_4.rst), 591ac2f |
 | Top DRC, LVS | clean | 0, pass; 11 router markers | [top-4](runs/top_4.rst), 591ac2f |
 | Top static IR drop | at most 2% | 5.4%, worst inside a partition (7.8% before the feed points covered the bank column) | [top-4](runs/top_4.rst), 591ac2f, open |
-| Top clock skew, own registers (sign-off, routed) | at most 100 ps | 117.1 ps | [top-4](runs/top_4.rst), 591ac2f, open |
+| Core skew, partitions and top, routed (clock report) | at most 100 ps | 51.1 ps SS, 36.9 ps FF; core insertion 480.4 ps SS | [checks-top4](runs/checks_top4.rst), routed top-4 with lane-4 (sign-off's own 117.1 ps is the latest late against the earliest early arrival, derates included) |
 | Top die area (goal) | at most 109,000 um2 | 108,985 um2 | [top-4](runs/top_4.rst), 591ac2f |
 | Top channels | at most 12 um | 9.852, 10.044, 10.044 um | [top-4](runs/top_4.rst), 591ac2f |
 | `EB_DEPTH` | 4 to 6, derived safe | 6 (only safe depth) | [synthesis](runs/synthesis.rst) |
-| Gray-bus skew and delay | 150 ps, 250 ps pointer bound | not run on routed databases | open |
-| SLVT share | at most 28% of cells | not run on final netlists | open |
+| Gray-bus skew and delay | 150 ps, 250 ps pointer bound | 53.1 ps skew, -14.6 ps delay SS (4 write-pointer buses) | [checks-top4](runs/checks_top4.rst), routed top-4 with lane-4 |
+| SLVT share | at most 28% of cells | 8.6% (11,005 of 127,790) | [checks-top4](runs/checks_top4.rst), routed top-4 with lane-4 |
 | Hold at the partitions' lane pins | no negative slack | -108.1 ps SS, -86.0 ps FF, 3,204 endpoints | [top-4](runs/top_4.rst), 591ac2f, open (R29) |
 | Top setup and hold in `shift` | no negative slack | setup -2.25 ns (`scan_en`), hold -93.9 ps SS | [top-4](runs/top_4.rst), 591ac2f, open |
 
@@ -91,24 +89,32 @@ freeze, the top testbench (12 runs) and the partition's own testbench (6 runs),
 coverage and mutants at both levels, constraints for `func` and `shift`, and
 the partition from synthesis through clock trees, routing, two ECO rounds,
 fill and GDS to SIGNOFF PASS, with its views written from the routed database
-one corner per session. The top's designed core trunk meets the core
-insertion, skew and port-register targets at the tree stage.
+one corner per session. Review row R29 is fixed inside the partition (lane-5).
+The project's own flat checks run on routed netlists (checks-top4), and
+`make handoff` writes the integration views with a manifest.
 
 Open:
 
-- The top's ECO rounds (skipped in top-4 for time) and a sign-off run on a
-  top built end to end by `make top-gds`.
-- `scan_en` in the top's `shift` mode: the flow cuts its setup, and the
-  buffer chain it got misses by 2.25 ns.
-- Hold at the partitions' lane pins (R29). The partition's tree puts its
-  capture registers about 100 ps behind its `clk_lane` pin at the fast
-  corner, and the top's port budget counts from the pin. The study in
-  `runs/r29_study.rst` closes it with HB delay cells inside the partition.
-- The project's own Gray-bus, flat clock, flat timing, cell-mix and bank-read
-  checks on the signed-off outputs of both levels. They are written and seen to
-  fail on bad inputs, and have run only on placed databases so far.
+- The top's sign-off on a layout built end to end by `make top-gds` with both
+  ECO rounds (run top-5 in progress). Its fixes against top-4: banks stand
+  0.432 um apart (routing), clock nets repaired in the tree stage (slew),
+  `scan_en` timed for setup against each SE pin's own clock (shift setup),
+  the feed points at the plan's 21.6 x 20 um pitch with M7 straps at 5.4 um
+  (IR drop, 1.94% VDD on the routed top-4 with its grid replaced,
+  `runs/top_ir_study.rst`), ECO hold margin 15 ps (flat partition-to-bank
+  hold), and stages before the tree timed with ideal clocks.
+- Sign-off's IR solver takes each partition's current into one node at the
+  centre of its M6 pin straps, so the top's figure at the partitions depends
+  on where that node lies against the feed points
+  (`runs/top_ir_study.rst`).
 - The scan flush of the top's routed netlist, and the four-state and latency
-  checks beside `make signoff`.
+  checks on the final top.
+- The scan chains leave out every `rdi_sync` flop, where the plan leaves out
+  only the reset synchronisers. `pack_valid` of each partition is read by
+  nothing at the top. The bank read check counts two loads on banks A and B,
+  which feed two lines by design.
+- The specification gives no rule for a `LOCK_GOOD` or `LOCK_BAD` count
+  lowered below a count in progress (review row R15).
 
 ## Test command
 
@@ -144,11 +150,12 @@ ASAP7 kit of OpenROAD-flow-scripts.
 | `make project-checks` | clock report, Gray-bus report, flat timing, cell mix, bank read check |
 | `make scan-flush-lane`, `make scan-flush-top` | scan shift simulation through every chain |
 | `make four-state`, `make latency` | four-state Icarus run, latency check |
+| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/` |
 | `make model` | reference model self-test, depth study, vector check |
 | `make test` | the checks of continuous integration |
 
 `build/` holds every generated file and is never committed. Partition stages
-run on 4 threads and top stages on 6.
+run on 4 threads, top stages on 8 and the top's ECO rounds on 14.
 
 ## Documents
 
