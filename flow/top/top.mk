@@ -139,15 +139,12 @@ $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/common/extract.tcl
 	ORFS_VARS=$(TOP_VARS) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/common/extract.tcl > $(TOP_LOGS)/$*_extract.log 2>&1
 
-# Each ECO round's router passes cover the whole die again (15 to 17 min a
-# pass at 8 threads in top-5), so the rounds take more threads.
-$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_4_eco_shift.odb: private TOP_THREADS = 14
-$(TOP_BUILD)/5_3_eco.odb: private STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(TOP_BUILD)/5_2_route.spef ECO_HOLD_MARGIN=15
+$(TOP_BUILD)/5_3_eco.odb: private STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(TOP_BUILD)/5_2_route.spef
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1
 
 $(TOP_BUILD)/5_4_eco_shift.odb: private STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_top_shift.sdc \
-                                            STAGE_SPEF=$(TOP_BUILD)/5_3_eco.spef ECO_HOLD_MARGIN=15
+                                            STAGE_SPEF=$(TOP_BUILD)/5_3_eco.spef
 $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl \
                                 constraints/rdi_top_shift.sdc $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_4_eco_shift.log 2>&1
