@@ -38,12 +38,20 @@ foreach net [$block getNets] {
 
 # The margins leave room for the rerouted nets.
 global_route -start_incremental
+# Sign-off holds every pin to a slew limit tighter than some Liberty pins
+# ask. At the top a scan_en leaf reached 377 ps at SE pins against 320 ps
+# (top-5), so that round states the limit and repairs slew in its own mode.
+if { [info exists ::env(ECO_MAX_SLEW)] } {
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+}
 if { $::env(ECO_MODE) eq "func" } {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100
+} elseif { [info exists ::env(ECO_MAX_SLEW)] } {
+  repair_design -slew_margin 10 -cap_margin 10
 }
-# The top is judged flat as well, where partition-to-bank hold read about
-# 8 ps worse than on the partition views (top-4), so it asks a wider margin.
+# A wider margin (15 ps at the top) put 1,230 buffers into the strip at the
+# bank pins and stalled detailed routing at 327 violations (top-5).
 set hold_margin 5
 if { [info exists ::env(ECO_HOLD_MARGIN)] } {
   set hold_margin $::env(ECO_HOLD_MARGIN)
