@@ -73,7 +73,20 @@ delay is taken from the same 941 ps. At the fast corner the partition's view
 asks -66.5 ps of hold at ``lane_mdiff[0]`` against ``clk_lane``, so the top
 meets hold at these pins with its strip buffer alone.
 
-3. What was not checked
+3. Rebuild from a clean checkout
+================================
+
+The machine was replaced after this run, and its build folder with it. ``make
+lane-gds lane-views`` on 4 threads rebuilt the partition from a clean
+checkout at dc0e6b2 (same RTL, same partition flow) in 97 minutes: the tree
+stage again found 890 hold misses and added 3,288 cells, and ``signoff run
+signoff/rdi_lane.toml --record`` gave SIGNOFF PASS with every recorded
+figure equal to this run's (``signoff.csv`` unchanged: setup +7.325 ps, hold
++6.317 ps, cell area 4,270.2 um2, power 22.564 mW). ``make scan-flush-lane``
+on the rebuilt final netlist then flushed all four chains at their listed
+lengths (1535, 1534, 1795, 1794), which closes the item below.
+
+4. What was not checked
 =======================
 
 The scan flush was not run on this layout. The routed picture

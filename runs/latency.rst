@@ -113,3 +113,19 @@ Lane  Branch  Event   Count  Latency (cycles)  Fixed part
 Sign-off's report for the same bench runs carries a figure of its own,
 ``bench_fixed_latency_cycles`` = 16.6, which its help does not define and
 no check judges; it is not the count above and is not used here.
+
+2. Routed partition netlist
+===========================
+
+Run: the gate-level check of ``signoff run signoff/rdi_lane.toml --record``
+on the rebuilt lane-5 layout (clean checkout at dc0e6b2, SIGNOFF PASS),
+which runs the top bench with the partition's final routed netlist in place
+of the four partitions' RTL, without cell delays, each of the twelve runs
+from four initial states (all ones and three seeds). ``python3
+scripts/latency.py --all build/signoff/rdi_lane/gatesim/final/run.*.log``
+read its 48 logs::
+
+    LATENCY PASS: every fixed part is 12
+
+The table written from each of the four initial states is the table of
+section 1, line for line.
