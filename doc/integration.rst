@@ -29,7 +29,7 @@ buffers, and twelve ``fakeram7_64x256`` banks in a column flush with the east
 core edge. Every copy is placed in ``R0`` from one set of views and with no
 parameter override, so ``EB_DEPTH`` is always the value set in ``rdi_pkg``.
 
-The following table gives the placement of the routed top of run top-4.
+The following table gives the placement of the routed top of run top-6.
 
 ===============================  =====================  =====================  ======
 Instances                        Origin (um)            Size (um)              Orient
@@ -38,14 +38,13 @@ Instances                        Origin (um)            Size (um)              O
 ``u_lane1``                      16.128, 180.480        71.064 x 98.820        R0
 ``u_lane2``                      16.128, 289.344        71.064 x 98.820        R0
 ``u_lane3``                      16.128, 398.208        71.064 x 98.820        R0
-``u_lines<l>.u_bank<b>.u_ram``   157.154, 3.792 + 46.8  33.25 x 46.8           R0
-                                 (3l + b)
+``u_lines<l>.u_bank<b>.u_ram``   157.154, 1.440 +       33.25 x 46.8           R0
+                                 47.232 (3l + b)
 ===============================  =====================  =====================  ======
 
-The channels between the partitions are 9.852, 10.044 and 10.044 um (top-4),
-against a limit of 12 um. The banks of top-4 abut. The flow now places them
-0.432 um apart with the column centred in the core (commit 1ff4048), so the
-next top run moves the banks by up to 2.4 um and the east pins with them.
+The channels between the partitions are 9.852, 10.044 and 10.044 um,
+against a limit of 12 um. The banks stand 0.432 um apart, with the column
+centred in the core height.
 
 Each copy takes the clock, reset and data ports of its own lane from the west
 edge, and chains ``scan_in[4l+3:4l]`` and ``scan_out[4l+3:4l]``. All copies

@@ -36,12 +36,14 @@ lane-5   f524c93     GDS, sign-off    +7.3 ps    0       +6.3 ps   0         0  
 top-5    6800a05,    detailed route,  -35.2 ps   --      +10 ps    0         0      --
          9a5eb2c     functional ECO   (est.)             (est.)
                      (cut off)
+top-6    c2e0dcf     shift ECO        -30.7 ps   --      +10.0 ps  0         0      --
+                     (running)        (est.)             (est.)
 =======  ==========  ===============  =========  ======  ========  ========  =====  ===========
 
 Area is the placed cell area without taps, of the partition or of the top's
 own cells, and sign-off's cell area for routed runs. top-3 timing is on
 routed estimates after global routing. The records are ``lane_1.rst`` to
-``lane_5.rst`` and ``top_1.rst`` to ``top_5.rst``, the partition's hold study
+``lane_5.rst`` and ``top_1.rst`` to ``top_6.rst``, the partition's hold study
 is ``r29_study.rst``, the top's grid study ``top_ir_study.rst``, the project's
 checks on the routed top-4 ``checks_top4.rst``, and the synthesis counts and ``EB_DEPTH`` are in
 ``synthesis.rst``. top-5's figures are routed estimates from its logs; its

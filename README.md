@@ -26,13 +26,13 @@ signoff/rdi_lane.toml --record` gave SIGNOFF PASS at both modes and corners
 the `clk_lane` pin (review row R29). The top `rdi_top` is **not signed off**.
 Its last full sign-off run is still that of top-4 (591ac2f), which failed on
 routing, static IR drop and one clock pin's slew, with slack open on three
-rows of `signoff/pending`. Each of those causes has a fix in the flow since,
-and run top-5 takes the top to GDS on the lane-5 views with them. The
-project's own flat checks have run on the routed top-4 with lane-4
-(`runs/checks_top4.rst`): the clock report, Gray-bus report, cell mix and
-bank read check pass, and flat timing fails where sign-off did, with one more
-miss (partition-to-bank hold, -20.5 ps at FF) that the top's ECO rounds now
-repair with a 15 ps margin.
+rows of `signoff/pending`. Each of those causes has a fix in the flow since.
+Run top-6 rebuilt both levels from a clean checkout (c2e0dcf): the partition
+repeated lane-5 and passed `signoff run --release`, and the top reached
+detailed routing with 0 violations and its functional ECO round
+(`runs/top_6.rst`); its shift round, GDS and sign-off were running when this
+was written. The project's own flat checks have run on the routed top-4 with
+lane-4 (`runs/checks_top4.rst`).
 
 **RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
 reason from a report, a review or a failing test, and rerun the bench, the
@@ -155,7 +155,8 @@ ASAP7 kit of OpenROAD-flow-scripts.
 | `make test` | the checks of continuous integration |
 
 `build/` holds every generated file and is never committed. Partition stages
-run on 4 threads, top stages on 8 and the top's ECO rounds on 14.
+run on 4 threads and top stages on 8, ECO rounds included. At a fixed thread
+count a rebuild repeats the layout exactly.
 
 ## Documents
 
