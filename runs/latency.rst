@@ -129,3 +129,19 @@ read its 48 logs::
 
 The table written from each of the four initial states is the table of
 section 1, line for line.
+
+3. Routed top netlist
+=====================
+
+Run: the gate-level check of ``signoff run signoff/rdi_top.toml --record``
+on the top-6 layout (clean checkout at c2e0dcf), which runs the top bench
+with the top's final routed netlist, the partitions as their RTL, without
+cell delays, each of the twelve runs from four initial states. ``python3
+scripts/latency.py --all build/signoff/rdi_top/gatesim/final/run.*.log``
+read its 48 logs::
+
+    LATENCY PASS: every fixed part is 12
+
+Each count is four times that of section 1, and every latency range and
+fixed part equals section 1's, row for row. Together with section 2, the
+routed netlists of both levels carry the latency of the RTL.

@@ -36,8 +36,8 @@ lane-5   f524c93     GDS, sign-off    +7.3 ps    0       +6.3 ps   0         0  
 top-5    6800a05,    detailed route,  -35.2 ps   --      +10 ps    0         0      --
          9a5eb2c     functional ECO   (est.)             (est.)
                      (cut off)
-top-6    c2e0dcf     shift ECO        -30.7 ps   --      +10.0 ps  0         0      --
-                     (running)        (est.)             (est.)
+top-6    c2e0dcf     GDS, sign-off    -14.5 ps   -14.5   -4.6 ps   0         0      4,437.7
+                     (FAIL)                      ps
 =======  ==========  ===============  =========  ======  ========  ========  =====  ===========
 
 Area is the placed cell area without taps, of the partition or of the top's

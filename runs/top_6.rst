@@ -85,4 +85,88 @@ after rerouting that pin's net.
 4. Sign-off
 ===========
 
-The sign-off run had not been started when this record was written.
+The output stage took 2 minutes and the stream-out under 1. ``signoff run
+signoff/rdi_top.toml --record`` on the layout then ended::
+
+    FAIL  slack        40 of 42 items passed, 1021 s
+            fail output_setup/func/SS: -0.014521 ns (at least 0), u_lane3/scan_out[1] to scan_out[13]; 1 of 1098 endpoints miss, by 0.01452 ns in all
+            fail hold/shift/FF: -0.004587 ns (at least 0), scan_in[0] to u_lane0/scan_in[0]; 1 of 25609 endpoints miss, by 0.004587 ns in all
+    FAIL  clocks       11 of 13 items passed, 2180 s
+            fail slew/func/TT: 109.03 ps (at most 60), u_reset_sync_mgmt.meta_reg/CLK; 2 of 6539 pins over
+            fail slew/shift/TT: 109.03 ps (at most 60), u_reset_sync_mgmt.meta_reg/CLK; 2 of 6539 pins over
+    SIGNOFF FAIL rdi_top (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The following table sets its figures against top-4's.
+
+=============================  ==================  ===================
+Figure                         top-4               top-6
+=============================  ==================  ===================
+Setup, func, SS                +4.2 ps             -14.5 ps (one port)
+Setup, shift, SS               -2.25 ns            +487.4 ps
+Hold, func, FF                 -108.1 ps           +5.7 ps
+Hold, shift, FF                -79.6 ps            -4.6 ps (one pin)
+Clock slew at TT, worst pin    63.0 ps             109.0 ps
+Static IR drop, worst rail     5.40%               1.98% (13.9 mV)
+Router markers, DRC            11, 0               0, 0
+Cell area                      4,389.2 um2         4,437.7 um2
+Power                          210.3 mW            213.2 mW
+=============================  ==================  ===================
+
+Every other check passed, among them drc, lvs, routing, ir, electrical,
+equiv, rtl, gatesim (24 of 24), bench, coverage, mutants, crossings, grid,
+levels (lane-5's release run) and goals. Each of the three misses is in
+``signoff/pending`` with its cause:
+
+- The ``scan_out[13]`` port path runs 400 um from lane 3's pin to the south
+  edge. The shift round rewired its first two nets, which grew from 13.9 and
+  13.6 fF to 19.5 and 20.0 fF, and the path fell from +33.2 ps after the
+  functional round, because the shift round times only ``shift``.
+- ``scan_in[0]`` counts from the mean ``clk_scan`` arrival at the top's
+  registers (260.7 ps), and the partition pin needs 69.0 ps of hold after
+  its own ``clk_scan`` pin (267.7 ps). The shift round's 5 ps margin on the
+  flow's extraction left it 4.6 ps short on sign-off's.
+- The tree put ``u_reset_sync_mgmt.meta_reg`` and ``hold_reg``, placed near
+  y = 348 um, on a ``clk_mgmt`` leaf whose driver and seven other sinks lie
+  near y = 490 to 516 um. The leaf is unchanged from detailed routing on,
+  and the flow holds clock nets to Liberty's slew limits rather than
+  sign-off's 60 ps at TT.
+
+Each cause lies in the flow and calls for another layout run: a closing
+functional round after the shift round, a larger hold margin on the scan
+inputs in the shift round, and clock-net repair in the tree stage held to
+60 ps. None was run here.
+
+5. Project checks
+=================
+
+``make -k CHECK_SOURCE=signoff project-checks`` on the sign-off netlists and
+SPEF of top-6 and lane-5 gave::
+
+    PASS clock_report func slow: clk_core 486.6/89.4 ps, clk_lane0 228.4/20.0 ps, ... east outputs +-27.9 ps, capture 0 +-6.8 ps, ...
+    PASS clock_report func fast: clk_core 337.9/59.1 ps, clk_lane0 143.9/17.0 ps, ... east outputs +-22.4 ps, capture 0 +-4.7 ps, ...
+    PASS gray_bus func slow (4 buses, worst delay -24.2 ps, skew 50.4 ps)
+    PASS gray_bus func fast (4 buses, worst delay -71.0 ps, skew 21.7 ps)
+    FAIL flat_timing func slow: setup worst -167.4 ps, total -245546.3 ps, 3200 violators; hold worst 34.0 ps, total 0.0 ps, 0 violators
+    PASS flat_timing func fast: setup worst 167.2 ps, total 0.0 ps, 0 violators; hold worst 5.7 ps, total 0.0 ps, 0 violators
+    FAIL flat_timing shift slow: setup worst 356.5 ps, total 0.0 ps, 0 violators; hold worst -25.9 ps, total -129.9 ps, 15 violators
+    FAIL flat_timing shift fast: setup worst 475.8 ps, total 0.0 ps, 0 violators; hold worst -45.1 ps, total -2508.2 ps, 325 violators
+    PASS cell_mix: SLVT 11581 of 130866 cells, 8.8% (limit 28%)
+    PASS bank_read_check: 12 banks, 0 of 2592 read bits wrong
+
+Core skew across partitions and top rose from 51.1 ps (checks-top4) to
+89.4 ps at SS, the latest sink in a partition (486.6 ps) and the earliest in
+the top's deskew search (397.2 ps). The Gray-bus figures are in
+``gray_bus.rst``.
+
+Flat timing fails at port paths whose budget counts from a different clock
+arrival than the top's sign-off. Flat, ``at_mean_arrival`` averages over
+every register on the port's clock, the partitions' included, and for
+``clk_lane<l>`` these are the capture registers behind the partition's lane
+tree (about 216 ps at SS). Sign-off at the top sees the partition as a view
+and counts from the ``clk_lane`` pin, which lane-5 now times its west
+inputs against (review row R29), and lane-5's hold repair put HB delay
+cells on those inputs (four ``HB4xp67``, 561 ps, on ``lane0_mdiff[474]``).
+Flat, the west inputs miss setup by up to 167.4 ps. In ``shift`` the listed
+misses are ``reg_rdata`` outputs, whose ``clk_scan`` reference moves the
+same way. The two references need to be made one, in the constraints of
+both levels, before flat timing can pass. This is open.

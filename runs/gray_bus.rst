@@ -1,0 +1,74 @@
+.. ==========================================================================
+.. gray_bus.rst : Gray-bus delay and skew on the routed top-6
+.. ==========================================================================
+
+=========================================
+Gray buses on the routed layout (top-6)
+=========================================
+
+Every multi-bit ``rdi_sync`` carries a Gray-coded bus. In the routed block
+these are the four write pointers of the elastic buffers, one in each
+partition copy, each four bits wide from ``u_eb.wptr_gray`` under
+``clk_lane<l>`` to the first stage of ``u_eb.u_wptr_sync`` under
+``clk_core``. The general limits are 150 ps of bit-to-bit skew and 700 ps of
+delay. A write pointer is held to 250 ps of delay, because its delay enters
+the elastic buffer's fill window.
+
+Run: ``make -k CHECK_SOURCE=signoff project-checks`` on the netlists and
+SPEF of the top-6 sign-off run (``signoff run signoff/rdi_top.toml
+--record``, clean checkout at c2e0dcf) and of the lane-5 sign-off run
+repeated in the same checkout, with the four partition copies linked into
+the top. Both corners passed::
+
+    PASS gray_bus func slow: delay/skew u_lane0/u_eb.u_wptr_sync -27.7/50.4 ps, u_lane1/u_eb.u_wptr_sync -27.6/50.4 ps, u_lane2/u_eb.u_wptr_sync -29.2/50.4 ps, u_lane3/u_eb.u_wptr_sync -24.2/50.4 ps
+    PASS gray_bus func fast: delay/skew u_lane0/u_eb.u_wptr_sync -74.1/21.7 ps, u_lane1/u_eb.u_wptr_sync -74.1/21.7 ps, u_lane2/u_eb.u_wptr_sync -75.2/21.7 ps, u_lane3/u_eb.u_wptr_sync -71.0/21.7 ps
+
+1. Figures
+==========
+
+Delay is the data arrival at the first synchroniser stage less the capture
+clock's arrival at that flop, so it holds both clock insertions. The late
+delay takes the late data against the early capture clock, and the early
+delay the reverse. Skew is the larger spread over a bus's bits of the late
+or of the early delays. A negative delay means the bit settles before the
+capture clock reaches the flop. The following table gives every bit at the
+slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C), in ps.
+
+===========  ===  =======  =======  =======  =======
+Bus          Bit  Late SS  Early    Late FF  Early
+                           SS                FF
+===========  ===  =======  =======  =======  =======
+``u_lane0``  0    -27.7    -147.6   -74.1    -147.5
+``u_lane0``  1    -78.1    -196.7   -95.8    -166.4
+``u_lane0``  2    -74.1    -192.7   -94.4    -164.7
+``u_lane0``  3    -77.1    -195.7   -95.2    -165.7
+``u_lane1``  0    -27.6    -147.5   -74.1    -147.4
+``u_lane1``  1    -78.0    -196.6   -95.8    -166.3
+``u_lane1``  2    -73.9    -192.5   -94.3    -164.6
+``u_lane1``  3    -77.0    -195.6   -95.2    -165.7
+``u_lane2``  0    -29.2    -149.2   -75.2    -148.6
+``u_lane2``  1    -79.6    -198.2   -96.9    -167.5
+``u_lane2``  2    -75.5    -194.2   -95.5    -165.9
+``u_lane2``  3    -78.6    -197.2   -96.3    -166.9
+``u_lane3``  0    -24.2    -143.7   -71.0    -144.1
+``u_lane3``  1    -74.6    -192.7   -92.8    -163.0
+``u_lane3``  2    -70.5    -188.7   -91.3    -161.3
+``u_lane3``  3    -73.6    -191.8   -92.1    -162.3
+===========  ===  =======  =======  =======  =======
+
+The following table gives each bus against its limits.
+
+===========  ========  =======  ========  =======  ============
+Bus          Delay SS  Skew SS  Delay FF  Skew FF  Limits
+===========  ========  =======  ========  =======  ============
+``u_lane0``  -27.7     50.4     -74.1     21.7     250, 150 ps
+``u_lane1``  -27.6     50.4     -74.1     21.7     250, 150 ps
+``u_lane2``  -29.2     50.4     -75.2     21.7     250, 150 ps
+``u_lane3``  -24.2     50.4     -71.0     21.7     250, 150 ps
+===========  ========  =======  ========  =======  ============
+
+Each bus lies inside one partition copy, so the four differ only by the
+clock arrivals at their copy's pins. Bit 0 is the slowest bit in every bus
+and sets the skew. The failing case of the check (``make gray-bus-fails``,
+one pointer bit launched from a slow register in lane 2) was last run on the
+routed top-4 inputs (``runs/checks_top4.rst``) and not repeated here.

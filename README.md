@@ -12,10 +12,10 @@ partition `rdi_lane`, hardened once and placed four times, inside the top
 
 <img src="runs/rdi_top_routed.png" alt="rdi_top routed" height="420"> <img src="runs/rdi_top_congestion.png" alt="rdi_top global-route demand" height="420"> <img src="runs/rdi_lane_routed.png" alt="rdi_lane routed" height="140">
 
-From left: the routed top (191.484 x 569.160 um, run top-4), drawn from its
+From left: the routed top (191.484 x 569.160 um, run top-6), drawn from its
 GDS on the routing layers, with the four partitions in lane order from the
 south and the bank column flush east under the M6 bus; the top's global-route
-demand after its clock tree (run top-4, white none, red full tracks), hottest
+demand after its clock tree (run top-6, white none, red full tracks), hottest
 along the bank pin edge; the routed partition (71.064 x 98.820 um, run lane-4).
 
 ## Status
@@ -24,15 +24,16 @@ The partition `rdi_lane` is **signed off**: `signoff run
 signoff/rdi_lane.toml --record` gave SIGNOFF PASS at both modes and corners
 (run lane-5, flow f524c93, RTL 6884625), now with its west inputs held against
 the `clk_lane` pin (review row R29). The top `rdi_top` is **not signed off**.
-Its last full sign-off run is still that of top-4 (591ac2f), which failed on
-routing, static IR drop and one clock pin's slew, with slack open on three
-rows of `signoff/pending`. Each of those causes has a fix in the flow since.
-Run top-6 rebuilt both levels from a clean checkout (c2e0dcf): the partition
-repeated lane-5 and passed `signoff run --release`, and the top reached
-detailed routing with 0 violations and its functional ECO round
-(`runs/top_6.rst`); its shift round, GDS and sign-off were running when this
-was written. The project's own flat checks have run on the routed top-4 with
-lane-4 (`runs/checks_top4.rst`).
+Run top-6 rebuilt both levels from a clean checkout (c2e0dcf, flow as at
+dc0e6b2): the partition repeated lane-5 and passed `signoff run --release`,
+and `make top-gds` took the top through both ECO rounds to GDS. Its sign-off
+run ended SIGNOFF FAIL with 27 checks passed and three misses, each in
+`signoff/pending` with its cause: setup -14.5 ps at one scan output in
+`func`, hold -4.6 ps at one scan input in `shift`, and 109 ps of clock slew
+at TT on two `clk_mgmt` pins against 60 ps. DRC, routing, LVS and static IR
+drop (1.98% against 2%) now pass. The project's flat timing fails at port
+paths, where its clock reference differs from the top's sign-off since
+review row R29 (`runs/top_6.rst`, section 5).
 
 **RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
 reason from a report, a review or a failing test, and rerun the bench, the
@@ -64,23 +65,24 @@ timing figure is an estimate.
 | Partition utilization, aspect | 54%, about 1.4:1 | 64.6% routed (54% at floorplan), 1.39 | [lane-5](runs/lane_5.rst), f524c93 |
 | Lane clock arrival inside the partition | part of 350 ps from the top port | 192 ps SS, 120 ps FF (mean) | [lane-5](runs/lane_5.rst), f524c93 |
 | Port registers off their mean, partition | 47 ps (5% of the period) | 22.0 ps | [lane-5](runs/lane_5.rst), f524c93 |
-| Core insertion, flat | at most 595 ps | 579.6 ps SS (tree-stage estimate) | [top-4](runs/top_4.rst), 591ac2f |
-| Core skew, partitions and top | at most 100 ps | 43.1 ps SS, 38.0 ps FF (tree-stage estimate) | [top-4](runs/top_4.rst), 591ac2f |
-| East output registers off their mean | at most 40 ps | 22.5 ps SS (tree-stage estimate) | [top-4](runs/top_4.rst), 591ac2f |
-| Top global route | no overflow | 9.41% usage, 0 overflow | [top-4](runs/top_4.rst), 591ac2f |
-| Top setup and hold, routed estimate | no negative slack | +12.4 ps, +10.1 ps (lane pins excluded) | [top-4](runs/top_4.rst), 591ac2f |
-| Top sign-off | SIGNOFF PASS | FAIL: routing, IR drop, clock slew; slack open | [top-4](runs/top_4.rst), 591ac2f |
-| Top setup, func, SS (sign-off) | no negative slack | +4.2 ps | [top-4](runs/top_4.rst), 591ac2f |
-| Top DRC, LVS | clean | 0, pass; 11 router markers | [top-4](runs/top_4.rst), 591ac2f |
-| Top static IR drop | at most 2% | 5.4%, worst inside a partition (7.8% before the feed points covered the bank column) | [top-4](runs/top_4.rst), 591ac2f, open |
-| Core skew, partitions and top, routed (clock report) | at most 100 ps | 51.1 ps SS, 36.9 ps FF; core insertion 480.4 ps SS | [checks-top4](runs/checks_top4.rst), routed top-4 with lane-4 (sign-off's own 117.1 ps is the latest late against the earliest early arrival, derates included) |
-| Top die area (goal) | at most 109,000 um2 | 108,985 um2 | [top-4](runs/top_4.rst), 591ac2f |
-| Top channels | at most 12 um | 9.852, 10.044, 10.044 um | [top-4](runs/top_4.rst), 591ac2f |
+| Core insertion, flat | at most 595 ps | 486.6 ps SS, 337.9 ps FF (clock report, routed) | [top-6](runs/top_6.rst), c2e0dcf |
+| Core skew, partitions and top | at most 100 ps | 89.4 ps SS, 59.1 ps FF (clock report, routed) | [top-6](runs/top_6.rst), c2e0dcf |
+| East output registers off their mean | at most 40 ps | 27.9 ps SS, 22.4 ps FF (clock report, routed) | [top-6](runs/top_6.rst), c2e0dcf |
+| Top global route | no overflow | 9.77% usage, 0 overflow | [top-6](runs/top_6.rst), c2e0dcf |
+| Top sign-off | SIGNOFF PASS | FAIL: slack (two pins), clocks (slew at two pins); 27 checks pass | [top-6](runs/top_6.rst), c2e0dcf, open |
+| Top setup, func, SS (sign-off) | no negative slack | -14.5 ps at `scan_out[13]`, 1 of 1,098 output endpoints | [top-6](runs/top_6.rst), c2e0dcf, open |
+| Top DRC, routing, LVS | clean | 0, 0, pass | [top-6](runs/top_6.rst), c2e0dcf |
+| Top static IR drop | at most 2% | 1.98% (13.9 mV) | [top-6](runs/top_6.rst), c2e0dcf |
+| Top die area (goal) | at most 109,000 um2 | 108,985 um2 | [top-6](runs/top_6.rst), c2e0dcf |
+| Top channels | at most 12 um | 9.852, 10.044, 10.044 um | [top-6](runs/top_6.rst), c2e0dcf |
 | `EB_DEPTH` | 4 to 6, derived safe | 6 (only safe depth) | [synthesis](runs/synthesis.rst) |
-| Gray-bus skew and delay | 150 ps, 250 ps pointer bound | 53.1 ps skew, -14.6 ps delay SS (4 write-pointer buses) | [checks-top4](runs/checks_top4.rst), routed top-4 with lane-4 |
-| SLVT share | at most 28% of cells | 8.6% (11,005 of 127,790) | [checks-top4](runs/checks_top4.rst), routed top-4 with lane-4 |
-| Hold at the partitions' lane pins | no negative slack | -108.1 ps SS, -86.0 ps FF, 3,204 endpoints | [top-4](runs/top_4.rst), 591ac2f, open (R29) |
-| Top setup and hold in `shift` | no negative slack | setup -2.25 ns (`scan_en`), hold -93.9 ps SS | [top-4](runs/top_4.rst), 591ac2f, open |
+| Gray-bus skew and delay | 150 ps, 250 ps pointer bound | 50.4 ps skew, -24.2 ps delay SS; 21.7 ps, -71.0 ps FF (4 write-pointer buses) | [gray-bus](runs/gray_bus.rst), top-6, c2e0dcf |
+| SLVT share | at most 28% of cells | 8.8% (11,581 of 130,866) | [top-6](runs/top_6.rst), c2e0dcf |
+| Top hold, func (sign-off) | no negative slack | +5.7 ps FF, +34.0 ps SS | [top-6](runs/top_6.rst), c2e0dcf |
+| Top setup and hold in `shift` (sign-off) | no negative slack | setup +487.4 ps SS; hold -4.6 ps FF at `scan_in[0]`, 1 of 25,609 endpoints | [top-6](runs/top_6.rst), c2e0dcf, open |
+| Top clock slew at TT | at most 60 ps | 109.0 ps at two `clk_mgmt` pins of `u_reset_sync_mgmt` | [top-6](runs/top_6.rst), c2e0dcf, open |
+| Flat timing, both levels linked | no negative slack | func SS setup -167.4 ps (west inputs); shift hold -25.9 ps SS, -45.1 ps FF (`reg_rdata`) | [top-6](runs/top_6.rst), c2e0dcf, open |
+| Latency, routed netlists | fixed part at most 14 cycles | 12 on every lane, branch and event, RTL and both routed netlists | [latency](runs/latency.rst), top-6, c2e0dcf |
 
 ## What is closed and what is open
 
@@ -90,25 +92,35 @@ coverage and mutants at both levels, constraints for `func` and `shift`, and
 the partition from synthesis through clock trees, routing, two ECO rounds,
 fill and GDS to SIGNOFF PASS, with its views written from the routed database
 one corner per session. Review row R29 is fixed inside the partition (lane-5).
-The project's own flat checks run on routed netlists (checks-top4), and
-`make handoff` writes the integration views with a manifest.
+The top is built end to end by `make top-gds` and passes sign-off's DRC,
+routing, LVS, static IR drop, electrical, equivalence and gate-level checks
+(top-6). The Gray-bus report, clock report, cell mix, bank read check and the
+latency check pass on the routed netlists of both levels, and `make handoff`
+writes the integration views with a manifest.
 
 Open:
 
-- The top's sign-off on a layout built end to end by `make top-gds` with both
-  ECO rounds (run top-5 in progress). Its fixes against top-4: banks stand
-  0.432 um apart (routing), clock nets repaired in the tree stage (slew),
-  `scan_en` timed for setup against each SE pin's own clock (shift setup),
-  the feed points at the plan's 21.6 x 20 um pitch with M7 straps at 5.4 um
-  (IR drop, 1.94% VDD on the routed top-4 with its grid replaced,
-  `runs/top_ir_study.rst`), ECO hold margin 15 ps (flat partition-to-bank
-  hold), and stages before the tree timed with ideal clocks.
+- The top's three sign-off misses of top-6 (`signoff/pending`): `scan_out[13]`
+  setup in `func` after the shift ECO round rerouted its path, `scan_in[0]`
+  hold in `shift` left 4.6 ps short by the round's 5 ps margin, and the
+  clock slew of two `u_reset_sync_mgmt` pins on a far `clk_mgmt` leaf. Each
+  fix is a flow change that needs another layout run.
+- Flat timing with both levels linked fails at port paths, because flat
+  `at_mean_arrival` averages over the partitions' registers while the top's
+  sign-off counts from the partition pins (R29). The two references are to
+  be made one in the constraints of both levels.
+- In the ECO rounds, detailed routing holds at 158 to 186 markers that the
+  router applies to the tree's non-default spacing on M2. Sign-off's routing
+  check holds those nets to the LEF's spacing and passes. Both rounds also
+  stop once on DRT-1231 at one `SE` pin and route again, which costs about
+  10 minutes a round.
+- The partition's stages before its clock tree run with `CLOCK_TREE_BUILT=1`
+  set by `flow/lane/lane.mk`. The partition signs off as built, and this
+  was left as is.
 - Sign-off's IR solver takes each partition's current into one node at the
   centre of its M6 pin straps, so the top's figure at the partitions depends
   on where that node lies against the feed points
   (`runs/top_ir_study.rst`).
-- The scan flush of the top's routed netlist, and the four-state and latency
-  checks on the final top.
 - The scan chains leave out every `rdi_sync` flop, where the plan leaves out
   only the reset synchronisers. `pack_valid` of each partition is read by
   nothing at the top. The bank read check counts two loads on banks A and B,
