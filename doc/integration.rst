@@ -17,7 +17,7 @@ eight line lanes. The ports and their functions are listed in the
 *Purleywood-RDI interface*, section 1.
 
 Every measured figure in these notes names the run that produced it. The runs are
-recorded in ``runs/`` (top-4, lane-4, checks-top4, top-ir).
+recorded in ``runs/`` (top-6, lane-5, lane-4, top-ir).
 
 1.1 Outline and partitions
 --------------------------
@@ -108,9 +108,9 @@ on M6 tracks clear of the M6 supply straps, symbol by symbol from the south.
 The north and south pins lie on M5 tracks clear of the M5 straps, over the top
 logic, except the partition scan ports, which sit under the partition stack.
 
-The following table gives the signal pins of the top-4 abstract by edge and
+The following table gives the signal pins of the top-6 abstract by edge and
 bus. It was written by ``scripts/pin_map.py`` from
-``build/handoff/rdi_top/rdi_top.lef`` (run top-4) with ``--split scan_in=16
+``build/handoff/rdi_top/rdi_top.lef`` (run top-6) with ``--split scan_in=16
 --split scan_out=16``. A span is measured along the edge from the die's
 south-west corner, in y on the west and east edges and in x on the north and
 south edges. The pitch is the median step between neighbouring pins of the
@@ -149,16 +149,16 @@ west   ``rst_lane3_n``      1     M4     447.516 to 447.516  --
 west   ``clk_lane3``        1     M6     447.632 to 447.632  --
 west   ``lane3_valid``      1     M4     447.756 to 447.756  --
 west   ``lane3_hard``       91    M6     447.888 to 495.568  0.512 (0.448 min)
-east   ``rs0_sym[199:0]``   200   M6     5.008 to 140.752    0.448 (0.384 min)
-east   ``rs0_rel[59:0]``    60    M6     10.384 to 142.992   0.448
-east   ``rs1_sym[199:0]``   200   M6     145.424 to 281.104  0.448 (0.384 min)
-east   ``rs1_rel[59:0]``    60    M6     150.736 to 283.344  0.448
-east   ``rs_valid[3:0]``    4     M6     283.792 to 285.008  0.384
-east   ``rs_frame``         1     M6     285.392 to 285.392  --
-east   ``rs2_sym[199:0]``   200   M6     285.840 to 421.520  0.448 (0.384 min)
-east   ``rs2_rel[59:0]``    60    M6     291.152 to 423.760  0.448
-east   ``rs3_sym[199:0]``   200   M6     426.192 to 561.936  0.448 (0.384 min)
-east   ``rs3_rel[59:0]``    60    M6     431.504 to 564.176  0.448 (0.384 min)
+east   ``rs0_sym[199:0]``   200   M6     2.640 to 139.280    0.448 (0.384 min)
+east   ``rs0_rel[59:0]``    60    M6     8.080 to 140.624    0.448 (0.384 min)
+east   ``rs1_sym[199:0]``   200   M6     143.056 to 279.696  0.448
+east   ``rs1_rel[59:0]``    60    M6     148.432 to 281.040  0.448
+east   ``rs_valid[3:0]``    4     M6     281.360 to 282.000  0.192
+east   ``rs_frame``         1     M6     283.152 to 283.152  --
+east   ``rs2_sym[199:0]``   200   M6     283.472 to 420.048  0.448 (0.384 min)
+east   ``rs2_rel[59:0]``    60    M6     288.848 to 421.392  0.448 (0.384 min)
+east   ``rs3_sym[199:0]``   200   M6     423.888 to 560.464  0.448 (0.384 min)
+east   ``rs3_rel[59:0]``    60    M6     429.264 to 561.808  0.448 (0.384 min)
 north  ``reg_req``          1     M5     89.532 to 89.532    --
 north  ``reg_write``        1     M5     90.300 to 90.300    --
 north  ``reg_addr[11:0]``   12    M5     91.068 to 100.428   0.768 (0.720 min)
@@ -177,6 +177,10 @@ south  ``clk_scan``         1     M5     144.156 to 144.156  --
 south  ``clk_mgmt``         1     M5     148.668 to 148.668  --
 south  ``rst_mgmt_n``       1     M5     153.180 to 153.180  --
 =====  ===================  ====  =====  ==================  =================
+
+4383 signal pins on 191.484 x 569.160 um
+VDD: 35 shapes on M7, width [0.544] um, centres 3.880 to 187.480 um, pitch 5.400 um
+VSS: 35 shapes on M7, width [0.544] um, centres 3.080 to 186.680 um, pitch 5.400 um
 
 The abstract has 4,383 signal pins. The supply pins are given in section 5.
 
@@ -238,43 +242,38 @@ Clock            Insertion, at most  Skew    Port registers off their mean
 ``clk_scan``     --                  --      5% of 10 ns
 ===============  ==================  ======  =============================
 
-The following table gives the measured figures. The checks-top4 figures are
-late arrivals with the 5% derates from the flat clock report on the routed
-and extracted top-4 with lane-4 linked in. The top-4 tree-stage figures come
-from placement estimates. The top-4 sign-off figures come from sign-off's own
-extraction of the top with the partitions as views, and its mean arrival on
-``clk_core`` equals the mean of early and late arrival in the flat report.
+The following table gives the measured figures. The clock report figures
+are late arrivals with the 5% derates from the flat clock report on the
+routed and extracted top-6 with lane-5 linked in. The sign-off figures come
+from sign-off's own extraction of the top with the partitions as views.
 
 ===============  =====================================  ============  ============  ======  ======================
 Clock            Measure                                SS            FF            Limit   Run
 ===============  =====================================  ============  ============  ======  ======================
-``clk_core``     latest arrival, 20,858 sinks           480.4 ps      341.7 ps      595 ps  checks-top4
-``clk_core``     earliest arrival                       429.4 ps      304.8 ps      --      checks-top4
-``clk_core``     skew                                   51.1 ps       36.9 ps       100 ps  checks-top4
-``clk_core``     east output registers, range           436.0 to      306.1 to      --      checks-top4
-                                                        471.7 ps      335.8 ps
-``clk_core``     east output registers off their mean   25.0 ps       19.7 ps       40 ps   checks-top4
-``clk_core``     latest arrival, tree stage             579.6 ps      --            595 ps  top-4, tree stage
-``clk_core``     skew, tree stage                       43.1 ps       38.0 ps       100 ps  top-4, tree stage
-``clk_core``     mean arrival, top registers            417.3 ps      294.7 ps      --      top-4 sign-off
-``clk_core``     skew, top registers                    117.1 ps      --            100 ps  top-4 sign-off, open
-``clk_lane<l>``  latest arrival, 3,079 sinks a lane     227.0 ps      143.7 ps      350 ps  checks-top4
-``clk_lane<l>``  earliest arrival                       204.1 ps      125.9 ps      --      checks-top4
-``clk_lane<l>``  skew                                   21.8 ps       17.3 ps       80 ps   checks-top4
-``clk_lane<l>``  capture registers, range               204.1 to      127.0 to      --      checks-top4
-                                                        220.2 ps      137.7 ps
-``clk_lane<l>``  capture registers off their mean       8.8 ps        5.9 ps        40 ps   checks-top4
-``clk_mgmt``     mean arrival, register block           323.6 ps      236.9 ps      --      top-4 sign-off
-``clk_scan``     mean arrival, top registers (shift)    425.5 ps      299.1 ps      --      top-4 sign-off
+``clk_core``     latest arrival, 20,858 sinks           486.6 ps      337.9 ps      595 ps  top-6, clock report
+``clk_core``     earliest arrival                       397.2 ps      278.8 ps      --      top-6, clock report
+``clk_core``     skew                                   89.4 ps       59.1 ps       100 ps  top-6, clock report
+``clk_core``     east output registers, range           406.5 to      283.1 to      --      top-6, clock report
+                                                        456.0 ps      320.4 ps
+``clk_core``     east output registers off their mean   27.9 ps       22.4 ps       40 ps   top-6, clock report
+``clk_core``     mean arrival, top port registers       400.0 ps      278.1 ps      --      top-6 sign-off
+``clk_lane<l>``  latest arrival, 3,079 sinks a lane     228.5 ps      144.0 ps      350 ps  top-6, clock report
+``clk_lane<l>``  earliest arrival                       207.7 ps      126.7 ps      --      top-6, clock report
+``clk_lane<l>``  skew                                   20.0 ps       17.0 ps       80 ps   top-6, clock report
+``clk_lane<l>``  capture registers, range               208.4 to      129.1 to      --      top-6, clock report
+                                                        221.7 ps      138.3 ps
+``clk_lane<l>``  capture registers off their mean       6.8 ps        4.7 ps        40 ps   top-6, clock report
+``clk_mgmt``     mean arrival, port registers           312.4 ps      226.1 ps      --      top-6 sign-off
+``clk_scan``     mean arrival, top registers (shift)    406.4 ps      281.8 ps      --      top-6 sign-off
 ===============  =====================================  ============  ============  ======  ======================
 
-The lane figures are the worst of the four lanes, which lie within 1.2 ps of
-each other. The late spread of the 6,418 top registers on ``clk_core`` in the
-flat report is 42.3 ps at SS, and a figure near the sign-off skew of
-117.1 ps appears there only when the latest late arrival is set against the
-earliest early one (checks-top4). Which measure sign-off takes was not read.
-The clock report has no TT corner, and sign-off reports no figure for the
-lane clock pins of the top.
+The lane figures are the worst of the four lanes, which lie within 0.8 ps of
+each other. The latest ``clk_core`` sink lies in a partition
+(``u_lane2/u_aligner``) and the earliest in the top's deskew search. Sign-off
+gives 118.1 ps of clock skew over the top's own registers as a figure, which
+it does not judge. The clock report has no TT corner. At TT, sign-off finds
+109.0 ps of slew at two ``clk_mgmt`` pins of ``u_reset_sync_mgmt`` against
+its 60 ps limit (section 9).
 
 4. Port budgets
 ===============
@@ -393,11 +392,8 @@ Top        M7      vertical    0.544  0.256    5.4    2.0     straps over the wh
                                                               the supply pins
 =========  ======  ==========  =====  =======  =====  ======  ===========================
 
-The M7 pitch is that of ``flow/top/config.mk`` since commit 1ff4048. The
-top-4 abstract was built at 10.8 um and has 18 straps a rail, VSS at
-x = 3.080 + 10.8k um and VDD at x = 3.880 + 10.8k um. At 5.4 um the same
-offset gives 35 straps a rail (VSS at x = 3.080 + 5.4k um), and no abstract
-has been written at that pitch yet.
+The top-6 layout has 35 M7 straps a rail, VSS at x = 3.080 + 5.4k um and
+VDD at x = 3.880 + 5.4k um.
 
 5.2 Feed points
 ---------------
@@ -420,8 +416,7 @@ VDD    14.68 + 21.6k,       14.58 + 20j, j = 0 to 27      252
        k = 0 to 8
 =====  ===================  ============================  ======
 
-The points lie on every second strap of the top-4 grid as well, so the same
-list serves both M7 pitches. Sign-off takes each point as a square as wide
+Sign-off takes each point as a square as wide
 as the strap, so the chip's via stack onto the strap at each point should
 cover the strap's width.
 
@@ -442,7 +437,8 @@ Total      3%           21 mV
 
 Each bank is taken at 5 mW at full rate, 60 mW for the column. The power of
 the logic is taken from the sign-off workload, in which the whole block drew
-210.3 mW (top-4 sign-off) and one partition 22.2 mW (lane-4).
+213.2 mW (top-6 sign-off, 186.8 mW of it in the banks and partitions) and one
+partition 22.6 mW (lane-5).
 
 5.4 Measured drop
 -----------------
@@ -467,11 +463,13 @@ Top        as built  10.8, 2.0    21.6 x 20              2.01%   1.93%   ``--onl
                                                                          of ddaf095, no run record
 Top        replaced  5.4, 2.0     21.6 x 20              1.94%   1.84%   top-ir method, commit ddaf095
 Top        replaced  5.4, 1.58    21.6 x 20              1.13%   1.11%   top-ir, s54 at the plan's pitch
+Top        as built  5.4, 2.0     21.6 x 20              1.98%   1.87%   top-6 sign-off
 =========  ========  ===========  =====================  ======  ======  ===============================
 
-With the flow's grid (M7 at 5.4 um, offset 2.0 um) and the plan's feed
-points, the top reads 1.94% on VDD against its 2%, and with the partition's
-0.49% the block comes to 2.43% of its 3%. The partition figure is sign-off's
+As built in top-6, with the flow's grid (M7 at 5.4 um, offset 2.0 um) and
+the plan's feed points, the top reads 1.98% on VDD (13.9 mV, inside
+``u_lane3``) and 1.87% on VSS against its 2%, and with the partition's 0.49%
+the block comes to 2.47% of its 3%. The partition figure is sign-off's
 worst rail. The offset of 1.58 um in the last row centres the M7 pair on the
 partition pin centres, and it is not the flow's setting.
 
@@ -640,48 +638,38 @@ is tried again at the next set of markers.
 9. Known limits and open rows
 =============================
 
-``rdi_lane`` is signed off (lane-4, SIGNOFF PASS). ``rdi_top`` is not. Its
-first full sign-off run on top-4 ended SIGNOFF FAIL on routing, static IR
-drop and clock slew, with slack open on three rows of ``signoff/pending``.
-The hand-off set in ``build/handoff`` was written at commit bfadb50 from the
-layouts of lane-4 and top-4, from a tree with 5 tracked files changed, and
-carries that status. The flow has since changed the bank spacing, the M7
-pitch, the timing of ``scan_en`` and the hold and slew repair (commits
-1ff4048 to 6800a05), and no top has been built with these changes yet.
+``rdi_lane`` is signed off (lane-5, SIGNOFF PASS, and PASS again under
+``--release`` when rebuilt from a clean checkout for top-6). ``rdi_top`` is
+not. Its sign-off run on top-6, built end to end by ``make top-gds``, ended
+SIGNOFF FAIL with 27 checks passed and three misses, each a row of
+``signoff/pending``. ``make handoff`` writes the views of lane-5 and top-6
+with that status.
 
 The following table lists every open item with its last figure.
 
 ==============================  ====================================  ====================  ==================================
 Item                            Figure                                Run                   State
 ==============================  ====================================  ====================  ==================================
-Lane-pin hold, ``func``         -108.1 ps SS, -86.0 ps FF on 3,204    top-4 sign-off        open (R29), HB delay cells in the
-                                to 3,782 endpoints                                          partition's hold repair
-                                                                                            (``runs/r29_study.rst``)
-Lane-pin hold, flat             +61.5 ps SS, +22.3 ps FF              checks-top4           met flat, difference from the
-                                                                                            views not traced
-``scan_en`` setup, ``shift``    -2.25 ns SS                           top-4 sign-off        open, flow now times ``scan_en``
-Hold, ``shift``                 -93.9 ps SS, -79.6 ps FF on up to     top-4 sign-off        open, ECO rounds not run in top-4
-                                3,280 endpoints
-Bank hold, ``func``, flat       -20.5 ps FF on 1,126 endpoints        checks-top4           open, not in sign-off's list
-Routing                         11 M4 spacing markers at abutting     top-4 sign-off        open, banks now 0.432 um apart
-                                banks
-Clock slew                      63.0 ps at TT against 60 ps, one pin  top-4 sign-off        open, tree stage now repairs slew
-Clock skew, top registers       117.1 ps against 100 ps               top-4 sign-off        open, late spread 42.3 ps flat
-                                                                                            (checks-top4)
-Static drop, top                5.40% VDD, 5.01% VSS against 2%       top-4, ``--only ir``  pending row, 1.94% and 1.84% with
-                                                                                            the grid replaced (section 5.4)
-Top built end to end            ECO rounds not run, fill and          top-4                 open, ``make top-gds`` in full
-                                stream-out run by hand
-Scan flush, routed top          not run                               --                    open
-Four-state and latency checks   not yet run by ``make signoff``       --                    open
+``scan_out[13]`` setup,         -14.5 ps SS, 1 of 1,098 output        top-6 sign-off        pending, a closing functional ECO
+``func``                        endpoints                                                   round after the shift round
+``scan_in[0]`` hold, ``shift``  -4.6 ps FF, 1 of 25,609 endpoints     top-6 sign-off        pending, a larger hold margin on
+                                                                                            the scan inputs
+Clock slew at TT                109.0 ps against 60 ps at two         top-6 sign-off        pending, clock-net repair held
+                                ``u_reset_sync_mgmt`` pins                                  to 60 ps in the tree stage
+Flat timing, ``func`` setup     -167.4 ps SS at the west inputs,      top-6, project        open, port reference differs
+                                3,200 endpoints                       checks                from the top's sign-off (R29)
+Flat timing, ``shift`` hold     -25.9 ps SS, -45.1 ps FF at           top-6, project        open, same cause
+                                ``reg_rdata`` outputs                 checks
 Bank timing                     typical model only                    --                    every bank figure an estimate
 ==============================  ====================================  ====================  ==================================
 
-The project's flat checks (clock report, Gray-bus report, flat timing, cell
-mix and bank read check) have run on the routed top-4 with lane-4 linked in
-(checks-top4). The Gray-bus report, the clock report, the cell mix (8.6% SLVT
-against 28%) and the bank read check passed there, and flat timing failed as
-the table gives.
+The project's flat checks have run on the routed top-6 with lane-5 linked
+in. The Gray-bus report, the clock report (89.4 ps of core skew at SS
+against 100 ps), the cell mix (8.8% SLVT against 28%) and the bank read
+check passed, and flat timing failed as the table gives. The four-state
+check runs on the RTL in continuous integration, and the latency check
+passed on the RTL and on the routed netlists of both levels
+(``runs/latency.rst``).
 
 The interface, section 5, lists the cases where two requests meet. Where it
 gives two possible outcomes, the chip's software must accept either.
