@@ -490,23 +490,20 @@ The following table gives the chains.
 ==========  =============  ===============  ======  ========  ===========================
 Chain       Level          Chain clock      Length  Polarity  Run
 ==========  =============  ===============  ======  ========  ===========================
-``4l``      ``u_lane<l>``  ``clk_lane<l>``  1,535   inverted  lane-4, ``scan-flush-lane``
-``4l+1``    ``u_lane<l>``  ``clk_lane<l>``  1,534   true      lane-4, ``scan-flush-lane``
-``4l+2``    ``u_lane<l>``  ``clk_core``     1,795   inverted  lane-4, ``scan-flush-lane``
-``4l+3``    ``u_lane<l>``  ``clk_core``     1,794   true      lane-4, ``scan-flush-lane``
-16          top            ``clk_core``     2,137   inverted  placed top at 4ad5b5e
-17          top            ``clk_core``     2,137   inverted  placed top at 4ad5b5e
-18          top            ``clk_core``     2,136   true      placed top at 4ad5b5e
-19          top            ``clk_mgmt``     113     inverted  placed top at 4ad5b5e
+``4l``      ``u_lane<l>``  ``clk_lane<l>``  1,535   inverted  top-6, ``scan-flush-top``
+``4l+1``    ``u_lane<l>``  ``clk_lane<l>``  1,534   true      top-6, ``scan-flush-top``
+``4l+2``    ``u_lane<l>``  ``clk_core``     1,795   inverted  top-6, ``scan-flush-top``
+``4l+3``    ``u_lane<l>``  ``clk_core``     1,794   true      top-6, ``scan-flush-top``
+16          top            ``clk_core``     2,137   inverted  top-6, ``scan-flush-top``
+17          top            ``clk_core``     2,137   inverted  top-6, ``scan-flush-top``
+18          top            ``clk_core``     2,136   true      top-6, ``scan-flush-top``
+19          top            ``clk_mgmt``     113     inverted  top-6, ``scan-flush-top``
 ==========  =============  ===============  ======  ========  ===========================
 
-The partition lengths were measured by the scan flush on the signed-off
-lane-4 netlist, and apply to every copy. The top lengths were measured on a
-placed top at commit 4ad5b5e (``tb/scan/scan_flush.rst``, section 6.2). The
-chain listing of top-4 was not read and its routed netlist has not been
-flushed, so the lengths of chains 16 to 19 in the hand-off netlist are not
-established here. The longest chain sets the load time, 2,137 cycles of
-``clk_scan`` or 21.4 us.
+Every length was measured by the scan flush of the routed top-6 netlist
+with the routed lane-5 netlist in each partition copy, which shifted all 20
+chains as listed (``make scan-flush-top``, 2,754 s of simulation). The
+longest chain sets the load time, 2,137 cycles of ``clk_scan`` or 21.4 us.
 
 The flip-flops of every ``rdi_sync`` and ``rdi_reset_sync`` are kept off the
 chains, 28 in each partition and 16 in the top.

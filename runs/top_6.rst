@@ -153,6 +153,12 @@ SPEF of top-6 and lane-5 gave::
     PASS cell_mix: SLVT 11581 of 130866 cells, 8.8% (limit 28%)
     PASS bank_read_check: 12 banks, 0 of 2592 read bits wrong
 
+``make scan-flush-top`` on the routed top netlist, with the routed
+partition netlist in each copy, shifted every chain as listed::
+
+    compile 14.9 s, simulation 2754.2 s, total 2773.5 s
+    PASS: 20 of 20 chains flush as listed
+
 Core skew across partitions and top rose from 51.1 ps (checks-top4) to
 89.4 ps at SS, the latest sink in a partition (486.6 ps) and the earliest in
 the top's deskew search (397.2 ps). The Gray-bus figures are in
