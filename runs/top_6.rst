@@ -131,10 +131,15 @@ levels (lane-5's release run) and goals. Each of the three misses is in
   and the flow holds clock nets to Liberty's slew limits rather than
   sign-off's 60 ps at TT.
 
+The two ``u_reset_sync_mgmt`` pins already read 140 ps of slew at SS on
+the tree stage's placement estimates. A trial of the tree stage with
+``set_max_transition -clock_path 50`` ahead of ``clock_tree_synthesis``
+left them at 140 ps, so the limit alone does not split the leaf.
+
 Each cause lies in the flow and calls for another layout run: a closing
 functional round after the shift round, a larger hold margin on the scan
-inputs in the shift round, and clock-net repair in the tree stage held to
-60 ps. None was run here.
+inputs in the shift round, and a leaf of its own for the far pair of
+``clk_mgmt`` sinks. None was run here.
 
 5. Project checks
 =================
