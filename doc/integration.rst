@@ -651,8 +651,8 @@ Item                            Figure                                Run       
 ``func``                        endpoints                                                   round after the shift round
 ``scan_in[0]`` hold, ``shift``  -4.6 ps FF, 1 of 25,609 endpoints     top-6 sign-off        pending, a larger hold margin on
                                                                                             the scan inputs
-Clock slew at TT                109.0 ps against 60 ps at two         top-6 sign-off        pending, clock-net repair held
-                                ``u_reset_sync_mgmt`` pins                                  to 60 ps in the tree stage
+Clock slew at TT                109.0 ps against 60 ps at two         top-6 sign-off        pending, a ``clk_mgmt`` leaf of
+                                ``u_reset_sync_mgmt`` pins                                  their own
 Flat timing, ``func`` setup     -167.4 ps SS at the west inputs,      top-6, project        open, port reference differs
                                 3,200 endpoints                       checks                from the top's sign-off (R29)
 Flat timing, ``shift`` hold     -25.9 ps SS, -45.1 ps FF at           top-6, project        open, same cause
