@@ -69,6 +69,8 @@ Bus          Delay SS  Skew SS  Delay FF  Skew FF  Limits
 
 Each bus lies inside one partition copy, so the four differ only by the
 clock arrivals at their copy's pins. Bit 0 is the slowest bit in every bus
-and sets the skew. The failing case of the check (``make gray-bus-fails``,
-one pointer bit launched from a slow register in lane 2) was last run on the
-routed top-4 inputs (``runs/checks_top4.rst``) and not repeated here.
+and sets the skew. The check's failing case (``make CHECK_SOURCE=signoff
+gray-bus-fails``, one pointer bit launched from a slow register in lane 2)
+was run on the same inputs and failed as it must::
+
+    FAIL gray_bus func slow: missed u_lane2/u_eb.u_wptr_sync; ... u_lane2/u_eb.u_wptr_sync 141.3/220.0 ps ...

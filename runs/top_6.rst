@@ -158,6 +158,13 @@ SPEF of top-6 and lane-5 gave::
     PASS cell_mix: SLVT 11581 of 130866 cells, 8.8% (limit 28%)
     PASS bank_read_check: 12 banks, 0 of 2592 read bits wrong
 
+``make -k CHECK_SOURCE=signoff project-checks-fails`` on the same inputs
+failed each check on its bad input as it must: a bank cut off from the core
+tree, a slow pointer bit in lane 2 (220.0 ps of skew), unmeetable
+uncertainty (setup -855.6 ps, hold -958.0 ps), a partition swapped to SLVT
+(81.6%), an unparsed ``initial`` statement, and a buffer on one bank read
+bit.
+
 ``make scan-flush-top`` on the routed top netlist, with the routed
 partition netlist in each copy, shifted every chain as listed::
 
