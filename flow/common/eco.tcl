@@ -38,6 +38,97 @@ foreach net [$block getNets] {
 
 # The margins leave room for the rerouted nets.
 global_route -start_incremental
+
+# ---- registers moved beside their clock sinks ----------------------------------
+# The placer can pull a register far from the other sinks of its clock leaf,
+# and the routed leaf then breaks sign-off's clock slew limit at that pin: at
+# the top, the clk_mgmt reset synchroniser sat beside the core one, 150 um
+# from its leaf (109 ps at TT against 60, top-6). Each register listed in
+# ECO_NEAR_CLOCK_SINKS moves to the centre of the other sinks of its clock
+# net, with the cells between listed registers that connect to nothing else.
+proc signal_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set near_sinks [env_list ECO_NEAR_CLOCK_SINKS]
+if { [llength $near_sinks] > 0 } {
+  set moved [dict create]
+  foreach name $near_sinks {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      utl::error FLW 126 "ECO_NEAR_CLOCK_SINKS names no instance $name."
+    }
+    dict set moved $name $inst
+  }
+  # Cells whose signal pins reach only listed registers move with them.
+  set between {}
+  foreach inst [dict values $moved] {
+    foreach net [signal_nets $inst] {
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if { [dict exists $moved [$other getName]] || [$other isBlock] } {
+          continue
+        }
+        set alone 1
+        foreach other_net [signal_nets $other] {
+          foreach other_iterm [$other_net getITerms] {
+            set far [$other_iterm getInst]
+            if { $far ne $other && ![dict exists $moved [$far getName]] } {
+              set alone 0
+            }
+          }
+        }
+        if { $alone && [$other getName] ni [lmap i $between {$i getName}] } {
+          lappend between $other
+        }
+      }
+    }
+  }
+  foreach name $near_sinks {
+    set inst [dict get $moved $name]
+    set clock_net "NULL"
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isClocked] } {
+        set clock_net [$iterm getNet]
+      }
+    }
+    if { $clock_net eq "NULL" } {
+      utl::error FLW 127 "$name has no clock net."
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$clock_net getITerms] {
+      set sink [$iterm getInst]
+      if { [$iterm isInputSignal] && ![dict exists $moved [$sink getName]] } {
+        lassign [$sink getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if { [llength $xs] == 0 } {
+      utl::error FLW 128 "The clock net of $name has no other sinks."
+    }
+    set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+    lassign [$inst getLocation] x0 y0
+    $inst setLocation $x $y
+    utl::info FLW 129 "Moved $name from ([expr {$x0 / 1000.0}], [expr {$y0 / 1000.0}]) to ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um, beside the [llength $xs] other sinks of [$clock_net getName]."
+    foreach other $between {
+      $other setLocation $x $y
+    }
+  }
+  foreach other $between {
+    utl::info FLW 130 "Moved [$other getName] with the registers it joins."
+  }
+  detailed_placement
+}
 # Sign-off holds every pin to a slew limit tighter than some Liberty pins
 # ask. At the top a scan_en leaf reached 377 ps at SE pins against 320 ps
 # (top-5), so that round states the limit and repairs slew in its own mode.
@@ -63,6 +154,21 @@ if { [llength $delay_cells] > 0 } {
   unset_dont_use $delay_cells
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+# A larger hold margin on the paths from some input ports, which the flow's
+# extraction judged about 10 ps kinder than sign-off's (scan_in[0] in shift,
+# top-6). ECO_INPUT_HOLD_MARGIN is a clock, a margin in ps and port patterns;
+# the ports' minimum input delay is lowered by the margin for this repair
+# only, so that no other endpoint is touched again.
+set input_margin [env_list ECO_INPUT_HOLD_MARGIN]
+if { [llength $input_margin] > 0 } {
+  set margin_ports [get_ports [lrange $input_margin 2 end]]
+  set margin_clock [at_mean_arrival [lindex $input_margin 0]]
+  set_input_delay {*}$margin_clock -min [expr {-[lindex $input_margin 1]}] $margin_ports
+  utl::info FLW 131 "Hold repair with [lindex $input_margin 1] ps more margin at [llength $margin_ports] input ports."
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+  set_input_delay {*}$margin_clock -min 0 $margin_ports
+}
 if { [llength $delay_cells] > 0 } {
   set_dont_use $delay_cells
 }
@@ -83,6 +189,45 @@ foreach net [$block getNets] {
   }
   incr touched
 }
+
+# A pin that lost its access points in an earlier round of this build is
+# freed up front: its net is rerouted from the start, not after the router
+# has stopped some twenty minutes in (DRT-1231).
+set access_file [expr {[info exists ::env(ECO_ACCESS_PINS)] ? $::env(ECO_ACCESS_PINS) : ""}]
+proc pin_net { block pin_name } {
+  # The router prints escaped names, and the database keeps some escapes
+  # (slice\[7\]_reg) and not others.
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {"\\" ""} $inst_name]]
+  }
+  if { $inst eq "NULL" } {
+    return "NULL"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+  if { $iterm eq "NULL" } {
+    return "NULL"
+  }
+  return [$iterm getNet]
+}
+if { $access_file ne "" && [file exists $access_file] } {
+  set stream [open $access_file]
+  foreach pin_name [split [string trim [read $stream]] "\n"] {
+    set net [pin_net $block $pin_name]
+    if { $net eq "NULL" } {
+      utl::warn FLW 132 "No net at $pin_name, listed in $access_file."
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+    utl::info FLW 133 "Rerouting [$net getName] up front for the access of $pin_name."
+  }
+  close $stream
+}
 utl::info FLW 122 "ECO rewires $touched nets."
 global_route -end_incremental
 
@@ -100,19 +245,16 @@ for {set attempt 1} {1} {incr attempt} {
   if { $attempt > 5 || ![regexp {Pin (\S+) does not have access point} "$route_log $message" -> pin_name] } {
     utl::error FLW 123 "ECO routing failed: $message"
   }
-  # The router prints escaped names, and the database keeps some escapes
-  # (slice\[7\]_reg) and not others.
-  set split [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-  set inst [$block findInst $inst_name]
-  if { $inst eq "NULL" } {
-    set inst [$block findInst [string map {"\\" ""} $inst_name]]
+  set net [pin_net $block $pin_name]
+  if { $net eq "NULL" } {
+    utl::error FLW 125 "ECO routing failed: no net at $pin_name."
   }
-  if { $inst eq "NULL" } {
-    utl::error FLW 125 "ECO routing failed: no instance $inst_name for $pin_name."
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
   utl::info FLW 124 "Rerouting [$net getName] for the access of $pin_name."
+  if { $access_file ne "" } {
+    set stream [open $access_file a]
+    puts $stream $pin_name
+    close $stream
+  }
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }

@@ -125,7 +125,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 
 # ---- routing and outputs -------------------------------------------------------
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_4_eco_shift.odb \
-  $(TOP_BUILD)/6_final.odb: \
+  $(TOP_BUILD)/5_5_eco_close.odb $(TOP_BUILD)/6_final.odb: \
   private STAGE_ENV = CLOCK_TREE_BUILT=1 LEVEL_RESULTS=$(TOP_RESULTS)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl $(TOP_COMMON)
@@ -139,17 +139,44 @@ $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/common/extract.tcl
 	ORFS_VARS=$(TOP_VARS) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/common/extract.tcl > $(TOP_LOGS)/$*_extract.log 2>&1
 
-$(TOP_BUILD)/5_3_eco.odb: private STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(TOP_BUILD)/5_2_route.spef
+# Pins that lose their access points in one round are rerouted up front in
+# the later rounds (eco.tcl).
+TOP_ACCESS_PINS := $(TOP_BUILD)/eco_access_pins.txt
+
+$(TOP_BUILD)/5_3_eco.odb: private STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(TOP_BUILD)/5_2_route.spef \
+                                       ECO_ACCESS_PINS=$(TOP_ACCESS_PINS)
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl $(TOP_COMMON)
+	rm -f $(TOP_ACCESS_PINS)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1
 
+# The shift round also moves the clk_mgmt reset synchroniser beside the
+# other sinks of its clock leaf (top-6: 109 ps of clock slew at TT there),
+# and holds the scan inputs with 20 ps more margin (top-6: scan_in[0] was
+# 4.6 ps short at sign-off after a 5 ps margin on the flow's extraction).
+# Its margin is 10 ps, since the closing round's routing moved a repaired
+# shift path by 5.3 ps, to -0.3 ps at u_lane1/frame_phase[1] (top-7).
 $(TOP_BUILD)/5_4_eco_shift.odb: private STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_top_shift.sdc \
-                                            STAGE_SPEF=$(TOP_BUILD)/5_3_eco.spef ECO_MAX_SLEW=320
+                                            STAGE_SPEF=$(TOP_BUILD)/5_3_eco.spef ECO_MAX_SLEW=320 \
+                                            ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) \
+                                            ECO_NEAR_CLOCK_SINKS='u_reset_sync_mgmt.meta_reg u_reset_sync_mgmt.hold_reg' \
+                                            ECO_INPUT_HOLD_MARGIN='clk_scan 20 scan_in*' ECO_HOLD_MARGIN=10
 $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl \
                                 constraints/rdi_top_shift.sdc $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_4_eco_shift.log 2>&1
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_eco_shift.odb flow/common/finish.tcl $(TOP_COMMON)
+# A closing functional round after the shift round, on sign-off's own
+# functional constraints: the shift round's rerouting took scan_out[13]
+# from +33.2 ps to -14.5 ps of setup in func (top-6). With scan_en held by
+# case analysis as in sign-off, setup repair leaves alone the scan_en paths
+# that the flow's functional constraints time for hold repair only.
+$(TOP_BUILD)/5_5_eco_close.odb: private STAGE_ENV += ECO_MODE=func FLOW_SDC=constraints/rdi_top_func.sdc \
+                                            STAGE_SPEF=$(TOP_BUILD)/5_4_eco_shift.spef \
+                                            ECO_ACCESS_PINS=$(TOP_ACCESS_PINS)
+$(TOP_BUILD)/5_5_eco_close.odb: $(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/5_4_eco_shift.spef flow/common/eco.tcl \
+                                constraints/rdi_top_func.sdc $(TOP_COMMON)
+	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_5_eco_close.log 2>&1
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_eco_close.odb flow/common/finish.tcl $(TOP_COMMON)
 	mkdir -p $(TOP_RESULTS)
 	$(TOP_OPENROAD) flow/common/finish.tcl > $(TOP_LOGS)/6_final.log 2>&1
 
@@ -164,7 +191,7 @@ $(TOP_BUILD)/final/rdi_top.gds: $(TOP_BUILD)/6_final.odb build/rdi_lane/final/rd
 .PHONY: top-grt top-route top-eco top-final top-gds
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
-top-eco: $(TOP_BUILD)/5_4_eco_shift.odb
+top-eco: $(TOP_BUILD)/5_5_eco_close.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/final/rdi_top.gds
 
