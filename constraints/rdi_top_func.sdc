@@ -54,11 +54,15 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 # West interface, clk_lane0 to clk_lane3
 # ============================================================================
 
+# The top has no register on a lane clock, so at this level the budget
+# counts from the clock at its port, which is what at_mean_arrival gives
+# here, and the partition holds its own tree's insertion behind its pin
+# (review row R29). The reference is written out, so that flat timing, which
+# sees the partition's registers, reads the budget from the same point.
 foreach lane {0 1 2 3} {
-    set lane_clock [at_mean_arrival clk_lane$lane]
     set west_inputs [get_ports "lane${lane}_valid lane${lane}_hard* lane${lane}_mdiff*"]
-    set_input_delay {*}$lane_clock -max 376 $west_inputs
-    set_input_delay {*}$lane_clock -min 0   $west_inputs
+    set_input_delay -clock clk_lane$lane -max 376 $west_inputs
+    set_input_delay -clock clk_lane$lane -min 0   $west_inputs
 }
 
 # ============================================================================

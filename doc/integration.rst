@@ -244,42 +244,46 @@ Clock            Insertion, at most  Skew    Port registers off their mean
 
 The following table gives the measured figures. The clock report figures
 are late arrivals with the 5% derates from the flat clock report on the
-routed and extracted top-6 with lane-5 linked in. The sign-off figures come
+routed and extracted top-8 with lane-5 linked in. The sign-off figures come
 from sign-off's own extraction of the top with the partitions as views.
 
 ===============  =====================================  ============  ============  ======  ======================
 Clock            Measure                                SS            FF            Limit   Run
 ===============  =====================================  ============  ============  ======  ======================
-``clk_core``     latest arrival, 20,858 sinks           486.6 ps      337.9 ps      595 ps  top-6, clock report
-``clk_core``     earliest arrival                       397.2 ps      278.8 ps      --      top-6, clock report
-``clk_core``     skew                                   89.4 ps       59.1 ps       100 ps  top-6, clock report
-``clk_core``     east output registers, range           406.5 to      283.1 to      --      top-6, clock report
-                                                        456.0 ps      320.4 ps
-``clk_core``     east output registers off their mean   27.9 ps       22.4 ps       40 ps   top-6, clock report
-``clk_core``     mean arrival, top port registers       400.0 ps      278.1 ps      --      top-6 sign-off
-``clk_lane<l>``  latest arrival, 3,079 sinks a lane     228.5 ps      144.0 ps      350 ps  top-6, clock report
-``clk_lane<l>``  earliest arrival                       207.7 ps      126.7 ps      --      top-6, clock report
-``clk_lane<l>``  skew                                   20.0 ps       17.0 ps       80 ps   top-6, clock report
-``clk_lane<l>``  capture registers, range               208.4 to      129.1 to      --      top-6, clock report
-                                                        221.7 ps      138.3 ps
-``clk_lane<l>``  capture registers off their mean       6.8 ps        4.7 ps        40 ps   top-6, clock report
-``clk_mgmt``     mean arrival, port registers           312.4 ps      226.1 ps      --      top-6 sign-off
-``clk_scan``     mean arrival, top registers (shift)    406.4 ps      281.8 ps      --      top-6 sign-off
+``clk_core``     latest arrival, 20,858 sinks           477.8 ps      330.1 ps      595 ps  top-8, clock report
+``clk_core``     earliest arrival                       397.2 ps      278.8 ps      --      top-8, clock report
+``clk_core``     skew                                   80.6 ps       51.3 ps       100 ps  top-8, clock report
+``clk_core``     east output registers, range           406.5 to      283.2 to      --      top-8, clock report
+                                                        455.6 ps      319.8 ps
+``clk_core``     east output registers off their mean   27.3 ps       21.6 ps       40 ps   top-8, clock report
+``clk_core``     mean arrival, top port registers       399.8 ps      277.9 ps      --      top-8 sign-off
+``clk_lane<l>``  latest arrival, 3,079 sinks a lane     228.5 ps      144.0 ps      350 ps  top-8, clock report
+``clk_lane<l>``  earliest arrival                       207.7 ps      126.7 ps      --      top-8, clock report
+``clk_lane<l>``  skew                                   20.0 ps       17.0 ps       80 ps   top-8, clock report
+``clk_lane<l>``  capture registers, range               207.7 to      128.8 to      --      top-8, clock report
+                                                        221.8 ps      138.3 ps
+``clk_lane<l>``  capture registers off their mean       6.8 ps        4.7 ps        40 ps   top-8, clock report
+``clk_mgmt``     mean arrival, port registers           311.1 ps      225.2 ps      --      top-8 sign-off
+``clk_scan``     mean arrival, top registers (shift)    406.1 ps      281.5 ps      --      top-8 sign-off
 ===============  =====================================  ============  ============  ======  ======================
 
 The lane figures are the worst of the four lanes, which lie within 0.8 ps of
 each other. The latest ``clk_core`` sink lies in a partition
 (``u_lane2/u_aligner``) and the earliest in the top's deskew search. Sign-off
-gives 118.1 ps of clock skew over the top's own registers as a figure, which
+gives 121.0 ps of clock skew over the top's own registers as a figure, which
 it does not judge. The clock report has no TT corner. At TT, sign-off finds
-109.0 ps of slew at two ``clk_mgmt`` pins of ``u_reset_sync_mgmt`` against
-its 60 ps limit (section 9).
+at most 56.6 ps of clock slew against its 60 ps limit, since the shift ECO
+round moved the ``clk_mgmt`` reset synchroniser beside the other sinks of
+its clock leaf (top-7); top-6 had read 109.0 ps there.
 
 4. Port budgets
 ===============
 
 Each budget is the delay allowed outside the block, counted from the mean
-arrival of the port's clock at the block's own port registers. An input
+arrival of the port's clock at the block's own port registers. The lane
+clocks reach no register of the top, so the west budgets count from the
+clock at the ``clk_lane<l>`` port, and each partition makes up its own lane
+tree behind its pin with delay on its capture inputs (review row R29). An input
 budget is the time from that clock edge to the data at the pin, and an output
 budget the time from the pin to the capturing register outside, setup
 included. The minimum delay outside is 0 on every port. Every input, the
@@ -637,36 +641,36 @@ is tried again at the next set of markers.
 
 ``rdi_lane`` is signed off (lane-5, SIGNOFF PASS, and PASS again under
 ``--release`` when rebuilt from a clean checkout for top-6). ``rdi_top`` is
-not. Its sign-off run on top-6, built end to end by ``make top-gds``, ended
-SIGNOFF FAIL with 27 checks passed and three misses, each a row of
-``signoff/pending``. ``make handoff`` writes the views of lane-5 and top-6
-with that status.
+signed off too: its sign-off run on top-8, built by ``make top-gds`` with
+three ECO stages on the routed database, ended SIGNOFF PASS with 29 checks
+passed and ``signoff/pending`` empty. ``make handoff`` writes the views of
+lane-5 and of the last top built. Release 1.0, the clean rebuild with
+``signoff run --release`` at both levels, has not been run.
 
 The following table lists every open item with its last figure.
 
 ==============================  ====================================  ====================  ==================================
 Item                            Figure                                Run                   State
 ==============================  ====================================  ====================  ==================================
-``scan_out[13]`` setup,         -14.5 ps SS, 1 of 1,098 output        top-6 sign-off        pending, a closing functional ECO
-``func``                        endpoints                                                   round after the shift round
-``scan_in[0]`` hold, ``shift``  -4.6 ps FF, 1 of 25,609 endpoints     top-6 sign-off        pending, a larger hold margin on
-                                                                                            the scan inputs
-Clock slew at TT                109.0 ps against 60 ps at two         top-6 sign-off        pending, a ``clk_mgmt`` leaf of
-                                ``u_reset_sync_mgmt`` pins                                  their own
-Flat timing, ``func`` setup     -167.4 ps SS at the west inputs,      top-6, project        open, port reference differs
-                                3,200 endpoints                       checks                from the top's sign-off (R29)
-Flat timing, ``shift`` hold     -25.9 ps SS, -45.1 ps FF at           top-6, project        open, same cause
-                                ``reg_rdata`` outputs                 checks
+Flat timing, ``func`` hold      -0.9 ps FF, 1 path from a partition   top-8, project        open, +5.7 ps through the view;
+                                pin into a bank                       checks                more hold margin at partition pins
+Flat timing, ``shift`` hold     -11.3 ps FF, 14 paths from the top's  top-8, project        open, the ``clk_scan`` pin's slew
+                                ``frame_phase`` registers into the    checks                (83.5 ps) costs more than the view
+                                partitions' packers                                         allows; a stronger pin drive
+Release 1.0                     --                                    --                    not run
 Bank timing                     typical model only                    --                    every bank figure an estimate
 ==============================  ====================================  ====================  ==================================
 
-The project's flat checks have run on the routed top-6 with lane-5 linked
-in. The Gray-bus report, the clock report (89.4 ps of core skew at SS
+The project's flat checks have run on the routed top-8 with lane-5 linked
+in. The Gray-bus report, the clock report (80.6 ps of core skew at SS
 against 100 ps), the cell mix (8.8% SLVT against 28%) and the bank read
-check passed, and flat timing failed as the table gives. The four-state
-check runs on the RTL in continuous integration, and the latency check
-passed on the RTL and on the routed netlists of both levels
-(``runs/latency.rst``).
+check passed, and flat timing passed at SS in both modes and missed hold at
+FF as the table gives. Flat timing counts the top's output delays from the
+references that the top's sign-off resolved, and the west inputs from the
+clock at the port, as the top's constraints write it. The four-state check
+runs on the RTL in continuous integration, and the latency check passed on
+the RTL and on the routed netlists of both levels (``runs/latency.rst``,
+``runs/top_8.rst``).
 
 The interface, section 5, lists the cases where two requests meet. Where it
 gives two possible outcomes, the chip's software must accept either.

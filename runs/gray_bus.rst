@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. gray_bus.rst : Gray-bus delay and skew on the routed top-6
+.. gray_bus.rst : Gray-bus delay and skew on the routed top-6 and top-8
 .. ==========================================================================
 
 =========================================
@@ -74,3 +74,19 @@ gray-bus-fails``, one pointer bit launched from a slow register in lane 2)
 was run on the same inputs and failed as it must::
 
     FAIL gray_bus func slow: missed u_lane2/u_eb.u_wptr_sync; ... u_lane2/u_eb.u_wptr_sync 141.3/220.0 ps ...
+
+2. The signed-off top-8
+=======================
+
+``make -k -j 4 CHECK_SOURCE=signoff project-checks`` on the netlists and SPEF
+of the top-8 sign-off run (``top_8.rst``) and lane-5's, linked the same way,
+passed at both corners. The buses lie inside the partitions, which are
+unchanged; the delays moved with the clock arrivals at the partition pins,
+and the skews are as in section 1. The per-bit table above is top-6's::
+
+    PASS gray_bus func slow: delay/skew u_lane0/u_eb.u_wptr_sync -19.7/50.4 ps, u_lane1/u_eb.u_wptr_sync -19.0/50.4 ps, u_lane2/u_eb.u_wptr_sync -21.3/50.4 ps, u_lane3/u_eb.u_wptr_sync -18.8/50.4 ps
+    PASS gray_bus func fast: delay/skew u_lane0/u_eb.u_wptr_sync -67.2/21.7 ps, u_lane1/u_eb.u_wptr_sync -66.5/21.7 ps, u_lane2/u_eb.u_wptr_sync -68.2/21.7 ps, u_lane3/u_eb.u_wptr_sync -66.3/21.7 ps
+
+The failing case, run on the same inputs, failed as it must::
+
+    FAIL gray_bus func slow: missed u_lane2/u_eb.u_wptr_sync; ... u_lane2/u_eb.u_wptr_sync 149.2/220.0 ps ...

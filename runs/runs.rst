@@ -38,14 +38,25 @@ top-5    6800a05,    detailed route,  -35.2 ps   --      +10 ps    0         0  
                      (cut off)
 top-6    c2e0dcf     GDS, sign-off    -14.5 ps   -14.5   -4.6 ps   0         0      4,437.7
                      (FAIL)                      ps
+lane-6   a18f92b +   global route     -1.2 ps    --      -5.0 ps   GRT-0232  --     --
+         trial       (stopped)        (est.)             (est.)
+top-7    8c0be2a     ECO on top-6,    +19.1 ps   0       -0.3 ps   0         0      4,440.4
+                     sign-off (FAIL)
+top-8    8c0be2a     ECO on top-6,    +27.3 ps   0       +3.9 ps   0         0      4,444.9
+                     sign-off (PASS)
 =======  ==========  ===============  =========  ======  ========  ========  =====  ===========
 
 Area is the placed cell area without taps, of the partition or of the top's
 own cells, and sign-off's cell area for routed runs. top-3 timing is on
 routed estimates after global routing. The records are ``lane_1.rst`` to
-``lane_5.rst`` and ``top_1.rst`` to ``top_6.rst``, the partition's hold study
+``lane_5.rst`` and ``top_1.rst`` to ``top_8.rst``, the two trials of the
+partition's west-input reference ``lane_6.rst``, the partition's hold study
 is ``r29_study.rst``, the top's grid study ``top_ir_study.rst``, the project's
 checks on the routed top-4 ``checks_top4.rst``, and the synthesis counts and ``EB_DEPTH`` are in
 ``synthesis.rst``. top-5's figures are routed estimates from its logs; its
-databases were lost with the machine before sign-off. ``signoff.csv`` holds the figures of the last sign-off run
+databases were lost with the machine before sign-off. lane-6 ran from a
+worktree of a18f92b with a constraint change that was not committed, and its
+figures are the flow's estimates at global routing. top-7 ran the flow of
+8c0be2a with the shift round's hold margin still at 5 ps, and top-8 the flow
+of 8c0be2a itself. ``signoff.csv`` holds the figures of the last sign-off run
 of each level, which the command's record check compares.

@@ -149,10 +149,57 @@ if { $clocks eq "propagated" } {
   set_propagated_clock [all_clocks]
 }
 
+# ---- port references -------------------------------------------------------
+# Flat, at_mean_arrival averages over every register on a clock, the
+# partitions' included, while the top's sign-off sees the partitions as views
+# and counts each port budget from the mean of the top's own registers. With
+# CHECK_PORT_REFERENCES naming the constraints that the top's sign-off wrote
+# for this mode and corner (timing/MODE/CORNER/effective.sdc), the output
+# delays are set again as it resolved them, so that both count from one
+# point. Input delays keep the flat references: the SDC helper refuses to
+# replace an input delay that has a reference pin.
+set port_references [check_env CHECK_PORT_REFERENCES]
+set port_reference_count 0
+if { $port_references ne "" } {
+  if { ![file readable $port_references] } {
+    check_fail "cannot read the port references $port_references (CHECK_PORT_REFERENCES)"
+  }
+  set stream [open $port_references]
+  set seen [dict create]
+  while { [gets $stream line] >= 0 } {
+    if { ![string match "set_output_delay *" $line] } {
+      continue
+    }
+    if { ![regexp {^set_output_delay (-?[0-9.]+) -clock \[get_clocks \{(\S+)\}\] (-min|-max) -add_delay(?: -reference_pin \[get_pins \{(\S+)\}\])? \[get_ports \{(\S+)\}\]$} \
+            $line -> delay clock side reference port] } {
+      close $stream
+      check_fail "unparsed line in $port_references: $line"
+    }
+    # The sign-off writes nanoseconds; the kit's SDC unit is the picosecond.
+    set arguments [list [expr {$delay * 1000.0}] -clock [get_clocks $clock] $side]
+    if { [dict exists $seen $port,$clock] || [llength [dict filter $seen key $port,*]] > 0 } {
+      lappend arguments -add_delay
+    }
+    if { $reference ne "" } {
+      lappend arguments -reference_pin [get_pins $reference]
+    }
+    quiet_read set_output_delay {*}$arguments [get_ports $port]
+    dict set seen $port,$clock 1
+    incr port_reference_count
+  }
+  close $stream
+  if { $port_reference_count == 0 } {
+    check_fail "no output delay in $port_references"
+  }
+}
+
 check_note "$check_name, mode $mode, corner $corner"
 check_note "top       $top_netlist"
 check_note "partition $lane_netlist (u_lane0 to u_lane3)"
 check_note "SPEF      [join $parasitics {, }]"
 check_note "SDC       [join [concat $sdc_file $extra_sdc] {, }]"
 check_note "Clocks    $clocks"
+if { $port_references ne "" } {
+  check_note "Outputs   $port_reference_count output delays as the top's sign-off resolved them ($port_references)"
+}
 check_note ""

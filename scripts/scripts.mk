@@ -150,6 +150,17 @@ FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 FLAT_SDC_func  := constraints/rdi_top_func.sdc scripts/flat_timing.func.sdc
 FLAT_SDC_shift := constraints/rdi_top_shift.sdc
 
+# From a sign-off run, output delays count from the references that the top's
+# sign-off resolved for the mode and corner (scripts/flat_timing.session.tcl).
+# Placed estimates have no such run, and keep the flat references.
+SIGNOFF_CORNER_slow := SS
+SIGNOFF_CORNER_fast := FF
+ifeq ($(CHECK_SOURCE),signoff)
+port_references = CHECK_PORT_REFERENCES=build/signoff/rdi_top/timing/$(1)/$(SIGNOFF_CORNER_$(2))/effective.sdc
+else
+port_references =
+endif
+
 .PHONY: $(addprefix flat-timing-,$(FLAT_RUNS))
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 
@@ -158,13 +169,17 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: scripts/flat_timing.tcl s
 	$(call run_check,flat_timing_$*$(CHECK_RUN),$(CHECK_ENV) \
 	  $(call check_spef,$(word 2,$(subst -, ,$*))) \
 	  CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  $(call port_references,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
 	  CHECK_SDC='$(FLAT_SDC_$(word 1,$(subst -, ,$*)))' $(CHECK_STA) scripts/flat_timing.tcl)
 
 # Constraints that no design can meet, in setup and in hold
-flat-timing-fails: scripts/flat_timing.tcl tests/cases/flat_timing_uncertainty.sdc $(CHECK_INPUTS)
+flat-timing-fails: scripts/flat_timing.tcl tests/cases/flat_timing_uncertainty.sdc tests/cases/flat_timing_bad_reference.sdc $(CHECK_INPUTS)
 	$(call expect_fail,flat_timing_fails$(CHECK_RUN),$(CHECK_ENV) $(call check_spef,slow) CHECK_CORNER=slow \
 	  CHECK_MODE=func CHECK_SDC='$(FLAT_SDC_func)' CHECK_REPORT_DIR=$(CHECKS_DIR)/cases \
 	  CHECK_EXTRA_SDC=tests/cases/flat_timing_uncertainty.sdc $(CHECK_STA) scripts/flat_timing.tcl,^FAIL flat_timing func slow: setup worst -[0-9.]+ ps.*hold worst -[0-9.]+ ps)
+	$(call expect_fail,flat_timing_fails_references$(CHECK_RUN),$(CHECK_ENV) $(call check_spef,slow) CHECK_CORNER=slow \
+	  CHECK_MODE=func CHECK_SDC='$(FLAT_SDC_func)' CHECK_REPORT_DIR=$(CHECKS_DIR)/cases \
+	  CHECK_PORT_REFERENCES=tests/cases/flat_timing_bad_reference.sdc $(CHECK_STA) scripts/flat_timing.tcl,^FAIL flat_timing func slow: unparsed line)
 
 # ============================================================================
 # Cell mix

@@ -12,7 +12,7 @@ partition `rdi_lane`, hardened once and placed four times, inside the top
 
 <img src="runs/rdi_top_routed.png" alt="rdi_top routed" height="420"> <img src="runs/rdi_top_congestion.png" alt="rdi_top global-route demand" height="420"> <img src="runs/rdi_lane_routed.png" alt="rdi_lane routed" height="140">
 
-From left: the routed top (191.484 x 569.160 um, run top-6), drawn from its
+From left: the routed top (191.484 x 569.160 um, run top-8), drawn from its
 GDS on the routing layers, with the four partitions in lane order from the
 south and the bank column flush east under the M6 bus; the top's global-route
 demand after its clock tree (run top-6, white none, red full tracks), hottest
@@ -20,20 +20,20 @@ along the bank pin edge; the routed partition (71.064 x 98.820 um, run lane-4).
 
 ## Status
 
-The partition `rdi_lane` is **signed off**: `signoff run
-signoff/rdi_lane.toml --record` gave SIGNOFF PASS at both modes and corners
-(run lane-5, flow f524c93, RTL 6884625), now with its west inputs held against
-the `clk_lane` pin (review row R29). The top `rdi_top` is **not signed off**.
-Run top-6 rebuilt both levels from a clean checkout (c2e0dcf, flow as at
-dc0e6b2): the partition repeated lane-5 and passed `signoff run --release`,
-and `make top-gds` took the top through both ECO rounds to GDS. Its sign-off
-run ended SIGNOFF FAIL with 27 checks passed and three misses, each in
-`signoff/pending` with its cause: setup -14.5 ps at one scan output in
-`func`, hold -4.6 ps at one scan input in `shift`, and 109 ps of clock slew
-at TT on two `clk_mgmt` pins against 60 ps. DRC, routing, LVS and static IR
-drop (1.98% against 2%) now pass. The project's flat timing fails at port
-paths, where its clock reference differs from the top's sign-off since
-review row R29 (`runs/top_6.rst`, section 5).
+Both levels are **signed off**. The partition `rdi_lane` gave SIGNOFF PASS
+under `signoff run signoff/rdi_lane.toml --record` (run lane-5, flow f524c93,
+RTL 6884625) and again under `--release` when rebuilt from a clean checkout
+(c2e0dcf). The top `rdi_top` gave SIGNOFF PASS with 29 checks passed under
+`signoff run signoff/rdi_top.toml --record` (run top-8, on lane-5's views and
+top-6's routed database): three ECO stages of `make top-gds` moved the
+`clk_mgmt` reset synchroniser beside its clock leaf, held the scan inputs
+with more margin and closed `func` after the `shift` round, and
+`signoff/pending` is empty. The project's flat timing still misses hold at
+FF by 0.9 ps (`func`, one path) and 11.3 ps (`shift`, 14 paths) at
+partition pins, where the partition's view reads those paths kinder than
+the flat netlists do (`runs/top_8.rst`, section 3). Release 1.0, a
+`make signoff` from a clean checkout with `--release` at both levels, has
+not been run.
 
 **RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
 reason from a report, a review or a failing test, and rerun the bench, the
@@ -66,24 +66,24 @@ timing figure is an estimate.
 | Partition utilization, aspect | 54%, about 1.4:1 | 64.6% routed (54% at floorplan), 1.39 | [lane-5](runs/lane_5.rst), f524c93 |
 | Lane clock arrival inside the partition | part of 350 ps from the top port | 192 ps SS, 120 ps FF (mean) | [lane-5](runs/lane_5.rst), f524c93 |
 | Port registers off their mean, partition | 47 ps (5% of the period) | 22.0 ps | [lane-5](runs/lane_5.rst), f524c93 |
-| Core insertion, flat | at most 595 ps | 486.6 ps SS, 337.9 ps FF (clock report, routed) | [top-6](runs/top_6.rst), c2e0dcf |
-| Core skew, partitions and top | at most 100 ps | 89.4 ps SS, 59.1 ps FF (clock report, routed) | [top-6](runs/top_6.rst), c2e0dcf |
-| East output registers off their mean | at most 40 ps | 27.9 ps SS, 22.4 ps FF (clock report, routed) | [top-6](runs/top_6.rst), c2e0dcf |
+| Core insertion, flat | at most 595 ps | 477.8 ps SS, 330.1 ps FF (clock report, routed) | [top-8](runs/top_8.rst), 8c0be2a |
+| Core skew, partitions and top | at most 100 ps | 80.6 ps SS, 51.3 ps FF (clock report, routed) | [top-8](runs/top_8.rst), 8c0be2a |
+| East output registers off their mean | at most 40 ps | 27.3 ps SS, 21.6 ps FF (clock report, routed) | [top-8](runs/top_8.rst), 8c0be2a |
 | Top global route | no overflow | 9.77% usage, 0 overflow | [top-6](runs/top_6.rst), c2e0dcf |
-| Top sign-off | SIGNOFF PASS | FAIL: slack (two pins), clocks (slew at two pins); 27 checks pass | [top-6](runs/top_6.rst), c2e0dcf, open |
-| Top setup, func, SS (sign-off) | no negative slack | -14.5 ps at `scan_out[13]`, 1 of 1,098 output endpoints | [top-6](runs/top_6.rst), c2e0dcf, open |
-| Top DRC, routing, LVS | clean | 0, 0, pass | [top-6](runs/top_6.rst), c2e0dcf |
-| Top static IR drop | at most 2% | 1.98% (13.9 mV) | [top-6](runs/top_6.rst), c2e0dcf |
-| Top die area (goal) | at most 109,000 um2 | 108,985 um2 | [top-6](runs/top_6.rst), c2e0dcf |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks | [top-8](runs/top_8.rst), 8c0be2a |
+| Top setup, func, SS (sign-off) | no negative slack | +27.3 ps at `scan_out[13]` | [top-8](runs/top_8.rst), 8c0be2a |
+| Top DRC, routing, LVS | clean | 0, 0, pass | [top-8](runs/top_8.rst), 8c0be2a |
+| Top static IR drop | at most 2% | 1.98% VDD (13.9 mV), 1.87% VSS | [top-8](runs/top_8.rst), 8c0be2a |
+| Top die area (goal) | at most 109,000 um2 | 108,985 um2 | [top-8](runs/top_8.rst), 8c0be2a |
 | Top channels | at most 12 um | 9.852, 10.044, 10.044 um | [top-6](runs/top_6.rst), c2e0dcf |
 | `EB_DEPTH` | 4 to 6, derived safe | 6 (only safe depth) | [synthesis](runs/synthesis.rst) |
-| Gray-bus skew and delay | 150 ps, 250 ps pointer bound | 50.4 ps skew, -24.2 ps delay SS; 21.7 ps, -71.0 ps FF (4 write-pointer buses) | [gray-bus](runs/gray_bus.rst), top-6, c2e0dcf |
-| SLVT share | at most 28% of cells | 8.8% (11,581 of 130,866) | [top-6](runs/top_6.rst), c2e0dcf |
-| Top hold, func (sign-off) | no negative slack | +5.7 ps FF, +34.0 ps SS | [top-6](runs/top_6.rst), c2e0dcf |
-| Top setup and hold in `shift` (sign-off) | no negative slack | setup +487.4 ps SS; hold -4.6 ps FF at `scan_in[0]`, 1 of 25,609 endpoints | [top-6](runs/top_6.rst), c2e0dcf, open |
-| Top clock slew at TT | at most 60 ps | 109.0 ps at two `clk_mgmt` pins of `u_reset_sync_mgmt` | [top-6](runs/top_6.rst), c2e0dcf, open |
-| Flat timing, both levels linked | no negative slack | func SS setup -167.4 ps (west inputs); shift hold -25.9 ps SS, -45.1 ps FF (`reg_rdata`) | [top-6](runs/top_6.rst), c2e0dcf, open |
-| Latency, routed netlists | fixed part at most 14 cycles | 12 on every lane, branch and event, RTL and both routed netlists | [latency](runs/latency.rst), top-6, c2e0dcf |
+| Gray-bus skew and delay | 150 ps, 250 ps pointer bound | 50.4 ps skew, -18.8 to -21.3 ps delay SS; 21.7 ps, -66.3 to -68.2 ps FF (4 write-pointer buses) | [gray-bus](runs/gray_bus.rst) section 2, top-8, 8c0be2a |
+| SLVT share | at most 28% of cells | 8.8% (11,581 of 130,959) | [top-8](runs/top_8.rst), 8c0be2a |
+| Top hold, func (sign-off) | no negative slack | +5.7 ps FF, +42.8 ps SS | [top-8](runs/top_8.rst), 8c0be2a |
+| Top setup and hold in `shift` (sign-off) | no negative slack | setup +365.8 ps SS; hold +3.9 ps FF | [top-8](runs/top_8.rst), 8c0be2a |
+| Top clock slew at TT | at most 60 ps | 56.6 ps at `u_lines3.u_line0.slice[17]_reg/CLK` | [top-8](runs/top_8.rst), 8c0be2a |
+| Flat timing, both levels linked | no negative slack | func: setup +19.0 ps SS, hold -0.9 ps FF (1 path); shift: hold +38.3 ps SS, -11.3 ps FF (14 paths), all at partition pins | [top-8](runs/top_8.rst), 8c0be2a, open |
+| Latency, routed netlists | fixed part at most 14 cycles | 12 on every lane, branch and event, RTL and both routed netlists | [latency](runs/latency.rst), top-8, 8c0be2a |
 
 ## What is closed and what is open
 
@@ -93,28 +93,35 @@ coverage and mutants at both levels, constraints for `func` and `shift`, and
 the partition from synthesis through clock trees, routing, two ECO rounds,
 fill and GDS to SIGNOFF PASS, with its views written from the routed database
 one corner per session. Review row R29 is fixed inside the partition (lane-5).
-The top is built end to end by `make top-gds` and passes sign-off's DRC,
-routing, LVS, static IR drop, electrical, equivalence and gate-level checks
-(top-6). The Gray-bus report, clock report, cell mix, bank read check and the
-latency check pass on the routed netlists of both levels, and `make handoff`
-writes the integration views with a manifest.
+The top is built end to end by `make top-gds`, its last violations fixed by
+ECO stages on the routed database, and signed off (top-8). The Gray-bus
+report, clock report, cell mix, bank read check and the latency check pass on
+the routed netlists of both levels, and `make handoff` writes the integration
+views with a manifest. The port budgets of the top name the reference that
+its sign-off uses, so that flat timing reads them from the same point.
 
 Open:
 
-- The top's three sign-off misses of top-6 (`signoff/pending`): `scan_out[13]`
-  setup in `func` after the shift ECO round rerouted its path, `scan_in[0]`
-  hold in `shift` left 4.6 ps short by the round's 5 ps margin, and the
-  clock slew of two `u_reset_sync_mgmt` pins on a far `clk_mgmt` leaf. Each
-  fix is a flow change that needs another layout run.
-- Flat timing with both levels linked fails at port paths, because flat
-  `at_mean_arrival` averages over the partitions' registers while the top's
-  sign-off counts from the partition pins (R29). The two references are to
-  be made one in the constraints of both levels.
-- In the ECO rounds, detailed routing holds at 158 to 186 markers that the
-  router applies to the tree's non-default spacing on M2. Sign-off's routing
-  check holds those nets to the LEF's spacing and passes. Both rounds also
-  stop once on DRT-1231 at one `SE` pin and route again, which costs about
-  10 minutes a round.
+- Release 1.0: `make signoff` from a clean checkout, with `signoff run
+  --release` at both levels, has not been run on the signed-off flow.
+- Flat timing with both levels linked misses hold at FF at partition pins:
+  -0.9 ps in `func` (`u_lane1/pack_word[382]` into a bank), where sign-off
+  through the partition's view reads +5.7 ps, and -11.3 ps in `shift` on 14
+  paths from the top's `frame_phase` registers into the partitions' packers,
+  where the view reads +3.9 ps. In `shift` the partition's `clk_scan` pin
+  sees 83.5 ps of slew from the top's tree, and the last wire with the
+  partition's input buffer takes 58.3 ps flat, more than the view allows
+  for. The fix to take is a stronger
+  drive at each partition's `clk_scan` pin, or more hold margin at the
+  partition pins in the ECO rounds, in the next layout run.
+- Flat timing counts the top's output delays from the references that the
+  top's sign-off resolved (its `effective.sdc`), since flat `at_mean_arrival`
+  averages over the partitions' registers as well. Input delays keep the
+  flat references, because the SDC helper refuses to replace an input delay
+  that has a reference pin.
+- The closing ECO round resizes `scan_out[13]`'s path and stops at -19.4 ps
+  on the flow's extraction (RSZ-0062), where sign-off reads +27.3 ps; the
+  flow and sign-off differ by about 47 ps on that 400 um run.
 - The partition's stages before its clock tree run with `CLOCK_TREE_BUILT=1`
   set by `flow/lane/lane.mk`. The partition signs off as built, and this
   was left as is.
