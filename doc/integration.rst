@@ -644,7 +644,7 @@ is tried again at the next set of markers.
 signed off too: its sign-off run on top-8, built by ``make top-gds`` with
 three ECO stages on the routed database, ended SIGNOFF PASS with 29 checks
 passed and ``signoff/pending`` empty. ``make handoff`` writes the views of
-lane-5 and of the last top built. Release 1.0, the clean rebuild with
+lane-5 and top-8 (``make handoff HANDOFF_RUN_LANE=lane-5 HANDOFF_RUN_TOP=top-8``: PASS, 22 files). Release 1.0, the clean rebuild with
 ``signoff run --release`` at both levels, has not been run.
 
 The following table lists every open item with its last figure.

@@ -130,6 +130,11 @@ partition's view reads kinder than the flat netlists:
   arrives 144 ps after the pin, and the path needs about 15 ps more than the
   view's hold arc of 67.6 ps allows.
 
-Both call for another layout run: a stronger drive at each partition's
-``clk_scan`` pin, or more hold margin on the paths at the partition pins in
-the ECO rounds.
+The partition's views (``build/rdi_lane/views``) hold scalar constraint
+arcs, written from an SDC without driving cells and so at zero input slew:
+the fast view gives ``frame_phase[1]`` a hold of 61.6 ps (rise) and 67.6 ps
+(fall) against ``clk_scan``, and ``clk_scan`` a minimum clock tree path of
+118.7 ps, whatever the slew at the pin. Both misses call for another layout
+run: a stronger drive at each partition clock pin, views written with the
+top's slews at the pins (``set_input_transition``), or more hold margin on
+the paths at the partition pins in the ECO rounds.

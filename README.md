@@ -108,12 +108,14 @@ Open:
   -0.9 ps in `func` (`u_lane1/pack_word[382]` into a bank), where sign-off
   through the partition's view reads +5.7 ps, and -11.3 ps in `shift` on 14
   paths from the top's `frame_phase` registers into the partitions' packers,
-  where the view reads +3.9 ps. In `shift` the partition's `clk_scan` pin
-  sees 83.5 ps of slew from the top's tree, and the last wire with the
-  partition's input buffer takes 58.3 ps flat, more than the view allows
-  for. The fix to take is a stronger
-  drive at each partition's `clk_scan` pin, or more hold margin at the
-  partition pins in the ECO rounds, in the next layout run.
+  where the view reads +3.9 ps. The partition's views hold scalar
+  constraint arcs, written at zero input slew, while the top's tree brings
+  `clk_scan` to the partition pin with 83.5 ps of slew at FF; flat, the
+  capture clock then arrives 144 ps after the pin against the view's 118.7 ps
+  of minimum insertion. The fix to take, in the next layout run, is a
+  stronger drive at each partition clock pin, views written with the top's
+  slews at the pins (`set_input_transition`), or more hold margin at the
+  partition pins in the ECO rounds.
 - Flat timing counts the top's output delays from the references that the
   top's sign-off resolved (its `effective.sdc`), since flat `at_mean_arrival`
   averages over the partitions' registers as well. Input delays keep the
