@@ -138,3 +138,13 @@ the fast view gives ``frame_phase[1]`` a hold of 61.6 ps (rise) and 67.6 ps
 run: a stronger drive at each partition clock pin, views written with the
 top's slews at the pins (``set_input_transition``), or more hold margin on
 the paths at the partition pins in the ECO rounds.
+
+A trial view of the fast corner, written from lane-5's routed database by
+``flow/lane/views.tcl`` with ``set_input_transition 80`` on the three clock
+pins added to ``constraints/rdi_lane_views.sdc`` (in a scratch folder, not
+committed), gave ``frame_phase[1]`` a hold of 68.9 ps and 74.9 ps and
+``clk_scan`` a minimum clock tree path of 126.1 ps, 7.3 ps and 7.4 ps more
+than the views as built. The pin slew thus accounts for about half of the
+15 ps by which flat timing reads these paths worse; the rest lies in the
+data side and the wire ahead of the pin, which a scalar view does not
+follow either.
