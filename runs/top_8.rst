@@ -148,3 +148,12 @@ than the views as built. The pin slew thus accounts for about half of the
 15 ps by which flat timing reads these paths worse; the rest lies in the
 data side and the wire ahead of the pin, which a scalar view does not
 follow either.
+
+On the final database in ``shift`` at FF, with the flow's extraction, a hold
+uncertainty of 23 ps in place of 8 ps on the partitions' ``clk_scan`` and
+``clk_core`` pins (``set_clock_uncertainty -hold 23`` on those pins) reads
+``u_lane1/frame_phase[1]`` at -11.1 ps, within 0.2 ps of flat timing, and
+leaves 2 endpoints under 0 and 18 under 10 ps. A shift round with that
+margin at the partition pins is the cheapest next fix; the functional miss
+(-0.9 ps flat, +5.7 ps through the view) is a path launched inside the
+partition, which a 10 ps margin in the functional rounds would cover.
