@@ -74,7 +74,11 @@ registers. The SDC sources ``/opt/signoff/sdc.tcl`` and passes the result of
 ``at_mean_arrival`` to each ``set_input_delay`` and ``set_output_delay``.
 Before the tree is built this is a plain ``-clock``, so the flow must read the
 SDC again after clock tree synthesis, with ``clock_tree_built`` set to 1,
-before timing repair.
+before timing repair. The lane clocks reach no register of the top, where
+``at_mean_arrival`` also gives a plain ``-clock``; the west inputs name that
+reference themselves (``-clock clk_lane<l>``), so that flat timing, which
+sees the partitions' registers, counts them from the same point as the top's
+sign-off.
 
 The following table gives the budgets of the top in ``func``.
 
