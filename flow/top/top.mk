@@ -154,12 +154,16 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
 # and holds the scan inputs with 20 ps more margin (top-6: scan_in[0] was
 # 4.6 ps short at sign-off after a 5 ps margin on the flow's extraction).
 # Its margin is 10 ps, since the closing round's routing moved a repaired
-# shift path by 5.3 ps, to -0.3 ps at u_lane1/frame_phase[1] (top-7).
+# shift path by 5.3 ps, to -0.3 ps at u_lane1/frame_phase[1] (top-7). The
+# partitions' clock pins carry 15 ps more hold uncertainty in this round,
+# because flat timing read the paths into them 15 ps worse than the views
+# (top-8: -11.3 ps flat at the packers behind frame_phase, +3.9 ps in view).
 $(TOP_BUILD)/5_4_eco_shift.odb: private STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_top_shift.sdc \
                                             STAGE_SPEF=$(TOP_BUILD)/5_3_eco.spef ECO_MAX_SLEW=320 \
                                             ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) \
                                             ECO_NEAR_CLOCK_SINKS='u_reset_sync_mgmt.meta_reg u_reset_sync_mgmt.hold_reg' \
-                                            ECO_INPUT_HOLD_MARGIN='clk_scan 20 scan_in*' ECO_HOLD_MARGIN=10
+                                            ECO_INPUT_HOLD_MARGIN='clk_scan 20 scan_in*' ECO_HOLD_MARGIN=10 \
+                                            ECO_PIN_HOLD_UNCERTAINTY='23 u_lane*/clk_scan u_lane*/clk_core u_lane*/clk_lane'
 $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl \
                                 constraints/rdi_top_shift.sdc $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_4_eco_shift.log 2>&1
@@ -168,10 +172,12 @@ $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.sp
 # functional constraints: the shift round's rerouting took scan_out[13]
 # from +33.2 ps to -14.5 ps of setup in func (top-6). With scan_en held by
 # case analysis as in sign-off, setup repair leaves alone the scan_en paths
-# that the flow's functional constraints time for hold repair only.
+# that the flow's functional constraints time for hold repair only. Its hold
+# margin is 10 ps, since flat timing read a partition output into a bank
+# 6.6 ps worse than sign-off through the view (top-8: -0.9 ps flat).
 $(TOP_BUILD)/5_5_eco_close.odb: private STAGE_ENV += ECO_MODE=func FLOW_SDC=constraints/rdi_top_func.sdc \
                                             STAGE_SPEF=$(TOP_BUILD)/5_4_eco_shift.spef \
-                                            ECO_ACCESS_PINS=$(TOP_ACCESS_PINS)
+                                            ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) ECO_HOLD_MARGIN=10
 $(TOP_BUILD)/5_5_eco_close.odb: $(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/5_4_eco_shift.spef flow/common/eco.tcl \
                                 constraints/rdi_top_func.sdc $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_5_eco_close.log 2>&1

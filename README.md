@@ -116,6 +116,11 @@ Open:
   stronger drive at each partition clock pin, views written with the top's
   slews at the pins (`set_input_transition`), or more hold margin at the
   partition pins in the ECO rounds.
+- The ECO rounds now repair hold with 15 ps more uncertainty at the
+  partitions' clock pins in the shift round and a 10 ps margin in the
+  closing round, for the two flat misses above. Run top-9 on that flow
+  started from top-6's functional round and had not reached sign-off when
+  this was written; every top figure above is top-8's.
 - Flat timing counts the top's output delays from the references that the
   top's sign-off resolved (its `effective.sdc`), since flat `at_mean_arrival`
   averages over the partitions' registers as well. Input delays keep the
