@@ -494,19 +494,19 @@ The following table gives the chains.
 ==========  =============  ===============  ======  ========  ===========================
 Chain       Level          Chain clock      Length  Polarity  Run
 ==========  =============  ===============  ======  ========  ===========================
-``4l``      ``u_lane<l>``  ``clk_lane<l>``  1,535   inverted  top-6, ``scan-flush-top``
-``4l+1``    ``u_lane<l>``  ``clk_lane<l>``  1,534   true      top-6, ``scan-flush-top``
-``4l+2``    ``u_lane<l>``  ``clk_core``     1,795   inverted  top-6, ``scan-flush-top``
-``4l+3``    ``u_lane<l>``  ``clk_core``     1,794   true      top-6, ``scan-flush-top``
-16          top            ``clk_core``     2,137   inverted  top-6, ``scan-flush-top``
-17          top            ``clk_core``     2,137   inverted  top-6, ``scan-flush-top``
-18          top            ``clk_core``     2,136   true      top-6, ``scan-flush-top``
-19          top            ``clk_mgmt``     113     inverted  top-6, ``scan-flush-top``
+``4l``      ``u_lane<l>``  ``clk_lane<l>``  1,535   inverted  top-8, ``scan-flush-top``
+``4l+1``    ``u_lane<l>``  ``clk_lane<l>``  1,534   true      top-8, ``scan-flush-top``
+``4l+2``    ``u_lane<l>``  ``clk_core``     1,795   inverted  top-8, ``scan-flush-top``
+``4l+3``    ``u_lane<l>``  ``clk_core``     1,794   true      top-8, ``scan-flush-top``
+16          top            ``clk_core``     2,137   inverted  top-8, ``scan-flush-top``
+17          top            ``clk_core``     2,137   inverted  top-8, ``scan-flush-top``
+18          top            ``clk_core``     2,136   true      top-8, ``scan-flush-top``
+19          top            ``clk_mgmt``     113     inverted  top-8, ``scan-flush-top``
 ==========  =============  ===============  ======  ========  ===========================
 
-Every length was measured by the scan flush of the routed top-6 netlist
+Every length was measured by the scan flush of the routed top-8 netlist
 with the routed lane-5 netlist in each partition copy, which shifted all 20
-chains as listed (``make scan-flush-top``, 2,754 s of simulation). The
+chains as listed (``make scan-flush-top``, 2,449 s of simulation). The
 longest chain sets the load time, 2,137 cycles of ``clk_scan`` or 21.4 us.
 
 The flip-flops of every ``rdi_sync`` and ``rdi_reset_sync`` are kept off the

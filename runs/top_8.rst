@@ -157,3 +157,14 @@ leaves 2 endpoints under 0 and 18 under 10 ps. A shift round with that
 margin at the partition pins is the cheapest next fix; the functional miss
 (-0.9 ps flat, +5.7 ps through the view) is a path launched inside the
 partition, which a 10 ps margin in the functional rounds would cover.
+
+4. Scan flush
+=============
+
+``make scan-flush-top`` with ``SCAN_TOP_NETLIST`` naming top-8's final
+netlist (a copy of ``build/rdi_top/final/rdi_top.v``) and
+``SCAN_LANE_NETLIST`` the routed partition's (``build/rdi_lane/final/rdi_lane.v``)
+shifted every chain as listed::
+
+    compile 17.5 s, simulation 2448.7 s, total 2471.6 s
+    PASS: 20 of 20 chains flush as listed

@@ -60,7 +60,7 @@ timing figure is an estimate.
 | Partition hold, func and shift, FF | no negative slack | +6.5 ps, +6.3 ps | [lane-5](runs/lane_5.rst), f524c93 |
 | Partition DRC, routing, LVS | clean | 0, 0, pass | [lane-5](runs/lane_5.rst), f524c93 |
 | Scan shift through every partition chain | every chain flushes at its listed length | 4 of 4 (1535, 1534, 1795, 1794) on the signed-off netlist | [lane-4](runs/lane_4.rst), `make scan-flush-lane`, 9891e85 |
-| Scan shift through every chain of the routed top | every chain flushes at its listed length | 20 of 20 (top chains 2137, 2137, 2136, 113) with the routed partition netlist in each copy | [top-6](runs/top_6.rst), `make scan-flush-top`, c2e0dcf |
+| Scan shift through every chain of the routed top | every chain flushes at its listed length | 20 of 20 (top chains 2137, 2137, 2136, 113) with the routed partition netlist in each copy | [top-8](runs/top_8.rst), `make scan-flush-top`, 8c0be2a |
 | Partition static IR drop | at most 1% | 0.43% | [lane-5](runs/lane_5.rst), f524c93 |
 | Partition cells | 40,000 at most | 26,005 placed (3,285 HB delay cells among them) | [lane-5](runs/lane_5.rst), f524c93 |
 | Partition utilization, aspect | 54%, about 1.4:1 | 64.6% routed (54% at floorplan), 1.39 | [lane-5](runs/lane_5.rst), f524c93 |
