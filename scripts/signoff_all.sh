@@ -1,46 +1,80 @@
 #!/usr/bin/env bash
 # ============================================================================
 # signoff_all.sh : rebuild every level, sign off, run own checks
+#
+# Order and overlap:
+#   1. the partition to GDS and its timing views (the top is placed on them);
+#   2. the top to GDS, while the partition's sign-off runs beside it
+#      (the top's levels check reads the partition's run under build/signoff);
+#   3. the top's sign-off, with the scan flush of both final netlists beside it;
+#   4. the project's own checks on the signed-off outputs, the four-state run,
+#      the latency read-out and the integration views.
+# Each level gets a plain run (build/signoff_plain/NAME) and a release run
+# (--release, build/signoff/NAME, the one later steps read). A step's verdict
+# goes to build/runs/summary.txt; any FAIL there fails the whole target.
+#
+# RUN_NAME names the run in the integration views' manifest.
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 LOGS=build/runs
+RUN_NAME=${RUN_NAME:-local}
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-3}
 mkdir -p "$LOGS"
-status=0
+: > "$LOGS/summary.txt"
 
 step() {
   local name=$1
   shift
-  echo "== $name"
-  if "$@" > "$LOGS/$name.log" 2>&1; then
-    echo "   pass"
-  else
-    echo "   FAIL (see $LOGS/$name.log)"
-    status=1
-  fi
+  local start end verdict
+  start=$(date -u +%s)
+  echo "== $name (started $(date -u +%H:%M:%S))"
+  if "$@" > "$LOGS/$name.log" 2>&1; then verdict=pass; else verdict=FAIL; fi
+  end=$(date -u +%s)
+  echo "   $name: $verdict in $(( (end - start) / 60 )) min (log $LOGS/$name.log)"
+  echo "$name $verdict $(( end - start ))" >> "$LOGS/summary.txt"
 }
 
-# ---- layouts -------------------------------------------------------------------
-# The partition comes first, because the top is placed on its routed views.
-step build_rdi_lane make --no-print-directory lane-gds lane-views || true
-step build_rdi_top  make --no-print-directory top-gds
+signoff_level() {
+  # plain run and release run of one level, side by side
+  local level=$1
+  step "signoff_$level" signoff run "signoff/$level.toml" -j "$SIGNOFF_JOBS" \
+       --out "build/signoff_plain/$level" &
+  step "release_$level" signoff run "signoff/$level.toml" -j "$SIGNOFF_JOBS" --release &
+  wait
+  tail -n 1 "$LOGS/signoff_$level.log" "$LOGS/release_$level.log"
+}
+
+# ---- 1. partition ----------------------------------------------------------------
+step build_rdi_lane make --no-print-directory lane-gds lane-views
+[ -f build/rdi_lane/final/rdi_lane.gds ] || { echo "no partition GDS, stopping"; exit 1; }
+
+# ---- 2. top, with the partition's sign-off beside it ------------------------------
+signoff_level rdi_lane &
+lane_job=$!
+step build_rdi_top make --no-print-directory top-gds
+wait "$lane_job"
 [ -f build/rdi_top/final/rdi_top.gds ] || { echo "no top GDS, stopping"; exit 1; }
 
-# ---- sign-off ------------------------------------------------------------------
-for level in rdi_lane rdi_top; do
-  step "signoff_$level" signoff run "signoff/$level.toml"
-  tail -n 1 "$LOGS/signoff_$level.log"
-done
-
-# ---- own checks on the signed-off outputs --------------------------------------
-step project_checks make --no-print-directory -k CHECK_SOURCE=signoff project-checks
+# ---- 3. top sign-off, scan flush of the final netlists beside it -----------------
 step scan_flush make --no-print-directory -k \
-  SCAN_LANE_NETLIST=build/signoff/rdi_lane/layout/final.v \
-  SCAN_TOP_NETLIST=build/signoff/rdi_top/layout/final.v scan-flush-lane scan-flush-top
+  SCAN_LANE_NETLIST=build/rdi_lane/final/rdi_lane.v \
+  SCAN_TOP_NETLIST=build/rdi_top/final/rdi_top.v scan-flush-lane scan-flush-top &
+scan_job=$!
+signoff_level rdi_top
+wait "$scan_job"
+
+# ---- 4. own checks on the signed-off outputs ---------------------------------------
+step project_checks make --no-print-directory -k -j 4 CHECK_SOURCE=signoff project-checks
 step four_state make --no-print-directory four-state
 step latency make --no-print-directory latency LATENCY_BENCH=build/signoff/rdi_top/bench
 step floorplan make --no-print-directory lane-floorplan-check
+step handoff make --no-print-directory handoff \
+  HANDOFF_RUN_LANE="$RUN_NAME" HANDOFF_RUN_TOP="$RUN_NAME"
 
-exit $status
+echo "== summary"
+cat "$LOGS/summary.txt"
+if grep -q ' FAIL ' "$LOGS/summary.txt"; then exit 1; fi
+exit 0
