@@ -244,27 +244,27 @@ Clock            Insertion, at most  Skew    Port registers off their mean
 
 The following table gives the measured figures. The clock report figures
 are late arrivals with the 5% derates from the flat clock report on the
-routed and extracted top-8 with lane-5 linked in. The sign-off figures come
+routed and extracted top-9 with lane-5 linked in. The sign-off figures come
 from sign-off's own extraction of the top with the partitions as views.
 
 ===============  =====================================  ============  ============  ======  ======================
 Clock            Measure                                SS            FF            Limit   Run
 ===============  =====================================  ============  ============  ======  ======================
-``clk_core``     latest arrival, 20,858 sinks           477.8 ps      330.1 ps      595 ps  top-8, clock report
-``clk_core``     earliest arrival                       397.2 ps      278.8 ps      --      top-8, clock report
-``clk_core``     skew                                   80.6 ps       51.3 ps       100 ps  top-8, clock report
-``clk_core``     east output registers, range           406.5 to      283.2 to      --      top-8, clock report
+``clk_core``     latest arrival, 20,858 sinks           477.9 ps      330.2 ps      595 ps  top-9, clock report
+``clk_core``     earliest arrival                       397.2 ps      278.8 ps      --      top-9, clock report
+``clk_core``     skew                                   80.7 ps       51.4 ps       100 ps  top-9, clock report
+``clk_core``     east output registers, range           406.5 to      283.2 to      --      top-9, clock report
                                                         455.6 ps      319.8 ps
-``clk_core``     east output registers off their mean   27.3 ps       21.6 ps       40 ps   top-8, clock report
-``clk_core``     mean arrival, top port registers       399.8 ps      277.9 ps      --      top-8 sign-off
-``clk_lane<l>``  latest arrival, 3,079 sinks a lane     228.5 ps      144.0 ps      350 ps  top-8, clock report
-``clk_lane<l>``  earliest arrival                       207.7 ps      126.7 ps      --      top-8, clock report
-``clk_lane<l>``  skew                                   20.0 ps       17.0 ps       80 ps   top-8, clock report
-``clk_lane<l>``  capture registers, range               207.7 to      128.8 to      --      top-8, clock report
+``clk_core``     east output registers off their mean   27.3 ps       21.5 ps       40 ps   top-9, clock report
+``clk_core``     mean arrival, top port registers       399.8 ps      277.9 ps      --      top-9 sign-off
+``clk_lane<l>``  latest arrival, 3,079 sinks a lane     228.5 ps      144.0 ps      350 ps  top-9, clock report
+``clk_lane<l>``  earliest arrival                       207.7 ps      126.7 ps      --      top-9, clock report
+``clk_lane<l>``  skew                                   20.0 ps       17.0 ps       80 ps   top-9, clock report
+``clk_lane<l>``  capture registers, range               207.7 to      128.8 to      --      top-9, clock report
                                                         221.8 ps      138.3 ps
-``clk_lane<l>``  capture registers off their mean       6.8 ps        4.7 ps        40 ps   top-8, clock report
-``clk_mgmt``     mean arrival, port registers           311.1 ps      225.2 ps      --      top-8 sign-off
-``clk_scan``     mean arrival, top registers (shift)    406.1 ps      281.5 ps      --      top-8 sign-off
+``clk_lane<l>``  capture registers off their mean       6.8 ps        4.7 ps        40 ps   top-9, clock report
+``clk_mgmt``     mean arrival, port registers           311.1 ps      225.2 ps      --      top-9 sign-off
+``clk_scan``     mean arrival, top registers (shift)    406.1 ps      281.5 ps      --      top-9 sign-off
 ===============  =====================================  ============  ============  ======  ======================
 
 The lane figures are the worst of the four lanes, which lie within 0.8 ps of
@@ -494,19 +494,19 @@ The following table gives the chains.
 ==========  =============  ===============  ======  ========  ===========================
 Chain       Level          Chain clock      Length  Polarity  Run
 ==========  =============  ===============  ======  ========  ===========================
-``4l``      ``u_lane<l>``  ``clk_lane<l>``  1,535   inverted  top-8, ``scan-flush-top``
-``4l+1``    ``u_lane<l>``  ``clk_lane<l>``  1,534   true      top-8, ``scan-flush-top``
-``4l+2``    ``u_lane<l>``  ``clk_core``     1,795   inverted  top-8, ``scan-flush-top``
-``4l+3``    ``u_lane<l>``  ``clk_core``     1,794   true      top-8, ``scan-flush-top``
-16          top            ``clk_core``     2,137   inverted  top-8, ``scan-flush-top``
-17          top            ``clk_core``     2,137   inverted  top-8, ``scan-flush-top``
-18          top            ``clk_core``     2,136   true      top-8, ``scan-flush-top``
-19          top            ``clk_mgmt``     113     inverted  top-8, ``scan-flush-top``
+``4l``      ``u_lane<l>``  ``clk_lane<l>``  1,535   inverted  top-9, ``scan-flush-top``
+``4l+1``    ``u_lane<l>``  ``clk_lane<l>``  1,534   true      top-9, ``scan-flush-top``
+``4l+2``    ``u_lane<l>``  ``clk_core``     1,795   inverted  top-9, ``scan-flush-top``
+``4l+3``    ``u_lane<l>``  ``clk_core``     1,794   true      top-9, ``scan-flush-top``
+16          top            ``clk_core``     2,137   inverted  top-9, ``scan-flush-top``
+17          top            ``clk_core``     2,137   inverted  top-9, ``scan-flush-top``
+18          top            ``clk_core``     2,136   true      top-9, ``scan-flush-top``
+19          top            ``clk_mgmt``     113     inverted  top-9, ``scan-flush-top``
 ==========  =============  ===============  ======  ========  ===========================
 
-Every length was measured by the scan flush of the routed top-8 netlist
+Every length was measured by the scan flush of the routed top-9 netlist
 with the routed lane-5 netlist in each partition copy, which shifted all 20
-chains as listed (``make scan-flush-top``, 2,449 s of simulation). The
+chains as listed (``make scan-flush-top``, 2,553 s of simulation). The
 longest chain sets the load time, 2,137 cycles of ``clk_scan`` or 21.4 us.
 
 The flip-flops of every ``rdi_sync`` and ``rdi_reset_sync`` are kept off the
@@ -641,36 +641,40 @@ is tried again at the next set of markers.
 
 ``rdi_lane`` is signed off (lane-5, SIGNOFF PASS, and PASS again under
 ``--release`` when rebuilt from a clean checkout for top-6). ``rdi_top`` is
-signed off too: its sign-off run on top-8, built by ``make top-gds`` with
+signed off too: its sign-off run on top-9, built by ``make top-gds`` with
 three ECO stages on the routed database, ended SIGNOFF PASS with 29 checks
 passed and ``signoff/pending`` empty. ``make handoff`` writes the views of
-lane-5 and top-8 (``make handoff HANDOFF_RUN_LANE=lane-5 HANDOFF_RUN_TOP=top-8``: PASS, 22 files). Release 1.0, the clean rebuild with
-``signoff run --release`` at both levels, has not been run.
+lane-5 and top-9 (``make handoff HANDOFF_RUN_LANE=lane-5
+HANDOFF_RUN_TOP=top-9``: PASS, 22 files). Release 1.0, the clean rebuild
+with ``signoff run --release`` at both levels, had not finished when this
+was written.
 
 The following table lists every open item with its last figure.
 
 ==============================  ====================================  ====================  ==================================
 Item                            Figure                                Run                   State
 ==============================  ====================================  ====================  ==================================
-Flat timing, ``func`` hold      -0.9 ps FF, 1 path from a partition   top-8, project        open, +5.7 ps through the view;
-                                pin into a bank                       checks                more hold margin at partition pins
-Flat timing, ``shift`` hold     -11.3 ps FF, 14 paths from the top's  top-8, project        open, the ``clk_scan`` pin's slew
-                                ``frame_phase`` registers into the    checks                (83.5 ps) costs more than the view
-                                partitions' packers                                         allows; a stronger pin drive
-Release 1.0                     --                                    --                    not run
+Flat hold at partition pins     +3.3 ps FF ``func``, +6.9 ps FF       top-9, project        met by ECO margin; the views'
+                                ``shift``                             checks                scalar arcs read these paths kinder
+                                                                                            than flat timing (about 15 ps)
+Release 1.0                     --                                    --                    started, not finished
 Bank timing                     typical model only                    --                    every bank figure an estimate
 ==============================  ====================================  ====================  ==================================
 
-The project's flat checks have run on the routed top-8 with lane-5 linked
-in. The Gray-bus report, the clock report (80.6 ps of core skew at SS
-against 100 ps), the cell mix (8.8% SLVT against 28%) and the bank read
-check passed, and flat timing passed at SS in both modes and missed hold at
-FF as the table gives. Flat timing counts the top's output delays from the
+The project's flat checks have run on the routed top-9 with lane-5 linked
+in. The Gray-bus report, the clock report (80.7 ps of core skew at SS
+against 100 ps), the cell mix (8.8% SLVT against 28%), the bank read check
+and flat timing at both corners in both modes passed (hold at FF +3.3 ps
+in ``func`` and +6.9 ps in ``shift``). Between the partition pins and the
+paths inside, hold through the views reads about 15 ps kinder than flat
+timing, which the top's ECO rounds cover with more hold uncertainty at the
+partitions' clock pins; a partition with a stronger drive at its clock pins
+or views written at the top's pin slews would shrink that gap. Flat timing counts the top's output delays from the
 references that the top's sign-off resolved, and the west inputs from the
 clock at the port, as the top's constraints write it. The four-state check
 runs on the RTL in continuous integration, and the latency check passed on
 the RTL and on the routed netlists of both levels (``runs/latency.rst``,
-``runs/top_8.rst``).
+``runs/top_9.rst``).
 
 The interface, section 5, lists the cases where two requests meet. Where it
 gives two possible outcomes, the chip's software must accept either.

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. gray_bus.rst : Gray-bus delay and skew on the routed top-6 and top-8
+.. gray_bus.rst : Gray-bus delay and skew on the routed top-6, top-8 and top-9
 .. ==========================================================================
 
 =========================================
@@ -90,3 +90,53 @@ and the skews are as in section 1. The per-bit table above is top-6's::
 The failing case, run on the same inputs, failed as it must::
 
     FAIL gray_bus func slow: missed u_lane2/u_eb.u_wptr_sync; ... u_lane2/u_eb.u_wptr_sync 149.2/220.0 ps ...
+
+3. The signed-off top-9
+=======================
+
+``make -k -j 4 CHECK_SOURCE=signoff project-checks`` on the netlists and
+SPEF of the top-9 sign-off run (``top_9.rst``, flow 3571a39) and lane-5's,
+linked the same way, passed at both corners::
+
+    PASS gray_bus func slow: delay/skew u_lane0/u_eb.u_wptr_sync -20.0/50.4 ps, u_lane1/u_eb.u_wptr_sync -19.7/50.4 ps, u_lane2/u_eb.u_wptr_sync -21.4/50.4 ps, u_lane3/u_eb.u_wptr_sync -18.9/50.4 ps
+    PASS gray_bus func fast: delay/skew u_lane0/u_eb.u_wptr_sync -67.3/21.7 ps, u_lane1/u_eb.u_wptr_sync -67.2/21.7 ps, u_lane2/u_eb.u_wptr_sync -68.3/21.7 ps, u_lane3/u_eb.u_wptr_sync -66.4/21.7 ps
+
+Every bit, in ps, as the check wrote it (``build/checks/gray_bus_func_slow.txt``
+and ``gray_bus_func_fast.txt``), with the terms of section 1:
+
+===========  ===  =======  =======  =======  =======
+Bus          Bit  Late SS  Early    Late FF  Early
+                           SS                FF
+===========  ===  =======  =======  =======  =======
+``u_lane0``  0    -20.0    -139.0   -67.3    -139.9
+``u_lane0``  1    -70.4    -188.0   -89.1    -158.8
+``u_lane0``  2    -66.3    -184.0   -87.6    -157.1
+``u_lane0``  3    -69.4    -187.1   -88.4    -158.2
+``u_lane1``  0    -19.7    -138.7   -67.2    -139.7
+``u_lane1``  1    -70.2    -187.8   -88.9    -158.6
+``u_lane1``  2    -66.1    -183.7   -87.4    -156.9
+``u_lane1``  3    -69.2    -186.8   -88.2    -158.0
+``u_lane2``  0    -21.4    -140.5   -68.3    -140.9
+``u_lane2``  1    -71.9    -189.5   -90.1    -159.8
+``u_lane2``  2    -67.8    -185.5   -88.6    -158.2
+``u_lane2``  3    -70.9    -188.5   -89.4    -159.2
+``u_lane3``  0    -18.9    -137.9   -66.4    -138.9
+``u_lane3``  1    -69.4    -186.9   -88.2    -157.8
+``u_lane3``  2    -65.3    -182.9   -86.7    -156.1
+``u_lane3``  3    -68.4    -186.0   -87.5    -157.2
+===========  ===  =======  =======  =======  =======
+
+===========  ========  =======  ========  =======  ============
+Bus          Delay SS  Skew SS  Delay FF  Skew FF  Limits
+===========  ========  =======  ========  =======  ============
+``u_lane0``  -20.0     50.4     -67.3     21.7     250, 150 ps
+``u_lane1``  -19.7     50.4     -67.2     21.7     250, 150 ps
+``u_lane2``  -21.4     50.4     -68.3     21.7     250, 150 ps
+``u_lane3``  -18.9     50.4     -66.4     21.7     250, 150 ps
+===========  ========  =======  ========  =======  ============
+
+The write-pointer bound of 250 ps is the tighter of the two delay limits
+(the general one is 700 ps). The failing case, run on the same inputs,
+failed as it must::
+
+    FAIL gray_bus func slow: missed u_lane2/u_eb.u_wptr_sync; ... u_lane2/u_eb.u_wptr_sync 149.1/220.0 ps ...

@@ -145,3 +145,13 @@ read its 48 logs::
 Each count is four times that of section 1, and every latency range and
 fixed part equals section 1's, row for row. Together with section 2, the
 routed netlists of both levels carry the latency of the RTL.
+
+4. Routed top netlist of top-9
+==============================
+
+Run: the gate-level check of ``signoff run signoff/rdi_top.toml --record``
+on top-9 (flow 3571a39, ``top_9.rst``), the same bench setting as section 3.
+``python3 scripts/latency.py --all build/signoff/rdi_top/gatesim/final/run.*.log``
+read its 48 logs::
+
+    LATENCY PASS: every fixed part is 12

@@ -44,12 +44,15 @@ top-7    8c0be2a     ECO on top-6,    +19.1 ps   0       -0.3 ps   0         0  
                      sign-off (FAIL)
 top-8    8c0be2a     ECO on top-6,    +27.3 ps   0       +3.9 ps   0         0      4,444.9
                      sign-off (PASS)
+top-9    3571a39     ECO on top-6,    +39.1 ps   0       +8.0 ps   0         0      4,447.9
+                     sign-off (PASS)
+                     flat met
 =======  ==========  ===============  =========  ======  ========  ========  =====  ===========
 
 Area is the placed cell area without taps, of the partition or of the top's
 own cells, and sign-off's cell area for routed runs. top-3 timing is on
 routed estimates after global routing. The records are ``lane_1.rst`` to
-``lane_5.rst`` and ``top_1.rst`` to ``top_8.rst``, the two trials of the
+``lane_5.rst`` and ``top_1.rst`` to ``top_9.rst``, the two trials of the
 partition's west-input reference ``lane_6.rst``, the partition's hold study
 is ``r29_study.rst``, the top's grid study ``top_ir_study.rst``, the project's
 checks on the routed top-4 ``checks_top4.rst``, and the synthesis counts and ``EB_DEPTH`` are in
@@ -58,5 +61,7 @@ databases were lost with the machine before sign-off. lane-6 ran from a
 worktree of a18f92b with a constraint change that was not committed, and its
 figures are the flow's estimates at global routing. top-7 ran the flow of
 8c0be2a with the shift round's hold margin still at 5 ps, and top-8 the flow
-of 8c0be2a itself. ``signoff.csv`` holds the figures of the last sign-off run
+of 8c0be2a itself; top-9 ran the flow of 3571a39 (more hold uncertainty at
+the partition clock pins in the shift round, a 10 ps margin in the closing
+round). ``signoff.csv`` holds the figures of the last sign-off run
 of each level, which the command's record check compares.

@@ -67,6 +67,9 @@ Cell area                      4,437.7 um2          4,440.4 um2          4,444.9
 Power at TT                    213.2 mW             213.2 mW             213.2 mW
 =============================  ===================  ===================  ===================
 
+Correction (``top_9.rst``, section 2): the row "Setup, shift, SS" gives
+the recovery item ``recovery/shift/SS``, not the setup item.
+
 The worst paths: setup ``u_lane3/scan_out[1]`` to ``scan_out[13]`` in
 ``func``; hold in ``func`` ``u_lane1/pack_word[382]`` into
 ``u_lines1.u_bank1.u_ram/wd_in[174]``; hold in ``shift``

@@ -12,7 +12,7 @@ partition `rdi_lane`, hardened once and placed four times, inside the top
 
 <img src="runs/rdi_top_routed.png" alt="rdi_top routed" height="420"> <img src="runs/rdi_top_congestion.png" alt="rdi_top global-route demand" height="420"> <img src="runs/rdi_lane_routed.png" alt="rdi_lane routed" height="140">
 
-From left: the routed top (191.484 x 569.160 um, run top-8), drawn from its
+From left: the routed top (191.484 x 569.160 um, run top-9), drawn from its
 GDS on the routing layers, with the four partitions in lane order from the
 south and the bank column flush east under the M6 bus; the top's global-route
 demand after its clock tree (run top-6, white none, red full tracks), hottest
@@ -24,16 +24,16 @@ Both levels are **signed off**. The partition `rdi_lane` gave SIGNOFF PASS
 under `signoff run signoff/rdi_lane.toml --record` (run lane-5, flow f524c93,
 RTL 6884625) and again under `--release` when rebuilt from a clean checkout
 (c2e0dcf). The top `rdi_top` gave SIGNOFF PASS with 29 checks passed under
-`signoff run signoff/rdi_top.toml --record` (run top-8, on lane-5's views and
-top-6's routed database): three ECO stages of `make top-gds` moved the
-`clk_mgmt` reset synchroniser beside its clock leaf, held the scan inputs
-with more margin and closed `func` after the `shift` round, and
-`signoff/pending` is empty. The project's flat timing still misses hold at
-FF by 0.9 ps (`func`, one path) and 11.3 ps (`shift`, 14 paths) at
-partition pins, where the partition's view reads those paths kinder than
-the flat netlists do (`runs/top_8.rst`, section 3). Release 1.0, a
-`make signoff` from a clean checkout with `--release` at both levels, has
-not been run.
+`signoff run signoff/rdi_top.toml --record` (run top-9, flow 3571a39, on
+lane-5's views and top-6's routed database): the ECO stages of `make
+top-gds` move the `clk_mgmt` reset synchroniser beside its clock leaf,
+repair hold in `shift` with more margin at the scan inputs and at the
+partitions' clock pins, and close `func` after the `shift` round, and
+`signoff/pending` is empty. The project's own checks pass on the signed-off
+databases of both levels, flat timing with both levels linked among them
+(`runs/top_9.rst`, section 3). Release 1.0, a `make signoff` from a clean
+checkout with `--release` at both levels, had not finished when this was
+written.
 
 **RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
 reason from a report, a review or a failing test, and rerun the bench, the
@@ -60,30 +60,30 @@ timing figure is an estimate.
 | Partition hold, func and shift, FF | no negative slack | +6.5 ps, +6.3 ps | [lane-5](runs/lane_5.rst), f524c93 |
 | Partition DRC, routing, LVS | clean | 0, 0, pass | [lane-5](runs/lane_5.rst), f524c93 |
 | Scan shift through every partition chain | every chain flushes at its listed length | 4 of 4 (1535, 1534, 1795, 1794) on the signed-off netlist | [lane-4](runs/lane_4.rst), `make scan-flush-lane`, 9891e85 |
-| Scan shift through every chain of the routed top | every chain flushes at its listed length | 20 of 20 (top chains 2137, 2137, 2136, 113) with the routed partition netlist in each copy | [top-8](runs/top_8.rst), `make scan-flush-top`, 8c0be2a |
+| Scan shift through every chain of the routed top | every chain flushes at its listed length | 20 of 20 (top chains 2137, 2137, 2136, 113) with the routed partition netlist in each copy | [top-9](runs/top_9.rst), `make scan-flush-top`, 3571a39 |
 | Partition static IR drop | at most 1% | 0.43% | [lane-5](runs/lane_5.rst), f524c93 |
 | Partition cells | 40,000 at most | 26,005 placed (3,285 HB delay cells among them) | [lane-5](runs/lane_5.rst), f524c93 |
 | Partition utilization, aspect | 54%, about 1.4:1 | 64.6% routed (54% at floorplan), 1.39 | [lane-5](runs/lane_5.rst), f524c93 |
 | Lane clock arrival inside the partition | part of 350 ps from the top port | 192 ps SS, 120 ps FF (mean) | [lane-5](runs/lane_5.rst), f524c93 |
 | Port registers off their mean, partition | 47 ps (5% of the period) | 22.0 ps | [lane-5](runs/lane_5.rst), f524c93 |
-| Core insertion, flat | at most 595 ps | 477.8 ps SS, 330.1 ps FF (clock report, routed) | [top-8](runs/top_8.rst), 8c0be2a |
-| Core skew, partitions and top | at most 100 ps | 80.6 ps SS, 51.3 ps FF (clock report, routed) | [top-8](runs/top_8.rst), 8c0be2a |
-| East output registers off their mean | at most 40 ps | 27.3 ps SS, 21.6 ps FF (clock report, routed) | [top-8](runs/top_8.rst), 8c0be2a |
+| Core insertion, flat | at most 595 ps | 477.9 ps SS, 330.2 ps FF (clock report, routed) | [top-9](runs/top_9.rst), 3571a39 |
+| Core skew, partitions and top | at most 100 ps | 80.7 ps SS, 51.4 ps FF (clock report, routed) | [top-9](runs/top_9.rst), 3571a39 |
+| East output registers off their mean | at most 40 ps | 27.3 ps SS, 21.5 ps FF (clock report, routed) | [top-9](runs/top_9.rst), 3571a39 |
 | Top global route | no overflow | 9.77% usage, 0 overflow | [top-6](runs/top_6.rst), c2e0dcf |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks | [top-8](runs/top_8.rst), 8c0be2a |
-| Top setup, func, SS (sign-off) | no negative slack | +27.3 ps at `scan_out[13]` | [top-8](runs/top_8.rst), 8c0be2a |
-| Top DRC, routing, LVS | clean | 0, 0, pass | [top-8](runs/top_8.rst), 8c0be2a |
-| Top static IR drop | at most 2% | 1.98% VDD (13.9 mV), 1.87% VSS | [top-8](runs/top_8.rst), 8c0be2a |
-| Top die area (goal) | at most 109,000 um2 | 108,985 um2 | [top-8](runs/top_8.rst), 8c0be2a |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks | [top-9](runs/top_9.rst), 3571a39 |
+| Top setup, func, SS (sign-off) | no negative slack | +39.1 ps at `scan_out[13]` | [top-9](runs/top_9.rst), 3571a39 |
+| Top DRC, routing, LVS | clean | 0, 0, pass | [top-9](runs/top_9.rst), 3571a39 |
+| Top static IR drop | at most 2% | 1.98% VDD (13.9 mV), 1.87% VSS | [top-9](runs/top_9.rst), 3571a39 |
+| Top die area (goal) | at most 109,000 um2 | 108,985 um2 | [top-9](runs/top_9.rst), 3571a39 |
 | Top channels | at most 12 um | 9.852, 10.044, 10.044 um | [top-6](runs/top_6.rst), c2e0dcf |
 | `EB_DEPTH` | 4 to 6, derived safe | 6 (only safe depth) | [synthesis](runs/synthesis.rst) |
-| Gray-bus skew and delay | 150 ps, 250 ps pointer bound | 50.4 ps skew, -18.8 to -21.3 ps delay SS; 21.7 ps, -66.3 to -68.2 ps FF (4 write-pointer buses) | [gray-bus](runs/gray_bus.rst) section 2, top-8, 8c0be2a |
-| SLVT share | at most 28% of cells | 8.8% (11,581 of 130,959) | [top-8](runs/top_8.rst), 8c0be2a |
-| Top hold, func (sign-off) | no negative slack | +5.7 ps FF, +42.8 ps SS | [top-8](runs/top_8.rst), 8c0be2a |
-| Top setup and hold in `shift` (sign-off) | no negative slack | setup +365.8 ps SS; hold +3.9 ps FF | [top-8](runs/top_8.rst), 8c0be2a |
-| Top clock slew at TT | at most 60 ps | 56.6 ps at `u_lines3.u_line0.slice[17]_reg/CLK` | [top-8](runs/top_8.rst), 8c0be2a |
-| Flat timing, both levels linked | no negative slack | func: setup +19.0 ps SS, hold -0.9 ps FF (1 path); shift: hold +38.3 ps SS, -11.3 ps FF (14 paths), all at partition pins | [top-8](runs/top_8.rst), 8c0be2a, open |
-| Latency, routed netlists | fixed part at most 14 cycles | 12 on every lane, branch and event, RTL and both routed netlists | [latency](runs/latency.rst), top-8, 8c0be2a |
+| Gray-bus skew and delay | 150 ps, 250 ps pointer bound | 50.4 ps skew, -18.9 to -21.4 ps delay SS; 21.7 ps, -66.4 to -68.3 ps FF (4 write-pointer buses) | [gray-bus](runs/gray_bus.rst) section 3, top-9, 3571a39 |
+| SLVT share | at most 28% of cells | 8.8% (11,581 of 131,001) | [top-9](runs/top_9.rst), 3571a39 |
+| Top hold, func (sign-off) | no negative slack | +9.7 ps FF, +42.8 ps SS | [top-9](runs/top_9.rst), 3571a39 |
+| Top setup and hold in `shift` (sign-off) | no negative slack | setup +581.7 ps SS (recovery +432.8 ps); hold +8.0 ps FF | [top-9](runs/top_9.rst), 3571a39 |
+| Top clock slew at TT | at most 60 ps | 56.6 ps at `u_lines3.u_line0.slice[17]_reg/CLK` | [top-9](runs/top_9.rst), 3571a39 |
+| Flat timing, both levels linked | no negative slack | func: setup +30.8 ps SS, hold +3.3 ps FF; shift: hold +38.3 ps SS, +6.9 ps FF | [top-9](runs/top_9.rst), 3571a39 |
+| Latency, routed netlists | fixed part at most 14 cycles | 12 on every lane, branch and event, RTL and both routed netlists | [latency](runs/latency.rst), top-9, 3571a39 |
 
 ## What is closed and what is open
 
@@ -94,7 +94,8 @@ the partition from synthesis through clock trees, routing, two ECO rounds,
 fill and GDS to SIGNOFF PASS, with its views written from the routed database
 one corner per session. Review row R29 is fixed inside the partition (lane-5).
 The top is built end to end by `make top-gds`, its last violations fixed by
-ECO stages on the routed database, and signed off (top-8). The Gray-bus
+ECO stages on the routed database, and signed off (top-9), with flat timing
+across both levels met. The Gray-bus
 report, clock report, cell mix, bank read check and the latency check pass on
 the routed netlists of both levels, and `make handoff` writes the integration
 views with a manifest. The port budgets of the top name the reference that
@@ -103,32 +104,22 @@ its sign-off uses, so that flat timing reads them from the same point.
 Open:
 
 - Release 1.0: `make signoff` from a clean checkout, with `signoff run
-  --release` at both levels, has not been run on the signed-off flow.
-- Flat timing with both levels linked misses hold at FF at partition pins:
-  -0.9 ps in `func` (`u_lane1/pack_word[382]` into a bank), where sign-off
-  through the partition's view reads +5.7 ps, and -11.3 ps in `shift` on 14
-  paths from the top's `frame_phase` registers into the partitions' packers,
-  where the view reads +3.9 ps. The partition's views hold scalar
-  constraint arcs, written at zero input slew, while the top's tree brings
-  `clk_scan` to the partition pin with 83.5 ps of slew at FF; flat, the
-  capture clock then arrives 144 ps after the pin against the view's 118.7 ps
-  of minimum insertion. The fix to take, in the next layout run, is a
-  stronger drive at each partition clock pin, views written with the top's
-  slews at the pins (`set_input_transition`), or more hold margin at the
-  partition pins in the ECO rounds.
-- The ECO rounds now repair hold with 15 ps more uncertainty at the
-  partitions' clock pins in the shift round and a 10 ps margin in the
-  closing round, for the two flat misses above. Run top-9 on that flow
-  started from top-6's functional round and had not reached sign-off when
-  this was written; every top figure above is top-8's.
+  --release` at both levels, was started at fe28d35 and had not finished
+  when this was written.
+- Flat hold at FF is met (+3.3 ps `func`, +6.9 ps `shift`) because the ECO
+  rounds repair with 15 ps more hold uncertainty at the partitions' clock
+  pins in `shift` and a 10 ps margin in `func`. The cause stays: the
+  partition's views hold scalar constraint arcs written at zero input slew,
+  while the top's tree brings `clk_scan` to the partition pin with 83.5 ps
+  of slew at FF, so the views read paths at the partition pins kinder than
+  the flat netlists do (`runs/top_8.rst`, section 3).
 - Flat timing counts the top's output delays from the references that the
   top's sign-off resolved (its `effective.sdc`), since flat `at_mean_arrival`
   averages over the partitions' registers as well. Input delays keep the
   flat references, because the SDC helper refuses to replace an input delay
   that has a reference pin.
-- The closing ECO round resizes `scan_out[13]`'s path and stops at -19.4 ps
-  on the flow's extraction (RSZ-0062), where sign-off reads +27.3 ps; the
-  flow and sign-off differ by about 47 ps on that 400 um run.
+- The flow's extraction and sign-off's differ by 33 ps on `scan_out[13]`'s
+  400 um run (+5.8 against +39.1 ps on top-9; 47 ps on top-8).
 - The partition's stages before its clock tree run with `CLOCK_TREE_BUILT=1`
   set by `flow/lane/lane.mk`. The partition signs off as built, and this
   was left as is.
