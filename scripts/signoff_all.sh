@@ -13,7 +13,11 @@
 # (--release, build/signoff/NAME, the one later steps read). A step's verdict
 # goes to build/runs/summary.txt; any FAIL there fails the whole target.
 #
-# RUN_NAME names the run in the integration views' manifest.
+# RUN_NAME names the run in the integration views' manifest. Cores: the
+# partition's two sign-off runs take 3 each beside the top's 8-thread build;
+# the top's two runs take 7 each, with the scan flush on the last core. (At 3
+# each, the partition's runs took 51 and 53 min beside the top's build; one
+# top run at 10 took 42 min with 296 min of CPU, so 3 each would not do.)
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -21,7 +25,8 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 LOGS=build/runs
 RUN_NAME=${RUN_NAME:-local}
-SIGNOFF_JOBS=${SIGNOFF_JOBS:-3}
+LANE_SIGNOFF_JOBS=${LANE_SIGNOFF_JOBS:-3}
+TOP_SIGNOFF_JOBS=${TOP_SIGNOFF_JOBS:-7}
 mkdir -p "$LOGS"
 : > "$LOGS/summary.txt"
 
@@ -39,10 +44,10 @@ step() {
 
 signoff_level() {
   # plain run and release run of one level, side by side
-  local level=$1
-  step "signoff_$level" signoff run "signoff/$level.toml" -j "$SIGNOFF_JOBS" \
+  local level=$1 jobs=$2
+  step "signoff_$level" signoff run "signoff/$level.toml" -j "$jobs" \
        --out "build/signoff_plain/$level" &
-  step "release_$level" signoff run "signoff/$level.toml" -j "$SIGNOFF_JOBS" --release &
+  step "release_$level" signoff run "signoff/$level.toml" -j "$jobs" --release &
   wait
   tail -n 1 "$LOGS/signoff_$level.log" "$LOGS/release_$level.log"
 }
@@ -52,7 +57,7 @@ step build_rdi_lane make --no-print-directory lane-gds lane-views
 [ -f build/rdi_lane/final/rdi_lane.gds ] || { echo "no partition GDS, stopping"; exit 1; }
 
 # ---- 2. top, with the partition's sign-off beside it ------------------------------
-signoff_level rdi_lane &
+signoff_level rdi_lane "$LANE_SIGNOFF_JOBS" &
 lane_job=$!
 step build_rdi_top make --no-print-directory top-gds
 wait "$lane_job"
@@ -63,7 +68,7 @@ step scan_flush make --no-print-directory -k \
   SCAN_LANE_NETLIST=build/rdi_lane/final/rdi_lane.v \
   SCAN_TOP_NETLIST=build/rdi_top/final/rdi_top.v scan-flush-lane scan-flush-top &
 scan_job=$!
-signoff_level rdi_top
+signoff_level rdi_top "$TOP_SIGNOFF_JOBS"
 wait "$scan_job"
 
 # ---- 4. own checks on the signed-off outputs ---------------------------------------
