@@ -647,7 +647,8 @@ passed and ``signoff/pending`` empty. ``make handoff`` writes the views of
 lane-5 and top-9 (``make handoff HANDOFF_RUN_LANE=lane-5
 HANDOFF_RUN_TOP=top-9``: PASS, 22 files). Release 1.0, the clean rebuild
 with ``signoff run --release`` at both levels, had not finished when this
-was written.
+was written; its rebuilt partition and top equal lane-5 and top-9
+(``runs/release_1_0.rst``).
 
 The following table lists every open item with its last figure.
 

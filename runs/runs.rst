@@ -56,7 +56,7 @@ routed estimates after global routing. The records are ``lane_1.rst`` to
 partition's west-input reference ``lane_6.rst``, the partition's hold study
 is ``r29_study.rst``, the top's grid study ``top_ir_study.rst``, the project's
 checks on the routed top-4 ``checks_top4.rst``, and the synthesis counts and ``EB_DEPTH`` are in
-``synthesis.rst``. top-5's figures are routed estimates from its logs; its
+``synthesis.rst``; release 1.0, the clean rebuild, is ``release_1_0.rst``. top-5's figures are routed estimates from its logs; its
 databases were lost with the machine before sign-off. lane-6 ran from a
 worktree of a18f92b with a constraint change that was not committed, and its
 figures are the flow's estimates at global routing. top-7 ran the flow of

@@ -32,8 +32,9 @@ partitions' clock pins, and close `func` after the `shift` round, and
 `signoff/pending` is empty. The project's own checks pass on the signed-off
 databases of both levels, flat timing with both levels linked among them
 (`runs/top_9.rst`, section 3). Release 1.0, a `make signoff` from a clean
-checkout with `--release` at both levels, had not finished when this was
-written.
+checkout of fe28d35 with `--release` at both levels, had not finished when
+this was written: the partition passed both its runs, and the rebuilt top
+equals top-9 byte for byte (`runs/release_1_0.rst`).
 
 **RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
 reason from a report, a review or a failing test, and rerun the bench, the
@@ -103,9 +104,14 @@ its sign-off uses, so that flat timing reads them from the same point.
 
 Open:
 
-- Release 1.0: `make signoff` from a clean checkout, with `signoff run
-  --release` at both levels, was started at fe28d35 and had not finished
-  when this was written.
+- Release 1.0: `make signoff` from a clean checkout of fe28d35, with
+  `signoff run --release` at both levels, had not finished when this was
+  written. Done: the partition rebuilt (equal to lane-5) and SIGNOFF PASS
+  in its plain and `--release` runs; the top rebuilt in 182 min, equal to
+  top-9 (netlist and databases byte for byte, GDS but for its dates). Not
+  done: the top's two sign-off runs (started 11:09 UTC on 3 cores each),
+  the scan flush, the project's checks, the four-state run, the latency
+  read-out and `make handoff` of the release (`runs/release_1_0.rst`).
 - Flat hold at FF is met (+3.3 ps `func`, +6.9 ps `shift`) because the ECO
   rounds repair with 15 ps more hold uncertainty at the partitions' clock
   pins in `shift` and a 10 ps margin in `func`. The cause stays: the
@@ -164,7 +170,7 @@ ASAP7 kit of OpenROAD-flow-scripts.
 | `make lane-gds` | partition from synthesis to `build/rdi_lane/final/rdi_lane.gds` |
 | `make lane-views` | partition abstract and Liberty views (slow, typical, fast) from the routed database |
 | `make top-gds` | top from synthesis to `build/rdi_top/final/rdi_top.gds`, on the partition views |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
+| `make signoff` | both levels to GDS, `signoff run` and `signoff run --release` on each, the scan flush of both final netlists, the project's own checks, the four-state run, the latency read-out, the floorplan check and `make handoff`; each step's verdict in `build/runs/summary.txt` |
 | `make project-checks` | clock report, Gray-bus report, flat timing, cell mix, bank read check |
 | `make scan-flush-lane`, `make scan-flush-top` | scan shift simulation through every chain |
 | `make four-state`, `make latency` | four-state Icarus run, latency check |
