@@ -29,7 +29,8 @@ Step                Verdict  Time
 build_rdi_lane      pass     5,695 s
 release_rdi_lane    pass     3,100 s
 signoff_rdi_lane    pass     3,235 s
-build_rdi_top       pass     182 min
+build_rdi_top       pass     10,929 s
+scan_flush          pass     3,293 s
 ==================  =======  ===========
 
 Both of the partition's runs ended::
@@ -38,6 +39,19 @@ Both of the partition's runs ended::
 
 the release run with ``"release": true`` and nothing in ``not_run`` in its
 ``report.json``, and its record check 20 of 20 against ``runs/signoff.csv``.
+The scan flush of the rebuilt final netlists shifted every chain as listed::
+
+    compile 3.7 s, simulation 432.9 s, total 437.1 s
+    PASS: 4 of 4 chains flush as listed
+    compile 15.3 s, simulation 2834.3 s, total 2854.7 s
+    PASS: 20 of 20 chains flush as listed
+
+At 12:16 UTC, 67 minutes into the top's ``--release`` run, its console had
+printed 19 checks, each PASS and none FAIL (lock, design, size, structure,
+equiv, grid, lvs, placement, parasitics, electrical, corners, slack, macros,
+power, crossings, bench, coverage, rtl, ir); gatesim, routing, mutants,
+drc, clocks, exceptions, sdc, constrained, levels, goals and record had not
+reported. A run's verdict comes only at its end, so this is no verdict.
 
 2. Repeatability
 ================
@@ -62,7 +76,7 @@ to the same SHA-256. The rebuilt top is thus top-9, whose sign-off
 3. Not yet run
 ==============
 
-The top's plain and ``--release`` sign-off runs, the scan flush, the project's checks, the
+The end of the top's plain and ``--release`` sign-off runs, the project's checks, the
 four-state run, the latency read-out, the floorplan check and ``make
 handoff`` had not finished or not started when this was written. Release
 1.0 is not signed off until they have, and this record gives no verdict

@@ -109,9 +109,11 @@ Open:
   written. Done: the partition rebuilt (equal to lane-5) and SIGNOFF PASS
   in its plain and `--release` runs; the top rebuilt in 182 min, equal to
   top-9 (netlist and databases byte for byte, GDS but for its dates). Not
-  done: the top's two sign-off runs (started 11:09 UTC on 3 cores each),
-  the scan flush, the project's checks, the four-state run, the latency
-  read-out and `make handoff` of the release (`runs/release_1_0.rst`).
+  done: the end of the top's two sign-off runs (started 11:09 UTC on 3
+  cores each; 19 checks printed PASS and none FAIL by 12:16), the project's
+  checks, the four-state run, the latency read-out and `make handoff` of
+  the release. Its scan flush passed, 20 of 20 chains
+  (`runs/release_1_0.rst`).
 - Flat hold at FF is met (+3.3 ps `func`, +6.9 ps `shift`) because the ECO
   rounds repair with 15 ps more hold uncertainty at the partitions' clock
   pins in `shift` and a 10 ps margin in `func`. The cause stays: the
