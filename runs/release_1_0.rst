@@ -14,44 +14,86 @@ and views, the top to GDS with the partition's plain and ``--release``
 sign-off runs beside it, the top's two sign-off runs with the scan flush
 beside them, then the project's checks, the four-state run, the latency
 read-out, the floorplan check and the integration views. It started at
-06:32 UTC.
+06:32 UTC on 26 December.
 
-1. State when this record was written
-=====================================
+Every step passed. The run went in two parts: at 12:17 UTC the end of the
+working session killed the top's two sign-off runs, then on 3 cores each
+and 68 minutes in; steps 1 and 2 and the scan flush of step 3 had ended.
+The same clone and build were taken up at 12:32 UTC with the remaining
+commands of ``scripts/signoff_all.sh`` as written there (the top's plain
+and ``--release`` runs, then step 4), on 5 cores each for the two runs,
+and ended at 13:59 UTC. Nothing was rebuilt in between: the top's two runs
+start from the files that the first part wrote, and the killed runs' output
+folders were emptied by the new runs.
 
-This record was written while the run went on, with the top's two sign-off
-runs and the scan flush under way (started 11:09 UTC). Steps finished, from
-``build/runs/summary.txt`` and the run's console:
+1. Verdicts
+===========
 
-==================  =======  ===========
-Step                Verdict  Time
-==================  =======  ===========
-build_rdi_lane      pass     5,695 s
-release_rdi_lane    pass     3,100 s
-signoff_rdi_lane    pass     3,235 s
-build_rdi_top       pass     10,929 s
-scan_flush          pass     3,293 s
-==================  =======  ===========
+From ``build/runs/summary.txt`` of the release's build:
 
-Both of the partition's runs ended::
+==================  =======  ===========  =====================================
+Step                Verdict  Time         What its log ends with
+==================  =======  ===========  =====================================
+build_rdi_lane      pass     5,695 s      the fast-corner view session
+release_rdi_lane    pass     3,100 s      SIGNOFF PASS rdi_lane: 27 passed
+signoff_rdi_lane    pass     3,235 s      SIGNOFF PASS rdi_lane: 27 passed
+build_rdi_top       pass     10,929 s     final database and netlist copied
+scan_flush          pass     3,293 s      PASS: 20 of 20 chains flush as listed
+release_rdi_top     pass     4,764 s      SIGNOFF PASS rdi_top: 30 passed
+signoff_rdi_top     pass     4,768 s      SIGNOFF PASS rdi_top: 30 passed
+project_checks      pass     230 s        10 checks PASS
+four_state          pass     3 s          FOUR-STATE PASS
+latency             pass     1 s          LATENCY PASS: every fixed part is 12
+floorplan           pass     1 s          check_floorplan rdi_lane: all targets met
+handoff             pass     208 s        PASS handoff: 22 files
+==================  =======  ===========  =====================================
+
+The two partition runs each ended::
 
     SIGNOFF PASS rdi_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-the release run with ``"release": true`` and nothing in ``not_run`` in its
-``report.json``, and its record check 20 of 20 against ``runs/signoff.csv``.
-The scan flush of the rebuilt final netlists shifted every chain as listed::
+and the two top runs each::
+
+    SIGNOFF PASS rdi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both ``--release`` runs wrote ``"release": true`` and an empty ``not_run``
+into their ``report.json``, and their record checks passed 20 of 20 against
+``runs/signoff.csv``. The top's 30 are top-9's 29 and the record check,
+which its ``--record`` run does not make. The top's figures equal top-9's:
+setup ``func`` SS +39.1 ps, hold ``func`` FF +9.7 ps, hold ``shift`` FF
++8.0 ps, clock slew 56.6 ps, IR drop 1.98%, 26,981 placed cells, 4,447.9
+um2 of cells, 213.2 mW (every bank figure an estimate on the typical-only
+SRAM model).
+
+The scan flush of the rebuilt final netlists::
 
     compile 3.7 s, simulation 432.9 s, total 437.1 s
     PASS: 4 of 4 chains flush as listed
     compile 15.3 s, simulation 2834.3 s, total 2854.7 s
     PASS: 20 of 20 chains flush as listed
 
-At 12:16 UTC, 67 minutes into the top's ``--release`` run, its console had
-printed 19 checks, each PASS and none FAIL (lock, design, size, structure,
-equiv, grid, lvs, placement, parasitics, electrical, corners, slack, macros,
-power, crossings, bench, coverage, rtl, ir); gatesim, routing, mutants,
-drc, clocks, exceptions, sdc, constrained, levels, goals and record had not
-reported. A run's verdict comes only at its end, so this is no verdict.
+The project's checks on the release's signed-off databases (``make -k -j 4
+CHECK_SOURCE=signoff project-checks``), as printed::
+
+    PASS gray_bus func slow: delay/skew u_lane0/u_eb.u_wptr_sync -20.0/50.4 ps, ... u_lane3/u_eb.u_wptr_sync -18.9/50.4 ps
+    PASS gray_bus func fast: delay/skew u_lane0/u_eb.u_wptr_sync -67.3/21.7 ps, ... u_lane3/u_eb.u_wptr_sync -66.4/21.7 ps
+    PASS clock_report func slow: clk_core 477.9/80.7 ps, clk_lane0 228.4/20.0 ps, ... east outputs +-27.3 ps, ...
+    PASS clock_report func fast: clk_core 330.2/51.4 ps, clk_lane0 143.9/17.0 ps, ... east outputs +-21.5 ps, ...
+    PASS flat_timing shift slow: setup worst 358.4 ps, total 0.0 ps, 0 violators; hold worst 38.3 ps, total 0.0 ps, 0 violators
+    PASS cell_mix: SLVT 11581 of 131001 cells, 8.8% (limit 28%)
+    PASS flat_timing shift fast: setup worst 477.1 ps, total 0.0 ps, 0 violators; hold worst 6.9 ps, total 0.0 ps, 0 violators
+    PASS bank_read_check: 12 banks, 0 of 2592 read bits wrong
+    PASS flat_timing func slow: setup worst 30.8 ps, total 0.0 ps, 0 violators; hold worst 38.3 ps, total 0.0 ps, 0 violators
+    PASS flat_timing func fast: setup worst 167.2 ps, total 0.0 ps, 0 violators; hold worst 3.3 ps, total 0.0 ps, 0 violators
+
+The four-state run judged 3,418 samples of 1,078 core and 102 management
+edges; the latency read-out took the top's 48 gate-level bench logs of the
+release run (``build/signoff/rdi_top/bench``) and found every fixed part
+12 cycles; the floorplan check read the partition at 58.1% utilization and
+1.391 aspect, 1,273 pins on their sides, four chains of 1,535, 1,534, 1,795
+and 1,794 flops. ``make handoff HANDOFF_RUN_LANE=release-1.0
+HANDOFF_RUN_TOP=release-1.0`` wrote 22 files; its manifest names commit
+fe28d35 with a clean tree.
 
 2. Repeatability
 ================
@@ -70,15 +112,16 @@ slew and 230 + 25 hold buffers as top-9's. ``cmp`` finds the rebuilt
 (``build/rdi_top/final/rdi_top.v``) equal to top-9's byte for byte. The
 two GDS files differ in their dates: with the date fields of the library
 and structure records (BGNLIB, BGNSTR, 205 records) set to zero, both hash
-to the same SHA-256. The rebuilt top is thus top-9, whose sign-off
-(``top_9.rst``) passed; the release's own sign-off of it had not ended.
+to the same SHA-256.
 
-3. Not yet run
-==============
+3. What this run does not show
+==============================
 
-The end of the top's plain and ``--release`` sign-off runs, the project's checks, the
-four-state run, the latency read-out, the floorplan check and ``make
-handoff`` had not finished or not started when this was written. Release
-1.0 is not signed off until they have, and this record gives no verdict
-for them. Its sign-off runs take 3 cores each (``SIGNOFF_JOBS`` of
-fe28d35); from ab86325 on, ``make signoff`` gives the top's runs 7 each.
+The run was taken up once after the session end killed it, so it is not
+one unbroken invocation of ``make signoff``; the commands and the build
+are the same, and the figures equal top-9's. Its top sign-off runs took 5
+cores each in the second part, where fe28d35's script gives 3 (ab86325
+gives 7). A second release run, ``make signoff RUN_NAME=release-1.0`` in
+one invocation from a clean clone of 127fc4e (which differs from fe28d35
+only in those core counts and in documents), started at 12:27 UTC; it is
+recorded here once it ends.
