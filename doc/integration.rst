@@ -645,12 +645,13 @@ signed off too: its sign-off run on top-9, built by ``make top-gds`` with
 three ECO stages on the routed database, ended SIGNOFF PASS with 29 checks
 passed and ``signoff/pending`` empty. ``make handoff`` writes the views of
 lane-5 and top-9 (``make handoff HANDOFF_RUN_LANE=lane-5
-HANDOFF_RUN_TOP=top-9``: PASS, 22 files). Release 1.0 is commit fe28d35:
-``make signoff`` from a clean clone rebuilt the partition equal to lane-5
-and the top equal to top-9, and every step passed, SIGNOFF PASS in the
-plain and ``--release`` runs at both levels among them; its views are
-those of ``make handoff HANDOFF_RUN_LANE=release-1.0
-HANDOFF_RUN_TOP=release-1.0`` (22 files, manifest naming fe28d35)
+HANDOFF_RUN_TOP=top-9``: PASS, 22 files). Release 1.0 is commit 127fc4e:
+``make signoff`` from a clean clone, in one invocation, rebuilt the
+partition equal to lane-5 and the top equal to top-9, and every step
+passed, SIGNOFF PASS in the plain and ``--release`` runs at both levels
+among them; its views are those of ``make handoff
+HANDOFF_RUN_LANE=release-1.0 HANDOFF_RUN_TOP=release-1.0`` (22 files,
+manifest naming 127fc4e)
 (``runs/release_1_0.rst``).
 
 The following table lists every open item with its last figure.

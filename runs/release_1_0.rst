@@ -6,30 +6,76 @@
 Release 1.0: clean rebuild and sign-off
 =======================================
 
-Release 1.0 is ``make signoff RUN_NAME=release-1.0`` in a fresh clone of
-commit fe28d35 with an empty ``build/`` (a link to an empty folder), on 15
-cores with the partition's stages on 4 threads and the top's on 8, as
-``scripts/signoff_all.sh`` of that commit orders them: the partition to GDS
-and views, the top to GDS with the partition's plain and ``--release``
-sign-off runs beside it, the top's two sign-off runs with the scan flush
-beside them, then the project's checks, the four-state run, the latency
-read-out, the floorplan check and the integration views. It started at
-06:32 UTC on 26 December.
+Release 1.0 is commit 127fc4e and the run ``make signoff
+RUN_NAME=release-1.0`` in a fresh clone of it with an empty ``build/`` (a
+link to an empty folder), on 15 cores with the partition's stages on 4
+threads and the top's on 8, in one invocation from 12:27 to 17:58 UTC on 26
+December, as ``scripts/signoff_all.sh`` orders it: the partition to GDS and
+views, the top to GDS with the partition's plain and ``--release`` sign-off
+runs beside it (3 cores each), the top's two sign-off runs (7 cores each)
+with the scan flush beside them, then the project's checks, the four-state
+run, the latency read-out, the floorplan check and the integration views.
+Every step passed, and the console ends with the summary and no error from make. Section 1 gives its
+verdicts.
 
-Every step passed. The run went in two parts: at 12:17 UTC the end of the
-working session killed the top's two sign-off runs, then on 3 cores each
-and 68 minutes in; steps 1 and 2 and the scan flush of step 3 had ended.
-The same clone and build were taken up at 12:32 UTC with the remaining
-commands of ``scripts/signoff_all.sh`` as written there (the top's plain
-and ``--release`` runs, then step 4), on 5 cores each for the two runs,
-and ended at 13:59 UTC. Nothing was rebuilt in between: the top's two runs
-start from the files that the first part wrote, and the killed runs' output
-folders were emptied by the new runs.
+An earlier run of the same target from a clean clone of fe28d35 (which
+differs from 127fc4e only in the sign-off runs' core counts and in
+documents) passed every step too, but in two parts; section 2 gives it.
 
-1. Verdicts
-===========
+1. Release run (127fc4e, one invocation)
+========================================
 
 From ``build/runs/summary.txt`` of the release's build:
+
+==================  =======  ===========
+Step                Verdict  Time
+==================  =======  ===========
+build_rdi_lane      pass     6,401 s
+signoff_rdi_lane    pass     3,304 s
+release_rdi_lane    pass     3,345 s
+build_rdi_top       pass     9,891 s
+scan_flush          pass     2,892 s
+signoff_rdi_top     pass     3,116 s
+release_rdi_top     pass     3,140 s
+project_checks      pass     190 s
+four_state          pass     3 s
+latency             pass     0 s
+floorplan           pass     1 s
+handoff             pass     225 s
+==================  =======  ===========
+
+The partition's two runs ended ``SIGNOFF PASS rdi_lane: 27 passed; not
+applicable: frozen, macros, antenna, rebuilt, levels, goals, faults`` and
+the top's two ``SIGNOFF PASS rdi_top: 30 passed; not applicable: frozen,
+antenna, rebuilt, faults``; both ``--release`` runs wrote ``"release":
+true`` and an empty ``not_run`` into their ``report.json``. The scan flush
+printed ``PASS: 4 of 4 chains flush as listed`` and ``PASS: 20 of 20
+chains flush as listed``; the project's checks printed the same ten PASS
+lines as in section 2, figure for figure; the four-state run printed
+FOUR-STATE PASS, the latency read-out ``LATENCY PASS: every fixed part is
+12``, the floorplan check ``check_floorplan rdi_lane: all targets met``,
+and ``make handoff`` ``PASS handoff: 22 files`` with a manifest naming
+commit 127fc4e and a clean tree.
+
+The builds equal those of section 2: ``cmp`` finds the partition's final
+netlist, LEF and three Liberty views, and the top's ``5_3_eco.odb``,
+``5_4_eco_shift.odb``, ``5_5_eco_close.odb``, final database and final
+netlist byte for byte the same; both GDS files hash the same with the
+dates of their BGNLIB and BGNSTR records set to zero (161 records in the
+partition's, 205 in the top's).
+
+2. First run (fe28d35, in two parts)
+====================================
+
+The same target in a fresh clone of fe28d35 started at 06:32 UTC on 26
+December. At 12:17 UTC the end of the working session killed the top's two
+sign-off runs, then on 3 cores each and 68 minutes in; steps 1 and 2 and
+the scan flush had ended. The same clone and build were taken up at 12:32
+UTC with the remaining commands of ``scripts/signoff_all.sh`` as written
+there (the top's plain and ``--release`` runs, then step 4), on 5 cores
+each for the two runs, and ended at 13:59 UTC. Nothing was rebuilt in
+between, and the new runs emptied the killed runs' output folders. From
+``build/runs/summary.txt`` of that build:
 
 ==================  =======  ===========  =====================================
 Step                Verdict  Time         What its log ends with
@@ -95,10 +141,10 @@ and 1,794 flops. ``make handoff HANDOFF_RUN_LANE=release-1.0
 HANDOFF_RUN_TOP=release-1.0`` wrote 22 files; its manifest names commit
 fe28d35 with a clean tree.
 
-2. Repeatability
+3. Repeatability
 ================
 
-The rebuilt partition equals lane-5: ``cmp`` finds its final netlist
+The partition rebuilt in section 2 equals lane-5: ``cmp`` finds its final netlist
 (``build/rdi_lane/final/rdi_lane.v``) and its LEF and slow and fast Liberty
 views byte for byte the same as those of lane-5 in the working build.
 
@@ -114,14 +160,9 @@ two GDS files differ in their dates: with the date fields of the library
 and structure records (BGNLIB, BGNSTR, 205 records) set to zero, both hash
 to the same SHA-256.
 
-3. What this run does not show
+4. What these runs do not show
 ==============================
 
-The run was taken up once after the session end killed it, so it is not
-one unbroken invocation of ``make signoff``; the commands and the build
-are the same, and the figures equal top-9's. Its top sign-off runs took 5
-cores each in the second part, where fe28d35's script gives 3 (ab86325
-gives 7). A second release run, ``make signoff RUN_NAME=release-1.0`` in
-one invocation from a clean clone of 127fc4e (which differs from fe28d35
-only in those core counts and in documents), started at 12:27 UTC; it is
-recorded here once it ends.
+Both runs are of the same kit, tools and machine; the repeatability shown
+is on one machine at fixed thread counts. Every top timing and power
+figure rests on the kit's typical-only SRAM model and is an estimate.

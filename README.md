@@ -31,16 +31,16 @@ repair hold in `shift` with more margin at the scan inputs and at the
 partitions' clock pins, and close `func` after the `shift` round, and
 `signoff/pending` is empty. The project's own checks pass on the signed-off
 databases of both levels, flat timing with both levels linked among them
-(`runs/top_9.rst`, section 3). **Release 1.0** is commit fe28d35: `make
-signoff RUN_NAME=release-1.0` from a clean clone with an empty `build/`
-rebuilt both levels (the partition equal to lane-5, the top to top-9 byte
-for byte, GDS but for its dates), and every step passed: SIGNOFF PASS in
-the plain and `--release` runs at both levels (27 checks for the
-partition, 30 for the top), the scan flush (4 of 4, 20 of 20 chains), the
-project's checks, the four-state run, the latency read-out, the floorplan
-check and `make handoff` (22 files). The run was killed once by a session
-end during the top's sign-off and taken up in the same build with the
-same commands (`runs/release_1_0.rst`).
+(`runs/top_9.rst`, section 3). **Release 1.0** is commit 127fc4e: `make
+signoff RUN_NAME=release-1.0` from a clean clone with an empty `build/`, in
+one invocation (12:27 to 17:58 UTC, 26 December), rebuilt both levels (the
+partition equal to lane-5, the top to top-9 byte for byte, GDS but for its
+dates), and every step passed: SIGNOFF PASS in the plain and `--release`
+runs at both levels (27 checks for the partition, 30 for the top), the scan
+flush (4 of 4, 20 of 20 chains), the project's checks, the four-state run,
+the latency read-out, the floorplan check and `make handoff` (22 files). An
+earlier run of fe28d35 passed every step in two parts
+(`runs/release_1_0.rst`).
 
 **RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
 reason from a report, a review or a failing test, and rerun the bench, the
@@ -91,7 +91,7 @@ timing figure is an estimate.
 | Top clock slew at TT | at most 60 ps | 56.6 ps at `u_lines3.u_line0.slice[17]_reg/CLK` | [top-9](runs/top_9.rst), 3571a39 |
 | Flat timing, both levels linked | no negative slack | func: setup +30.8 ps SS, hold +3.3 ps FF; shift: hold +38.3 ps SS, +6.9 ps FF | [top-9](runs/top_9.rst), 3571a39 |
 | Latency, routed netlists | fixed part at most 14 cycles | 12 on every lane, branch and event, RTL and both routed netlists | [latency](runs/latency.rst), top-9, 3571a39 |
-| Release 1.0, clean rebuild | `make signoff` passes every step | 12 of 12 steps pass; both levels SIGNOFF PASS plain and `--release` | [release 1.0](runs/release_1_0.rst), fe28d35 |
+| Release 1.0, clean rebuild | `make signoff` passes every step | 12 of 12 steps pass in one invocation; both levels SIGNOFF PASS plain and `--release` | [release 1.0](runs/release_1_0.rst), 127fc4e |
 
 ## What is closed and what is open
 
@@ -111,10 +111,6 @@ its sign-off uses, so that flat timing reads them from the same point.
 
 Open:
 
-- Release 1.0 ran in two parts (killed once by a session end during the
-  top's sign-off, then taken up in the same build); a second run in one
-  invocation, from a clean clone of 127fc4e, is recorded in
-  `runs/release_1_0.rst` when it ends.
 - Flat hold at FF is met (+3.3 ps `func`, +6.9 ps `shift`) because the ECO
   rounds repair with 15 ps more hold uncertainty at the partitions' clock
   pins in `shift` and a 10 ps margin in `func`. The cause stays: the
