@@ -14,10 +14,10 @@ parser.add_argument("--columns", type=int, default=9)
 parser.add_argument("--y-pitch", type=float, default=20.0)
 args = parser.parse_args()
 
-# First fed strap of each rail, 10.8 um in from the first strap of the core
-# grid (flow/top/config.mk, PDN_M7_*), so that both die edges are fed. The
-# x pitch is a multiple of the strap pitch.
-first_centre = {"VSS": 13.88, "VDD": 14.68}
+# First fed strap of each rail, the second of the core grid (flow/top/config.mk,
+# PDN_M7_*). The x pitch is four strap pitches, so the third fed pair sits on
+# the partitions' pin strap centre (51.66 um), where their current enters.
+first_centre = {"VSS": 8.06, "VDD": 8.86}
 
 rows = int(args.die_height // args.y_pitch)
 y0 = (args.die_height - (rows - 1) * args.y_pitch) / 2.0

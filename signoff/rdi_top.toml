@@ -79,134 +79,134 @@ load_ff   = 10.0
 # the limits.
 [power]
 sources.VDD = [
-  ["M7",   14.68,   14.58], ["M7",   14.68,   34.58], ["M7",   14.68,   54.58], ["M7",   14.68,   74.58],
-  ["M7",   14.68,   94.58], ["M7",   14.68,  114.58], ["M7",   14.68,  134.58], ["M7",   14.68,  154.58],
-  ["M7",   14.68,  174.58], ["M7",   14.68,  194.58], ["M7",   14.68,  214.58], ["M7",   14.68,  234.58],
-  ["M7",   14.68,  254.58], ["M7",   14.68,  274.58], ["M7",   14.68,  294.58], ["M7",   14.68,  314.58],
-  ["M7",   14.68,  334.58], ["M7",   14.68,  354.58], ["M7",   14.68,  374.58], ["M7",   14.68,  394.58],
-  ["M7",   14.68,  414.58], ["M7",   14.68,  434.58], ["M7",   14.68,  454.58], ["M7",   14.68,  474.58],
-  ["M7",   14.68,  494.58], ["M7",   14.68,  514.58], ["M7",   14.68,  534.58], ["M7",   14.68,  554.58],
-  ["M7",   36.28,   14.58], ["M7",   36.28,   34.58], ["M7",   36.28,   54.58], ["M7",   36.28,   74.58],
-  ["M7",   36.28,   94.58], ["M7",   36.28,  114.58], ["M7",   36.28,  134.58], ["M7",   36.28,  154.58],
-  ["M7",   36.28,  174.58], ["M7",   36.28,  194.58], ["M7",   36.28,  214.58], ["M7",   36.28,  234.58],
-  ["M7",   36.28,  254.58], ["M7",   36.28,  274.58], ["M7",   36.28,  294.58], ["M7",   36.28,  314.58],
-  ["M7",   36.28,  334.58], ["M7",   36.28,  354.58], ["M7",   36.28,  374.58], ["M7",   36.28,  394.58],
-  ["M7",   36.28,  414.58], ["M7",   36.28,  434.58], ["M7",   36.28,  454.58], ["M7",   36.28,  474.58],
-  ["M7",   36.28,  494.58], ["M7",   36.28,  514.58], ["M7",   36.28,  534.58], ["M7",   36.28,  554.58],
-  ["M7",   57.88,   14.58], ["M7",   57.88,   34.58], ["M7",   57.88,   54.58], ["M7",   57.88,   74.58],
-  ["M7",   57.88,   94.58], ["M7",   57.88,  114.58], ["M7",   57.88,  134.58], ["M7",   57.88,  154.58],
-  ["M7",   57.88,  174.58], ["M7",   57.88,  194.58], ["M7",   57.88,  214.58], ["M7",   57.88,  234.58],
-  ["M7",   57.88,  254.58], ["M7",   57.88,  274.58], ["M7",   57.88,  294.58], ["M7",   57.88,  314.58],
-  ["M7",   57.88,  334.58], ["M7",   57.88,  354.58], ["M7",   57.88,  374.58], ["M7",   57.88,  394.58],
-  ["M7",   57.88,  414.58], ["M7",   57.88,  434.58], ["M7",   57.88,  454.58], ["M7",   57.88,  474.58],
-  ["M7",   57.88,  494.58], ["M7",   57.88,  514.58], ["M7",   57.88,  534.58], ["M7",   57.88,  554.58],
-  ["M7",   79.48,   14.58], ["M7",   79.48,   34.58], ["M7",   79.48,   54.58], ["M7",   79.48,   74.58],
-  ["M7",   79.48,   94.58], ["M7",   79.48,  114.58], ["M7",   79.48,  134.58], ["M7",   79.48,  154.58],
-  ["M7",   79.48,  174.58], ["M7",   79.48,  194.58], ["M7",   79.48,  214.58], ["M7",   79.48,  234.58],
-  ["M7",   79.48,  254.58], ["M7",   79.48,  274.58], ["M7",   79.48,  294.58], ["M7",   79.48,  314.58],
-  ["M7",   79.48,  334.58], ["M7",   79.48,  354.58], ["M7",   79.48,  374.58], ["M7",   79.48,  394.58],
-  ["M7",   79.48,  414.58], ["M7",   79.48,  434.58], ["M7",   79.48,  454.58], ["M7",   79.48,  474.58],
-  ["M7",   79.48,  494.58], ["M7",   79.48,  514.58], ["M7",   79.48,  534.58], ["M7",   79.48,  554.58],
-  ["M7",  101.08,   14.58], ["M7",  101.08,   34.58], ["M7",  101.08,   54.58], ["M7",  101.08,   74.58],
-  ["M7",  101.08,   94.58], ["M7",  101.08,  114.58], ["M7",  101.08,  134.58], ["M7",  101.08,  154.58],
-  ["M7",  101.08,  174.58], ["M7",  101.08,  194.58], ["M7",  101.08,  214.58], ["M7",  101.08,  234.58],
-  ["M7",  101.08,  254.58], ["M7",  101.08,  274.58], ["M7",  101.08,  294.58], ["M7",  101.08,  314.58],
-  ["M7",  101.08,  334.58], ["M7",  101.08,  354.58], ["M7",  101.08,  374.58], ["M7",  101.08,  394.58],
-  ["M7",  101.08,  414.58], ["M7",  101.08,  434.58], ["M7",  101.08,  454.58], ["M7",  101.08,  474.58],
-  ["M7",  101.08,  494.58], ["M7",  101.08,  514.58], ["M7",  101.08,  534.58], ["M7",  101.08,  554.58],
-  ["M7",  122.68,   14.58], ["M7",  122.68,   34.58], ["M7",  122.68,   54.58], ["M7",  122.68,   74.58],
-  ["M7",  122.68,   94.58], ["M7",  122.68,  114.58], ["M7",  122.68,  134.58], ["M7",  122.68,  154.58],
-  ["M7",  122.68,  174.58], ["M7",  122.68,  194.58], ["M7",  122.68,  214.58], ["M7",  122.68,  234.58],
-  ["M7",  122.68,  254.58], ["M7",  122.68,  274.58], ["M7",  122.68,  294.58], ["M7",  122.68,  314.58],
-  ["M7",  122.68,  334.58], ["M7",  122.68,  354.58], ["M7",  122.68,  374.58], ["M7",  122.68,  394.58],
-  ["M7",  122.68,  414.58], ["M7",  122.68,  434.58], ["M7",  122.68,  454.58], ["M7",  122.68,  474.58],
-  ["M7",  122.68,  494.58], ["M7",  122.68,  514.58], ["M7",  122.68,  534.58], ["M7",  122.68,  554.58],
-  ["M7",  144.28,   14.58], ["M7",  144.28,   34.58], ["M7",  144.28,   54.58], ["M7",  144.28,   74.58],
-  ["M7",  144.28,   94.58], ["M7",  144.28,  114.58], ["M7",  144.28,  134.58], ["M7",  144.28,  154.58],
-  ["M7",  144.28,  174.58], ["M7",  144.28,  194.58], ["M7",  144.28,  214.58], ["M7",  144.28,  234.58],
-  ["M7",  144.28,  254.58], ["M7",  144.28,  274.58], ["M7",  144.28,  294.58], ["M7",  144.28,  314.58],
-  ["M7",  144.28,  334.58], ["M7",  144.28,  354.58], ["M7",  144.28,  374.58], ["M7",  144.28,  394.58],
-  ["M7",  144.28,  414.58], ["M7",  144.28,  434.58], ["M7",  144.28,  454.58], ["M7",  144.28,  474.58],
-  ["M7",  144.28,  494.58], ["M7",  144.28,  514.58], ["M7",  144.28,  534.58], ["M7",  144.28,  554.58],
-  ["M7",  165.88,   14.58], ["M7",  165.88,   34.58], ["M7",  165.88,   54.58], ["M7",  165.88,   74.58],
-  ["M7",  165.88,   94.58], ["M7",  165.88,  114.58], ["M7",  165.88,  134.58], ["M7",  165.88,  154.58],
-  ["M7",  165.88,  174.58], ["M7",  165.88,  194.58], ["M7",  165.88,  214.58], ["M7",  165.88,  234.58],
-  ["M7",  165.88,  254.58], ["M7",  165.88,  274.58], ["M7",  165.88,  294.58], ["M7",  165.88,  314.58],
-  ["M7",  165.88,  334.58], ["M7",  165.88,  354.58], ["M7",  165.88,  374.58], ["M7",  165.88,  394.58],
-  ["M7",  165.88,  414.58], ["M7",  165.88,  434.58], ["M7",  165.88,  454.58], ["M7",  165.88,  474.58],
-  ["M7",  165.88,  494.58], ["M7",  165.88,  514.58], ["M7",  165.88,  534.58], ["M7",  165.88,  554.58],
-  ["M7",  187.48,   14.58], ["M7",  187.48,   34.58], ["M7",  187.48,   54.58], ["M7",  187.48,   74.58],
-  ["M7",  187.48,   94.58], ["M7",  187.48,  114.58], ["M7",  187.48,  134.58], ["M7",  187.48,  154.58],
-  ["M7",  187.48,  174.58], ["M7",  187.48,  194.58], ["M7",  187.48,  214.58], ["M7",  187.48,  234.58],
-  ["M7",  187.48,  254.58], ["M7",  187.48,  274.58], ["M7",  187.48,  294.58], ["M7",  187.48,  314.58],
-  ["M7",  187.48,  334.58], ["M7",  187.48,  354.58], ["M7",  187.48,  374.58], ["M7",  187.48,  394.58],
-  ["M7",  187.48,  414.58], ["M7",  187.48,  434.58], ["M7",  187.48,  454.58], ["M7",  187.48,  474.58],
-  ["M7",  187.48,  494.58], ["M7",  187.48,  514.58], ["M7",  187.48,  534.58], ["M7",  187.48,  554.58],
+  ["M7",    8.86,   14.58], ["M7",    8.86,   34.58], ["M7",    8.86,   54.58], ["M7",    8.86,   74.58],
+  ["M7",    8.86,   94.58], ["M7",    8.86,  114.58], ["M7",    8.86,  134.58], ["M7",    8.86,  154.58],
+  ["M7",    8.86,  174.58], ["M7",    8.86,  194.58], ["M7",    8.86,  214.58], ["M7",    8.86,  234.58],
+  ["M7",    8.86,  254.58], ["M7",    8.86,  274.58], ["M7",    8.86,  294.58], ["M7",    8.86,  314.58],
+  ["M7",    8.86,  334.58], ["M7",    8.86,  354.58], ["M7",    8.86,  374.58], ["M7",    8.86,  394.58],
+  ["M7",    8.86,  414.58], ["M7",    8.86,  434.58], ["M7",    8.86,  454.58], ["M7",    8.86,  474.58],
+  ["M7",    8.86,  494.58], ["M7",    8.86,  514.58], ["M7",    8.86,  534.58], ["M7",    8.86,  554.58],
+  ["M7",   30.46,   14.58], ["M7",   30.46,   34.58], ["M7",   30.46,   54.58], ["M7",   30.46,   74.58],
+  ["M7",   30.46,   94.58], ["M7",   30.46,  114.58], ["M7",   30.46,  134.58], ["M7",   30.46,  154.58],
+  ["M7",   30.46,  174.58], ["M7",   30.46,  194.58], ["M7",   30.46,  214.58], ["M7",   30.46,  234.58],
+  ["M7",   30.46,  254.58], ["M7",   30.46,  274.58], ["M7",   30.46,  294.58], ["M7",   30.46,  314.58],
+  ["M7",   30.46,  334.58], ["M7",   30.46,  354.58], ["M7",   30.46,  374.58], ["M7",   30.46,  394.58],
+  ["M7",   30.46,  414.58], ["M7",   30.46,  434.58], ["M7",   30.46,  454.58], ["M7",   30.46,  474.58],
+  ["M7",   30.46,  494.58], ["M7",   30.46,  514.58], ["M7",   30.46,  534.58], ["M7",   30.46,  554.58],
+  ["M7",   52.06,   14.58], ["M7",   52.06,   34.58], ["M7",   52.06,   54.58], ["M7",   52.06,   74.58],
+  ["M7",   52.06,   94.58], ["M7",   52.06,  114.58], ["M7",   52.06,  134.58], ["M7",   52.06,  154.58],
+  ["M7",   52.06,  174.58], ["M7",   52.06,  194.58], ["M7",   52.06,  214.58], ["M7",   52.06,  234.58],
+  ["M7",   52.06,  254.58], ["M7",   52.06,  274.58], ["M7",   52.06,  294.58], ["M7",   52.06,  314.58],
+  ["M7",   52.06,  334.58], ["M7",   52.06,  354.58], ["M7",   52.06,  374.58], ["M7",   52.06,  394.58],
+  ["M7",   52.06,  414.58], ["M7",   52.06,  434.58], ["M7",   52.06,  454.58], ["M7",   52.06,  474.58],
+  ["M7",   52.06,  494.58], ["M7",   52.06,  514.58], ["M7",   52.06,  534.58], ["M7",   52.06,  554.58],
+  ["M7",   73.66,   14.58], ["M7",   73.66,   34.58], ["M7",   73.66,   54.58], ["M7",   73.66,   74.58],
+  ["M7",   73.66,   94.58], ["M7",   73.66,  114.58], ["M7",   73.66,  134.58], ["M7",   73.66,  154.58],
+  ["M7",   73.66,  174.58], ["M7",   73.66,  194.58], ["M7",   73.66,  214.58], ["M7",   73.66,  234.58],
+  ["M7",   73.66,  254.58], ["M7",   73.66,  274.58], ["M7",   73.66,  294.58], ["M7",   73.66,  314.58],
+  ["M7",   73.66,  334.58], ["M7",   73.66,  354.58], ["M7",   73.66,  374.58], ["M7",   73.66,  394.58],
+  ["M7",   73.66,  414.58], ["M7",   73.66,  434.58], ["M7",   73.66,  454.58], ["M7",   73.66,  474.58],
+  ["M7",   73.66,  494.58], ["M7",   73.66,  514.58], ["M7",   73.66,  534.58], ["M7",   73.66,  554.58],
+  ["M7",   95.26,   14.58], ["M7",   95.26,   34.58], ["M7",   95.26,   54.58], ["M7",   95.26,   74.58],
+  ["M7",   95.26,   94.58], ["M7",   95.26,  114.58], ["M7",   95.26,  134.58], ["M7",   95.26,  154.58],
+  ["M7",   95.26,  174.58], ["M7",   95.26,  194.58], ["M7",   95.26,  214.58], ["M7",   95.26,  234.58],
+  ["M7",   95.26,  254.58], ["M7",   95.26,  274.58], ["M7",   95.26,  294.58], ["M7",   95.26,  314.58],
+  ["M7",   95.26,  334.58], ["M7",   95.26,  354.58], ["M7",   95.26,  374.58], ["M7",   95.26,  394.58],
+  ["M7",   95.26,  414.58], ["M7",   95.26,  434.58], ["M7",   95.26,  454.58], ["M7",   95.26,  474.58],
+  ["M7",   95.26,  494.58], ["M7",   95.26,  514.58], ["M7",   95.26,  534.58], ["M7",   95.26,  554.58],
+  ["M7",  116.86,   14.58], ["M7",  116.86,   34.58], ["M7",  116.86,   54.58], ["M7",  116.86,   74.58],
+  ["M7",  116.86,   94.58], ["M7",  116.86,  114.58], ["M7",  116.86,  134.58], ["M7",  116.86,  154.58],
+  ["M7",  116.86,  174.58], ["M7",  116.86,  194.58], ["M7",  116.86,  214.58], ["M7",  116.86,  234.58],
+  ["M7",  116.86,  254.58], ["M7",  116.86,  274.58], ["M7",  116.86,  294.58], ["M7",  116.86,  314.58],
+  ["M7",  116.86,  334.58], ["M7",  116.86,  354.58], ["M7",  116.86,  374.58], ["M7",  116.86,  394.58],
+  ["M7",  116.86,  414.58], ["M7",  116.86,  434.58], ["M7",  116.86,  454.58], ["M7",  116.86,  474.58],
+  ["M7",  116.86,  494.58], ["M7",  116.86,  514.58], ["M7",  116.86,  534.58], ["M7",  116.86,  554.58],
+  ["M7",  138.46,   14.58], ["M7",  138.46,   34.58], ["M7",  138.46,   54.58], ["M7",  138.46,   74.58],
+  ["M7",  138.46,   94.58], ["M7",  138.46,  114.58], ["M7",  138.46,  134.58], ["M7",  138.46,  154.58],
+  ["M7",  138.46,  174.58], ["M7",  138.46,  194.58], ["M7",  138.46,  214.58], ["M7",  138.46,  234.58],
+  ["M7",  138.46,  254.58], ["M7",  138.46,  274.58], ["M7",  138.46,  294.58], ["M7",  138.46,  314.58],
+  ["M7",  138.46,  334.58], ["M7",  138.46,  354.58], ["M7",  138.46,  374.58], ["M7",  138.46,  394.58],
+  ["M7",  138.46,  414.58], ["M7",  138.46,  434.58], ["M7",  138.46,  454.58], ["M7",  138.46,  474.58],
+  ["M7",  138.46,  494.58], ["M7",  138.46,  514.58], ["M7",  138.46,  534.58], ["M7",  138.46,  554.58],
+  ["M7",  160.06,   14.58], ["M7",  160.06,   34.58], ["M7",  160.06,   54.58], ["M7",  160.06,   74.58],
+  ["M7",  160.06,   94.58], ["M7",  160.06,  114.58], ["M7",  160.06,  134.58], ["M7",  160.06,  154.58],
+  ["M7",  160.06,  174.58], ["M7",  160.06,  194.58], ["M7",  160.06,  214.58], ["M7",  160.06,  234.58],
+  ["M7",  160.06,  254.58], ["M7",  160.06,  274.58], ["M7",  160.06,  294.58], ["M7",  160.06,  314.58],
+  ["M7",  160.06,  334.58], ["M7",  160.06,  354.58], ["M7",  160.06,  374.58], ["M7",  160.06,  394.58],
+  ["M7",  160.06,  414.58], ["M7",  160.06,  434.58], ["M7",  160.06,  454.58], ["M7",  160.06,  474.58],
+  ["M7",  160.06,  494.58], ["M7",  160.06,  514.58], ["M7",  160.06,  534.58], ["M7",  160.06,  554.58],
+  ["M7",  181.66,   14.58], ["M7",  181.66,   34.58], ["M7",  181.66,   54.58], ["M7",  181.66,   74.58],
+  ["M7",  181.66,   94.58], ["M7",  181.66,  114.58], ["M7",  181.66,  134.58], ["M7",  181.66,  154.58],
+  ["M7",  181.66,  174.58], ["M7",  181.66,  194.58], ["M7",  181.66,  214.58], ["M7",  181.66,  234.58],
+  ["M7",  181.66,  254.58], ["M7",  181.66,  274.58], ["M7",  181.66,  294.58], ["M7",  181.66,  314.58],
+  ["M7",  181.66,  334.58], ["M7",  181.66,  354.58], ["M7",  181.66,  374.58], ["M7",  181.66,  394.58],
+  ["M7",  181.66,  414.58], ["M7",  181.66,  434.58], ["M7",  181.66,  454.58], ["M7",  181.66,  474.58],
+  ["M7",  181.66,  494.58], ["M7",  181.66,  514.58], ["M7",  181.66,  534.58], ["M7",  181.66,  554.58],
 ]
 sources.VSS = [
-  ["M7",   13.88,   14.58], ["M7",   13.88,   34.58], ["M7",   13.88,   54.58], ["M7",   13.88,   74.58],
-  ["M7",   13.88,   94.58], ["M7",   13.88,  114.58], ["M7",   13.88,  134.58], ["M7",   13.88,  154.58],
-  ["M7",   13.88,  174.58], ["M7",   13.88,  194.58], ["M7",   13.88,  214.58], ["M7",   13.88,  234.58],
-  ["M7",   13.88,  254.58], ["M7",   13.88,  274.58], ["M7",   13.88,  294.58], ["M7",   13.88,  314.58],
-  ["M7",   13.88,  334.58], ["M7",   13.88,  354.58], ["M7",   13.88,  374.58], ["M7",   13.88,  394.58],
-  ["M7",   13.88,  414.58], ["M7",   13.88,  434.58], ["M7",   13.88,  454.58], ["M7",   13.88,  474.58],
-  ["M7",   13.88,  494.58], ["M7",   13.88,  514.58], ["M7",   13.88,  534.58], ["M7",   13.88,  554.58],
-  ["M7",   35.48,   14.58], ["M7",   35.48,   34.58], ["M7",   35.48,   54.58], ["M7",   35.48,   74.58],
-  ["M7",   35.48,   94.58], ["M7",   35.48,  114.58], ["M7",   35.48,  134.58], ["M7",   35.48,  154.58],
-  ["M7",   35.48,  174.58], ["M7",   35.48,  194.58], ["M7",   35.48,  214.58], ["M7",   35.48,  234.58],
-  ["M7",   35.48,  254.58], ["M7",   35.48,  274.58], ["M7",   35.48,  294.58], ["M7",   35.48,  314.58],
-  ["M7",   35.48,  334.58], ["M7",   35.48,  354.58], ["M7",   35.48,  374.58], ["M7",   35.48,  394.58],
-  ["M7",   35.48,  414.58], ["M7",   35.48,  434.58], ["M7",   35.48,  454.58], ["M7",   35.48,  474.58],
-  ["M7",   35.48,  494.58], ["M7",   35.48,  514.58], ["M7",   35.48,  534.58], ["M7",   35.48,  554.58],
-  ["M7",   57.08,   14.58], ["M7",   57.08,   34.58], ["M7",   57.08,   54.58], ["M7",   57.08,   74.58],
-  ["M7",   57.08,   94.58], ["M7",   57.08,  114.58], ["M7",   57.08,  134.58], ["M7",   57.08,  154.58],
-  ["M7",   57.08,  174.58], ["M7",   57.08,  194.58], ["M7",   57.08,  214.58], ["M7",   57.08,  234.58],
-  ["M7",   57.08,  254.58], ["M7",   57.08,  274.58], ["M7",   57.08,  294.58], ["M7",   57.08,  314.58],
-  ["M7",   57.08,  334.58], ["M7",   57.08,  354.58], ["M7",   57.08,  374.58], ["M7",   57.08,  394.58],
-  ["M7",   57.08,  414.58], ["M7",   57.08,  434.58], ["M7",   57.08,  454.58], ["M7",   57.08,  474.58],
-  ["M7",   57.08,  494.58], ["M7",   57.08,  514.58], ["M7",   57.08,  534.58], ["M7",   57.08,  554.58],
-  ["M7",   78.68,   14.58], ["M7",   78.68,   34.58], ["M7",   78.68,   54.58], ["M7",   78.68,   74.58],
-  ["M7",   78.68,   94.58], ["M7",   78.68,  114.58], ["M7",   78.68,  134.58], ["M7",   78.68,  154.58],
-  ["M7",   78.68,  174.58], ["M7",   78.68,  194.58], ["M7",   78.68,  214.58], ["M7",   78.68,  234.58],
-  ["M7",   78.68,  254.58], ["M7",   78.68,  274.58], ["M7",   78.68,  294.58], ["M7",   78.68,  314.58],
-  ["M7",   78.68,  334.58], ["M7",   78.68,  354.58], ["M7",   78.68,  374.58], ["M7",   78.68,  394.58],
-  ["M7",   78.68,  414.58], ["M7",   78.68,  434.58], ["M7",   78.68,  454.58], ["M7",   78.68,  474.58],
-  ["M7",   78.68,  494.58], ["M7",   78.68,  514.58], ["M7",   78.68,  534.58], ["M7",   78.68,  554.58],
-  ["M7",  100.28,   14.58], ["M7",  100.28,   34.58], ["M7",  100.28,   54.58], ["M7",  100.28,   74.58],
-  ["M7",  100.28,   94.58], ["M7",  100.28,  114.58], ["M7",  100.28,  134.58], ["M7",  100.28,  154.58],
-  ["M7",  100.28,  174.58], ["M7",  100.28,  194.58], ["M7",  100.28,  214.58], ["M7",  100.28,  234.58],
-  ["M7",  100.28,  254.58], ["M7",  100.28,  274.58], ["M7",  100.28,  294.58], ["M7",  100.28,  314.58],
-  ["M7",  100.28,  334.58], ["M7",  100.28,  354.58], ["M7",  100.28,  374.58], ["M7",  100.28,  394.58],
-  ["M7",  100.28,  414.58], ["M7",  100.28,  434.58], ["M7",  100.28,  454.58], ["M7",  100.28,  474.58],
-  ["M7",  100.28,  494.58], ["M7",  100.28,  514.58], ["M7",  100.28,  534.58], ["M7",  100.28,  554.58],
-  ["M7",  121.88,   14.58], ["M7",  121.88,   34.58], ["M7",  121.88,   54.58], ["M7",  121.88,   74.58],
-  ["M7",  121.88,   94.58], ["M7",  121.88,  114.58], ["M7",  121.88,  134.58], ["M7",  121.88,  154.58],
-  ["M7",  121.88,  174.58], ["M7",  121.88,  194.58], ["M7",  121.88,  214.58], ["M7",  121.88,  234.58],
-  ["M7",  121.88,  254.58], ["M7",  121.88,  274.58], ["M7",  121.88,  294.58], ["M7",  121.88,  314.58],
-  ["M7",  121.88,  334.58], ["M7",  121.88,  354.58], ["M7",  121.88,  374.58], ["M7",  121.88,  394.58],
-  ["M7",  121.88,  414.58], ["M7",  121.88,  434.58], ["M7",  121.88,  454.58], ["M7",  121.88,  474.58],
-  ["M7",  121.88,  494.58], ["M7",  121.88,  514.58], ["M7",  121.88,  534.58], ["M7",  121.88,  554.58],
-  ["M7",  143.48,   14.58], ["M7",  143.48,   34.58], ["M7",  143.48,   54.58], ["M7",  143.48,   74.58],
-  ["M7",  143.48,   94.58], ["M7",  143.48,  114.58], ["M7",  143.48,  134.58], ["M7",  143.48,  154.58],
-  ["M7",  143.48,  174.58], ["M7",  143.48,  194.58], ["M7",  143.48,  214.58], ["M7",  143.48,  234.58],
-  ["M7",  143.48,  254.58], ["M7",  143.48,  274.58], ["M7",  143.48,  294.58], ["M7",  143.48,  314.58],
-  ["M7",  143.48,  334.58], ["M7",  143.48,  354.58], ["M7",  143.48,  374.58], ["M7",  143.48,  394.58],
-  ["M7",  143.48,  414.58], ["M7",  143.48,  434.58], ["M7",  143.48,  454.58], ["M7",  143.48,  474.58],
-  ["M7",  143.48,  494.58], ["M7",  143.48,  514.58], ["M7",  143.48,  534.58], ["M7",  143.48,  554.58],
-  ["M7",  165.08,   14.58], ["M7",  165.08,   34.58], ["M7",  165.08,   54.58], ["M7",  165.08,   74.58],
-  ["M7",  165.08,   94.58], ["M7",  165.08,  114.58], ["M7",  165.08,  134.58], ["M7",  165.08,  154.58],
-  ["M7",  165.08,  174.58], ["M7",  165.08,  194.58], ["M7",  165.08,  214.58], ["M7",  165.08,  234.58],
-  ["M7",  165.08,  254.58], ["M7",  165.08,  274.58], ["M7",  165.08,  294.58], ["M7",  165.08,  314.58],
-  ["M7",  165.08,  334.58], ["M7",  165.08,  354.58], ["M7",  165.08,  374.58], ["M7",  165.08,  394.58],
-  ["M7",  165.08,  414.58], ["M7",  165.08,  434.58], ["M7",  165.08,  454.58], ["M7",  165.08,  474.58],
-  ["M7",  165.08,  494.58], ["M7",  165.08,  514.58], ["M7",  165.08,  534.58], ["M7",  165.08,  554.58],
-  ["M7",  186.68,   14.58], ["M7",  186.68,   34.58], ["M7",  186.68,   54.58], ["M7",  186.68,   74.58],
-  ["M7",  186.68,   94.58], ["M7",  186.68,  114.58], ["M7",  186.68,  134.58], ["M7",  186.68,  154.58],
-  ["M7",  186.68,  174.58], ["M7",  186.68,  194.58], ["M7",  186.68,  214.58], ["M7",  186.68,  234.58],
-  ["M7",  186.68,  254.58], ["M7",  186.68,  274.58], ["M7",  186.68,  294.58], ["M7",  186.68,  314.58],
-  ["M7",  186.68,  334.58], ["M7",  186.68,  354.58], ["M7",  186.68,  374.58], ["M7",  186.68,  394.58],
-  ["M7",  186.68,  414.58], ["M7",  186.68,  434.58], ["M7",  186.68,  454.58], ["M7",  186.68,  474.58],
-  ["M7",  186.68,  494.58], ["M7",  186.68,  514.58], ["M7",  186.68,  534.58], ["M7",  186.68,  554.58],
+  ["M7",    8.06,   14.58], ["M7",    8.06,   34.58], ["M7",    8.06,   54.58], ["M7",    8.06,   74.58],
+  ["M7",    8.06,   94.58], ["M7",    8.06,  114.58], ["M7",    8.06,  134.58], ["M7",    8.06,  154.58],
+  ["M7",    8.06,  174.58], ["M7",    8.06,  194.58], ["M7",    8.06,  214.58], ["M7",    8.06,  234.58],
+  ["M7",    8.06,  254.58], ["M7",    8.06,  274.58], ["M7",    8.06,  294.58], ["M7",    8.06,  314.58],
+  ["M7",    8.06,  334.58], ["M7",    8.06,  354.58], ["M7",    8.06,  374.58], ["M7",    8.06,  394.58],
+  ["M7",    8.06,  414.58], ["M7",    8.06,  434.58], ["M7",    8.06,  454.58], ["M7",    8.06,  474.58],
+  ["M7",    8.06,  494.58], ["M7",    8.06,  514.58], ["M7",    8.06,  534.58], ["M7",    8.06,  554.58],
+  ["M7",   29.66,   14.58], ["M7",   29.66,   34.58], ["M7",   29.66,   54.58], ["M7",   29.66,   74.58],
+  ["M7",   29.66,   94.58], ["M7",   29.66,  114.58], ["M7",   29.66,  134.58], ["M7",   29.66,  154.58],
+  ["M7",   29.66,  174.58], ["M7",   29.66,  194.58], ["M7",   29.66,  214.58], ["M7",   29.66,  234.58],
+  ["M7",   29.66,  254.58], ["M7",   29.66,  274.58], ["M7",   29.66,  294.58], ["M7",   29.66,  314.58],
+  ["M7",   29.66,  334.58], ["M7",   29.66,  354.58], ["M7",   29.66,  374.58], ["M7",   29.66,  394.58],
+  ["M7",   29.66,  414.58], ["M7",   29.66,  434.58], ["M7",   29.66,  454.58], ["M7",   29.66,  474.58],
+  ["M7",   29.66,  494.58], ["M7",   29.66,  514.58], ["M7",   29.66,  534.58], ["M7",   29.66,  554.58],
+  ["M7",   51.26,   14.58], ["M7",   51.26,   34.58], ["M7",   51.26,   54.58], ["M7",   51.26,   74.58],
+  ["M7",   51.26,   94.58], ["M7",   51.26,  114.58], ["M7",   51.26,  134.58], ["M7",   51.26,  154.58],
+  ["M7",   51.26,  174.58], ["M7",   51.26,  194.58], ["M7",   51.26,  214.58], ["M7",   51.26,  234.58],
+  ["M7",   51.26,  254.58], ["M7",   51.26,  274.58], ["M7",   51.26,  294.58], ["M7",   51.26,  314.58],
+  ["M7",   51.26,  334.58], ["M7",   51.26,  354.58], ["M7",   51.26,  374.58], ["M7",   51.26,  394.58],
+  ["M7",   51.26,  414.58], ["M7",   51.26,  434.58], ["M7",   51.26,  454.58], ["M7",   51.26,  474.58],
+  ["M7",   51.26,  494.58], ["M7",   51.26,  514.58], ["M7",   51.26,  534.58], ["M7",   51.26,  554.58],
+  ["M7",   72.86,   14.58], ["M7",   72.86,   34.58], ["M7",   72.86,   54.58], ["M7",   72.86,   74.58],
+  ["M7",   72.86,   94.58], ["M7",   72.86,  114.58], ["M7",   72.86,  134.58], ["M7",   72.86,  154.58],
+  ["M7",   72.86,  174.58], ["M7",   72.86,  194.58], ["M7",   72.86,  214.58], ["M7",   72.86,  234.58],
+  ["M7",   72.86,  254.58], ["M7",   72.86,  274.58], ["M7",   72.86,  294.58], ["M7",   72.86,  314.58],
+  ["M7",   72.86,  334.58], ["M7",   72.86,  354.58], ["M7",   72.86,  374.58], ["M7",   72.86,  394.58],
+  ["M7",   72.86,  414.58], ["M7",   72.86,  434.58], ["M7",   72.86,  454.58], ["M7",   72.86,  474.58],
+  ["M7",   72.86,  494.58], ["M7",   72.86,  514.58], ["M7",   72.86,  534.58], ["M7",   72.86,  554.58],
+  ["M7",   94.46,   14.58], ["M7",   94.46,   34.58], ["M7",   94.46,   54.58], ["M7",   94.46,   74.58],
+  ["M7",   94.46,   94.58], ["M7",   94.46,  114.58], ["M7",   94.46,  134.58], ["M7",   94.46,  154.58],
+  ["M7",   94.46,  174.58], ["M7",   94.46,  194.58], ["M7",   94.46,  214.58], ["M7",   94.46,  234.58],
+  ["M7",   94.46,  254.58], ["M7",   94.46,  274.58], ["M7",   94.46,  294.58], ["M7",   94.46,  314.58],
+  ["M7",   94.46,  334.58], ["M7",   94.46,  354.58], ["M7",   94.46,  374.58], ["M7",   94.46,  394.58],
+  ["M7",   94.46,  414.58], ["M7",   94.46,  434.58], ["M7",   94.46,  454.58], ["M7",   94.46,  474.58],
+  ["M7",   94.46,  494.58], ["M7",   94.46,  514.58], ["M7",   94.46,  534.58], ["M7",   94.46,  554.58],
+  ["M7",  116.06,   14.58], ["M7",  116.06,   34.58], ["M7",  116.06,   54.58], ["M7",  116.06,   74.58],
+  ["M7",  116.06,   94.58], ["M7",  116.06,  114.58], ["M7",  116.06,  134.58], ["M7",  116.06,  154.58],
+  ["M7",  116.06,  174.58], ["M7",  116.06,  194.58], ["M7",  116.06,  214.58], ["M7",  116.06,  234.58],
+  ["M7",  116.06,  254.58], ["M7",  116.06,  274.58], ["M7",  116.06,  294.58], ["M7",  116.06,  314.58],
+  ["M7",  116.06,  334.58], ["M7",  116.06,  354.58], ["M7",  116.06,  374.58], ["M7",  116.06,  394.58],
+  ["M7",  116.06,  414.58], ["M7",  116.06,  434.58], ["M7",  116.06,  454.58], ["M7",  116.06,  474.58],
+  ["M7",  116.06,  494.58], ["M7",  116.06,  514.58], ["M7",  116.06,  534.58], ["M7",  116.06,  554.58],
+  ["M7",  137.66,   14.58], ["M7",  137.66,   34.58], ["M7",  137.66,   54.58], ["M7",  137.66,   74.58],
+  ["M7",  137.66,   94.58], ["M7",  137.66,  114.58], ["M7",  137.66,  134.58], ["M7",  137.66,  154.58],
+  ["M7",  137.66,  174.58], ["M7",  137.66,  194.58], ["M7",  137.66,  214.58], ["M7",  137.66,  234.58],
+  ["M7",  137.66,  254.58], ["M7",  137.66,  274.58], ["M7",  137.66,  294.58], ["M7",  137.66,  314.58],
+  ["M7",  137.66,  334.58], ["M7",  137.66,  354.58], ["M7",  137.66,  374.58], ["M7",  137.66,  394.58],
+  ["M7",  137.66,  414.58], ["M7",  137.66,  434.58], ["M7",  137.66,  454.58], ["M7",  137.66,  474.58],
+  ["M7",  137.66,  494.58], ["M7",  137.66,  514.58], ["M7",  137.66,  534.58], ["M7",  137.66,  554.58],
+  ["M7",  159.26,   14.58], ["M7",  159.26,   34.58], ["M7",  159.26,   54.58], ["M7",  159.26,   74.58],
+  ["M7",  159.26,   94.58], ["M7",  159.26,  114.58], ["M7",  159.26,  134.58], ["M7",  159.26,  154.58],
+  ["M7",  159.26,  174.58], ["M7",  159.26,  194.58], ["M7",  159.26,  214.58], ["M7",  159.26,  234.58],
+  ["M7",  159.26,  254.58], ["M7",  159.26,  274.58], ["M7",  159.26,  294.58], ["M7",  159.26,  314.58],
+  ["M7",  159.26,  334.58], ["M7",  159.26,  354.58], ["M7",  159.26,  374.58], ["M7",  159.26,  394.58],
+  ["M7",  159.26,  414.58], ["M7",  159.26,  434.58], ["M7",  159.26,  454.58], ["M7",  159.26,  474.58],
+  ["M7",  159.26,  494.58], ["M7",  159.26,  514.58], ["M7",  159.26,  534.58], ["M7",  159.26,  554.58],
+  ["M7",  180.86,   14.58], ["M7",  180.86,   34.58], ["M7",  180.86,   54.58], ["M7",  180.86,   74.58],
+  ["M7",  180.86,   94.58], ["M7",  180.86,  114.58], ["M7",  180.86,  134.58], ["M7",  180.86,  154.58],
+  ["M7",  180.86,  174.58], ["M7",  180.86,  194.58], ["M7",  180.86,  214.58], ["M7",  180.86,  234.58],
+  ["M7",  180.86,  254.58], ["M7",  180.86,  274.58], ["M7",  180.86,  294.58], ["M7",  180.86,  314.58],
+  ["M7",  180.86,  334.58], ["M7",  180.86,  354.58], ["M7",  180.86,  374.58], ["M7",  180.86,  394.58],
+  ["M7",  180.86,  414.58], ["M7",  180.86,  434.58], ["M7",  180.86,  454.58], ["M7",  180.86,  474.58],
+  ["M7",  180.86,  494.58], ["M7",  180.86,  514.58], ["M7",  180.86,  534.58], ["M7",  180.86,  554.58],
 ]
 
 # ============================================================================

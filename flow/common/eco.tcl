@@ -141,18 +141,6 @@ if { $::env(ECO_MODE) eq "func" } {
 } elseif { [info exists ::env(ECO_MAX_SLEW)] } {
   repair_design -slew_margin 10 -cap_margin 10
 }
-# The partition's views carry scalar constraint arcs, written at zero input
-# slew, and read hold at its pins kinder than flat timing does: with 83.5 ps
-# of clk_scan slew at the pin, 15 ps kinder at the fast corner (top-8).
-# ECO_PIN_HOLD_UNCERTAINTY gives a hold uncertainty in ps and clock pins, on
-# which it stands in for the usual one during this round's repairs.
-set pin_uncertainty [env_list ECO_PIN_HOLD_UNCERTAINTY]
-if { [llength $pin_uncertainty] > 0 } {
-  set uncertainty_pins [get_pins [lrange $pin_uncertainty 1 end]]
-  set_clock_uncertainty -hold [lindex $pin_uncertainty 0] $uncertainty_pins
-  utl::info FLW 134 "Hold uncertainty [lindex $pin_uncertainty 0] ps at [llength $uncertainty_pins] clock pins."
-}
-
 # A wider margin (15 ps at the top) put 1,230 buffers into the strip at the
 # bank pins and stalled detailed routing at 327 violations (top-5).
 set hold_margin 5

@@ -34,6 +34,21 @@ if { $grouped != [llength $scan_flops] } {
   utl::error FLW 130 "Chain clocks reach $grouped of [llength $scan_flops] scan flops."
 }
 
+# ---- synchroniser stages ----------------------------------------------------
+# Each synchroniser's second stage follows its first on the chain, so that a
+# first stage drives nothing but its own second stage, and no chain ends on a
+# first stage.
+set second_stage [dict create]
+set registers [open $::env(SCAN_REGISTERS) r]
+while { [gets $registers line] >= 0 } {
+  lassign $line name module
+  if { $module eq "rdi_sync" && [regexp {^(.*)\.meta(\[\d+\])?_reg$} $name -> prefix bit] } {
+    set escape {[ \\[ ] \\]}
+    dict set second_stage [string map $escape $name] [string map $escape "$prefix.q${bit}_reg"]
+  }
+}
+close $registers
+
 # ---- order by location -----------------------------------------------------
 # Each clock's flops are walked in bands of 20 rows, east to west in even
 # bands and back in odd ones, and the walk is cut into that clock's chains.
@@ -47,17 +62,44 @@ foreach clock [lsort -unique $chain_clocks] {
     set row [expr {$y / $band}]
     lappend keyed [list [expr {$row * 2 * $width + ($row % 2 ? $x : $width - $x)}] $inst]
   }
-  set walk [lsort -integer -index 0 $keyed]
 
-  set chains [llength [lsearch -all -exact $chain_clocks $clock]]
-  set size   [expr {int(ceil([llength $walk] / double($chains)))}]
-  set part   0
-  foreach index [lsearch -all -exact $chain_clocks $clock] {
-    set order($index) {}
-    foreach item [lrange $walk [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
-      lappend order($index) [lindex $item 1]
+  set followers [dict values $second_stage]
+  set walk {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    set inst [lindex $item 1]
+    set name [$inst getName]
+    if { [lsearch -exact $followers $name] >= 0 } {
+      continue
     }
-    incr part
+    lappend walk $inst
+    if { [dict exists $second_stage $name] } {
+      set follower [$block findInst [dict get $second_stage $name]]
+      if { $follower eq "NULL" || [lsearch -exact $flops($clock) $follower] < 0 } {
+        utl::error FLW 150 "Synchroniser stage $name has no second stage on $clock."
+      }
+      lappend walk $follower
+    }
+  }
+  if { [llength $walk] != [llength $flops($clock)] } {
+    utl::error FLW 151 "The $clock walk holds [llength $walk] of [llength $flops($clock)] flops."
+  }
+
+  # A cut that would end a chain on a first stage moves one flop later.
+  set chains [lsearch -all -exact $chain_clocks $clock]
+  set size   [expr {int(ceil([llength $walk] / double([llength $chains])))}]
+  set start  0
+  foreach index $chains {
+    set end [expr {min($start + $size, [llength $walk]) - 1}]
+    if { $index == [lindex $chains end] } {
+      set end [expr {[llength $walk] - 1}]
+    } elseif { [dict exists $second_stage [[lindex $walk $end] getName]] } {
+      incr end
+    }
+    set order($index) [lrange $walk $start $end]
+    if { [dict exists $second_stage [[lindex $order($index) end] getName]] } {
+      utl::error FLW 152 "Chain $index would end on synchroniser stage [[lindex $order($index) end] getName]."
+    }
+    set start [expr {$end + 1}]
   }
 }
 

@@ -58,10 +58,19 @@ export PLACE_DENSITY        = 0.65
 export PLACE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 # ---- scan ------------------------------------------------------------------
-# Synchroniser flops stay out of the chains. Each chain holds the flops of one
-# clock, named in the order of scan_in[3:0].
-export SCAN_EXCLUDE_MODULES = rdi_sync rdi_reset_sync
+# Reset synchroniser flops, which clear asynchronously, stay out of the chains.
+# Each chain holds the flops of one clock, named in the order of scan_in[3:0].
+export SCAN_EXCLUDE_MODULES = rdi_reset_sync
 export SCAN_CHAIN_CLOCKS    = clk_lane clk_lane clk_core clk_core
+
+# ---- spare cells -------------------------------------------------------------
+# Twelve cells a cluster and 22 clusters, about 1% of the partition's cells,
+# denser at the marker lock and the lane configuration. AO22 stands in for a
+# two-input mux, which the kit lacks.
+export SPARE_MASTERS  = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+                        AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R \
+                        DFFASRHQNx1_ASAP7_75t_R
+export SPARE_CLUSTERS = 4:u_marker_lock 3:u_config 15:*
 
 # ---- clock tree --------------------------------------------------------------
 export CTS_BUFFERS          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL

@@ -119,7 +119,7 @@ set east_pins [concat \
   {clk_scan test_mode scan_en} [bus_pins scan_in*] [bus_pins scan_out*] \
   $word0 [lrange $flags 0 7] \
   [bus_pins frame_phase*] [bus_pins config_*] {rst_core_n clk_core} \
-  {pack_valid pack_marker} [bus_pins status_*] \
+  pack_marker [bus_pins status_*] \
   $word1 [lrange $flags 8 end]]
 
 set all_pins {}

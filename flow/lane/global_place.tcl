@@ -28,4 +28,7 @@ estimate_parasitics -placement
 # ---- scan chains -----------------------------------------------------------
 source flow/common/scan_stitch.tcl
 
+# ---- spare cells -----------------------------------------------------------
+source flow/common/spare_cells.tcl
+
 write_db $::env(STAGE_OUTPUT)

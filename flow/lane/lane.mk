@@ -56,7 +56,8 @@ $(LANE_BUILD)/2_2_pdn.odb: $(LANE_BUILD)/2_1_floorplan.odb $(LANE_FLOW)/pdn.tcl 
 $(LANE_BUILD)/2_3_scan.odb: $(LANE_BUILD)/2_2_pdn.odb flow/common/scan_swap.tcl $(LANE_COMMON)
 	$(LANE_OPENROAD) flow/common/scan_swap.tcl > $(LANE_LOGS)/2_3_scan.log 2>&1
 
-$(LANE_BUILD)/3_1_gpl.odb: $(LANE_BUILD)/2_3_scan.odb $(LANE_FLOW)/global_place.tcl flow/common/scan_stitch.tcl $(LANE_COMMON)
+$(LANE_BUILD)/3_1_gpl.odb: $(LANE_BUILD)/2_3_scan.odb $(LANE_FLOW)/global_place.tcl flow/common/scan_stitch.tcl \
+                          flow/common/spare_cells.tcl $(LANE_COMMON)
 	$(LANE_OPENROAD) $(LANE_FLOW)/global_place.tcl > $(LANE_LOGS)/3_1_gpl.log 2>&1
 
 $(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/3_1_gpl.odb $(LANE_FLOW)/place.tcl $(LANE_COMMON)
@@ -65,7 +66,7 @@ $(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/3_1_gpl.odb $(LANE_FLOW)/place.tcl $(LA
 # After the tree every stage reads the constraints against the built tree.
 $(LANE_BUILD)/5_1_grt.odb $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/5_4_eco_shift.odb \
   $(LANE_BUILD)/6_final.odb: \
-  STAGE_ENV = CLOCK_TREE_BUILT=1 LEVEL_RESULTS=$(LANE_RESULTS)
+  private STAGE_ENV = CLOCK_TREE_BUILT=1 LEVEL_RESULTS=$(LANE_RESULTS)
 
 $(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/3_place.odb $(LANE_FLOW)/cts.tcl $(LANE_COMMON)
 	$(LANE_OPENROAD) $(LANE_FLOW)/cts.tcl > $(LANE_LOGS)/4_cts.log 2>&1
@@ -82,12 +83,12 @@ $(LANE_BUILD)/%.spef: $(LANE_BUILD)/%.odb flow/common/extract.tcl
 	ORFS_VARS=$(LANE_VARS) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
 	  openroad -no_init -no_splash -threads $(LANE_THREADS) -exit flow/common/extract.tcl > $(LANE_LOGS)/$*_extract.log 2>&1
 
-$(LANE_BUILD)/5_3_eco.odb: STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(LANE_BUILD)/5_2_route.spef \
+$(LANE_BUILD)/5_3_eco.odb: private STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(LANE_BUILD)/5_2_route.spef \
                            ECO_DELAY_CELLS='$(LANE_DELAY_CELLS)'
 $(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_2_route.spef flow/common/eco.tcl $(LANE_COMMON)
 	$(LANE_OPENROAD) flow/common/eco.tcl > $(LANE_LOGS)/5_3_eco.log 2>&1
 
-$(LANE_BUILD)/5_4_eco_shift.odb: STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_lane_shift.sdc \
+$(LANE_BUILD)/5_4_eco_shift.odb: private STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_lane_shift.sdc \
                                              STAGE_SPEF=$(LANE_BUILD)/5_3_eco.spef ECO_DELAY_CELLS='$(LANE_DELAY_CELLS)'
 $(LANE_BUILD)/5_4_eco_shift.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/5_3_eco.spef flow/common/eco.tcl \
                                  constraints/rdi_lane_shift.sdc $(LANE_COMMON)
@@ -191,3 +192,19 @@ $(LANE_REPORTS)/6_final.png: $(LANE_BUILD)/final/rdi_lane.gds flow/common/gds_im
 
 .PHONY: lane-routed-image
 lane-routed-image: $(LANE_REPORTS)/6_final.png
+
+# ---- spare-cell table ----------------------------------------------------------
+$(LANE_BUILD)/final/spare_cells.txt: $(LANE_BUILD)/6_final.odb flow/common/spare_table.tcl
+	mkdir -p $(dir $@)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ openroad -no_init -no_splash -threads 1 -exit flow/common/spare_table.tcl \
+	  > $(LANE_LOGS)/6_spare_table.log 2>&1 || { tail -3 $(LANE_LOGS)/6_spare_table.log; exit 1; }
+
+# The table must refuse a database that has no spare cells.
+$(LANE_BUILD)/spare_table_fails.log: $(LANE_BUILD)/2_3_scan.odb flow/common/spare_table.tcl
+	! STAGE_INPUT=$< STAGE_OUTPUT=$(LANE_BUILD)/spare_table_fails.txt \
+	  openroad -no_init -no_splash -threads 1 -exit flow/common/spare_table.tcl > $@.tmp 2>&1
+	grep 'FLW-0156' $@.tmp && mv $@.tmp $@
+
+.PHONY: lane-spare-table lane-spare-table-fails
+lane-spare-table: $(LANE_BUILD)/final/spare_cells.txt
+lane-spare-table-fails: $(LANE_BUILD)/spare_table_fails.log

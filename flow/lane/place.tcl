@@ -21,6 +21,13 @@ repair_timing -setup -repair_tns 100 -verbose
 
 # ---- legalization ----------------------------------------------------------
 detailed_placement
+
+# Spare cells keep their legal sites from here to the end.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+  }
+}
 improve_placement
 optimize_mirroring
 

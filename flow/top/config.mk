@@ -56,9 +56,18 @@ export MAX_ROUTING_LAYER = M7
 
 # ---- scan ------------------------------------------------------------------
 # Chains 19:16 are the top's own. Each holds the flops of one clock, so no
-# chain crosses between trees.
-export SCAN_EXCLUDE_MODULES = rdi_sync rdi_reset_sync
+# chain crosses between trees. Reset synchroniser flops stay out of the chains.
+export SCAN_EXCLUDE_MODULES = rdi_reset_sync
 export SCAN_CHAIN_CLOCKS    = clk_core clk_core clk_core clk_mgmt
+
+# ---- spare cells -------------------------------------------------------------
+# Twelve cells a cluster and 22 clusters, about 1% of the top's own cells,
+# denser at the register block, the deskew control and the bank controllers.
+# AO22 stands in for a two-input mux, which the kit lacks.
+export SPARE_MASTERS  = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+                        AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R \
+                        DFFASRHQNx1_ASAP7_75t_R
+export SPARE_CLUSTERS = 4:u_regs 4:u_deskew 6:u_lines*.u_ctrl* 8:*
 
 # ---- placement -------------------------------------------------------------
 export TOP_PLACE_DENSITY     = 0.55
@@ -75,10 +84,12 @@ export PDN_M6_WIDTH   = 0.288
 export PDN_M6_SPACING = 0.096
 export PDN_M6_PITCH   = 5.4
 export PDN_M6_OFFSET  = 0.513
+# Every fourth M7 pair is fed, and the offset puts a fed pair on the
+# partitions' pin strap centre, where the partition current enters the grid.
 export PDN_M7_WIDTH   = 0.544
 export PDN_M7_SPACING = 0.256
 export PDN_M7_PITCH   = 5.4
-export PDN_M7_OFFSET  = 2.0
+export PDN_M7_OFFSET  = 1.58
 
 # ---- clock tree --------------------------------------------------------------
 # Trunk and leaf cells are SLVT, as the core insertion budget needs. Trunk

@@ -129,4 +129,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
   $buffer setPlacementStatus PLACED
 }
 
+# ---- spare cells -------------------------------------------------------------------
+source flow/common/spare_cells.tcl
+
 write_db $::env(STAGE_OUTPUT)

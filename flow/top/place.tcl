@@ -18,6 +18,13 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
+
+# Spare cells keep their legal sites from here to the end.
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+  }
+}
 estimate_parasitics -placement
 
 repair_timing -setup -skip_last_gasp

@@ -78,7 +78,7 @@ $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_scan.odb $(TOP_FLOW)/pdn.tcl $(TOP_CO
 	$(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl > $(TOP_LOGS)/2_3_pdn.log 2>&1
 
 $(TOP_BUILD)/3_1_gpl.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_ports.tcl \
-                          flow/common/scan_stitch.tcl $(TOP_COMMON)
+                          flow/common/scan_stitch.tcl flow/common/spare_cells.tcl $(TOP_COMMON)
 	$(TOP_OPENROAD) $(TOP_FLOW)/global_place.tcl > $(TOP_LOGS)/3_1_gpl.log 2>&1
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_1_gpl.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON)
@@ -115,6 +115,56 @@ top-check: $(TOP_BUILD)/3_place.odb flow/common/check_stage.tcl scripts/check_fl
 	CHECK_LEVEL=rdi_top CHECK_DESIGN=$< CHECK_SETTINGS=$(TOP_VARS) \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl > $(TOP_LOGS)/3_place_floorplan.log 2>&1 \
 	  || { grep FAIL $(TOP_LOGS)/3_place_floorplan.log; exit 1; }
+
+# The floorplan and scan targets alone, on the placed top unless
+# TOP_CHECK_STAGE names another stage's database
+.PHONY: top-floorplan-check top-floorplan-check-fails top-early-check
+TOP_CHECK_STAGE ?= 3_place
+
+top-floorplan-check: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb scripts/check_floorplan.tcl
+	CHECK_LEVEL=rdi_top CHECK_DESIGN=$< CHECK_SETTINGS=$(TOP_VARS) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+
+# The check must refuse top settings that name three chains, and a globally
+# placed top whose chain 17 is cut after its first flop.
+TOP_CUT_CHAIN := $(TOP_BUILD)/cases/floorplan_chain_cut.odb
+
+top-floorplan-check-fails: $(TOP_BUILD)/3_1_gpl.odb scripts/check_floorplan.tcl \
+                           tests/cases/floorplan_settings_top_chains.tcl tests/cases/floorplan_chain_cut.tcl
+	mkdir -p $(TOP_LOGS) $(dir $(TOP_CUT_CHAIN))
+	! CHECK_LEVEL=rdi_top CHECK_DESIGN=$< CHECK_SETTINGS=tests/cases/floorplan_settings_top_chains.tcl \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl > $(TOP_LOGS)/floorplan_check_fails.log 2>&1
+	grep -q 'FAIL: SCAN_CHAIN_CLOCKS names 3 chains, the target is 4' $(TOP_LOGS)/floorplan_check_fails.log
+	grep FAIL $(TOP_LOGS)/floorplan_check_fails.log
+	STAGE_INPUT=$< STAGE_OUTPUT=$(TOP_CUT_CHAIN) CUT_CHAIN=17 \
+	  openroad -no_init -no_splash -threads 1 -exit tests/cases/floorplan_chain_cut.tcl > $(TOP_LOGS)/floorplan_chain_cut.log 2>&1 \
+	  || { tail -3 $(TOP_LOGS)/floorplan_chain_cut.log; exit 1; }
+	! CHECK_LEVEL=rdi_top CHECK_DESIGN=$(TOP_CUT_CHAIN) CHECK_SETTINGS=$(TOP_VARS) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl > $(TOP_LOGS)/floorplan_check_fails_chain.log 2>&1
+	grep -q 'FAIL: chain 17 stops at a dead end after ' $(TOP_LOGS)/floorplan_check_fails_chain.log
+	grep FAIL $(TOP_LOGS)/floorplan_check_fails_chain.log
+
+# ---- early placement check -------------------------------------------------------
+# Before the partition is routed, the top is taken through global placement
+# in a build of its own, on views written from the partition's globally
+# placed database. Their outline and pins are those of the routed partition,
+# but their arcs hold no clock tree and only estimated wiring, so this build
+# serves the floorplan check and nothing downstream.
+TOP_EARLY_BUILD := build/rdi_top_early
+TOP_EARLY_VIEWS := $(TOP_EARLY_BUILD)/lane_views
+
+$(TOP_EARLY_VIEWS)/rdi_lane_%.lib: $(LANE_BUILD)/3_1_gpl.odb $(LANE_FLOW)/views.tcl $(LANE_VIEW_SDC)
+	mkdir -p $(TOP_EARLY_BUILD)/logs
+	ORFS_VARS=$(LANE_VARS) STAGE_INPUT=$< VIEW_SDC=$(LANE_VIEW_SDC) VIEW_DIR=$(TOP_EARLY_VIEWS) VIEW_CORNER=$* \
+	  /usr/bin/time -f '%e s elapsed' openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(LANE_FLOW)/views.tcl \
+	  > $(TOP_EARLY_BUILD)/logs/lane_views_$*.log 2>&1
+
+$(TOP_EARLY_VIEWS)/rdi_lane.lef: $(TOP_EARLY_VIEWS)/rdi_lane_slow.lib
+
+top-early-check: $(TOP_EARLY_VIEWS)/rdi_lane.lef $(TOP_EARLY_VIEWS)/rdi_lane_slow.lib $(TOP_EARLY_VIEWS)/rdi_lane_fast.lib
+	$(MAKE) --no-print-directory TOP_BUILD=$(TOP_EARLY_BUILD) LANE_LEF=$(TOP_EARLY_VIEWS)/rdi_lane.lef \
+	  LANE_LIB_SLOW=$(TOP_EARLY_VIEWS)/rdi_lane_slow.lib LANE_LIB_FAST=$(TOP_EARLY_VIEWS)/rdi_lane_fast.lib \
+	  TOP_CHECK_STAGE=3_1_gpl top-floorplan-check top-floorplan-check-fails
 
 # ---- clock tree ----------------------------------------------------------------
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_COMMON)
@@ -154,16 +204,12 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
 # and holds the scan inputs with 20 ps more margin (top-6: scan_in[0] was
 # 4.6 ps short at sign-off after a 5 ps margin on the flow's extraction).
 # Its margin is 10 ps, since the closing round's routing moved a repaired
-# shift path by 5.3 ps, to -0.3 ps at u_lane1/frame_phase[1] (top-7). The
-# partitions' clock pins carry 15 ps more hold uncertainty in this round,
-# because flat timing read the paths into them 15 ps worse than the views
-# (top-8: -11.3 ps flat at the packers behind frame_phase, +3.9 ps in view).
+# shift path by 5.3 ps, to -0.3 ps at u_lane1/frame_phase[1] (top-7).
 $(TOP_BUILD)/5_4_eco_shift.odb: private STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_top_shift.sdc \
                                             STAGE_SPEF=$(TOP_BUILD)/5_3_eco.spef ECO_MAX_SLEW=320 \
                                             ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) \
                                             ECO_NEAR_CLOCK_SINKS='u_reset_sync_mgmt.meta_reg u_reset_sync_mgmt.hold_reg' \
-                                            ECO_INPUT_HOLD_MARGIN='clk_scan 20 scan_in*' ECO_HOLD_MARGIN=10 \
-                                            ECO_PIN_HOLD_UNCERTAINTY='23 u_lane*/clk_scan u_lane*/clk_core u_lane*/clk_lane'
+                                            ECO_INPUT_HOLD_MARGIN='clk_scan 20 scan_in*' ECO_HOLD_MARGIN=10
 $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl \
                                 constraints/rdi_top_shift.sdc $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_4_eco_shift.log 2>&1
@@ -217,3 +263,12 @@ $(TOP_REPORTS)/5_1_congestion.png: $(TOP_BUILD)/5_1_grt.odb flow/common/congesti
 
 .PHONY: top-congestion-image
 top-congestion-image: $(TOP_REPORTS)/5_1_congestion.png
+
+# ---- spare-cell table ----------------------------------------------------------
+$(TOP_BUILD)/final/spare_cells.txt: $(TOP_BUILD)/6_final.odb flow/common/spare_table.tcl
+	mkdir -p $(dir $@)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ openroad -no_init -no_splash -threads 1 -exit flow/common/spare_table.tcl \
+	  > $(TOP_LOGS)/6_spare_table.log 2>&1 || { tail -3 $(TOP_LOGS)/6_spare_table.log; exit 1; }
+
+.PHONY: top-spare-table
+top-spare-table: $(TOP_BUILD)/final/spare_cells.txt
