@@ -95,6 +95,22 @@ Ports                                                     Dir   Clock           
 In ``shift`` every data port of the top has 4000 ps each way against
 ``clk_scan``.
 
+The scan ports are used only in ``shift``, and nothing samples ``scan_out``
+in ``func``. They keep their 100 ps budget in ``func`` all the same, because
+their paths are still timed there. The last flip-flop of every chain also
+holds functional data, so its path to ``scan_out`` switches in ``func``. The
+``SI`` checks of the scan flip-flops are not conditioned on ``scan_en``, and
+the partition views leave ``scan_en`` free, so every ``scan_in`` still meets
+setup and hold checks, at the top's own chains and at the partition pins. In
+top-9 sign-off timed all 20 ports for setup and hold in ``func``. Sign-off's
+constrained check needs every such port constrained and keeps the hold
+check of every clocked port, so the budget cannot simply be left out or
+replaced by a full false path. The figure itself comes from the ``func``
+entry for ``scan_in*`` and ``scan_out*`` in signoff/rdi_top.toml, which asks
+for at least 100 ps. The locked limits in signoff/rdi_top.limits.toml hold
+no scan budget. At top-9 the budget left +39.1 ps of setup slack at
+``scan_out[13]``, the worst functional path of the top at SS.
+
 4. Partition port budgets
 =========================
 
@@ -111,13 +127,22 @@ Bank ``wd_in`` setup with the 1.10 derate                   55 ps
 Skew allowed between top and partition registers            50 ps
 ==========================================================  ===========
 
-**West inputs.** The top's west ports pass one strip buffer and about 25 um of
-wire to the partition pins. The lane clock reaches the partition's
-``clk_lane`` pin through a strip buffer of its own, which is not credited. The
-partition budget is 376 + 46 + 8 (wire and rounding) = 430 ps, which leaves
-941 - 28 - 430 = 483 ps inside the partition for the route to the capture
-registers and their setup. The minimum stays at 0, because data and clock
-pass matching strip buffers. The top has no register on a lane clock, so the
+**West inputs.** Each west port lies level with the partition pin that it
+feeds, 16 um away on the same layer. The data pass one port buffer on the
+way, a ``BUFx2_ASAP7_75t_L`` on most inputs and a ``BUFx6f_ASAP7_75t_SL``
+where repair upsized it. The lane clock has no buffer. The net of
+``clk_lane<l>`` has the partition's ``clk_lane`` pin as its only load, since
+flow/top/cts.tcl leaves it unbuffered, and the routed top-9 netlist holds no
+cell between the port and the pin. The partition budget is 376 + 46 + 8
+(wire and rounding) = 430 ps, which leaves 941 - 28 - 430 = 483 ps inside
+the partition for the route to the capture registers and their setup. In
+top-9 at SS, ``lane2_mdiff[86]`` reached its pin 30.5 ps after the port
+budget, and the lane clocks reached ``clk_lane`` 25 to 29 ps after their
+port edge. The minimum stays at 0 because the clock is unbuffered. At FF the
+data of ``lane0_mdiff[305]`` reached the pin through its port buffer after
+14.0 ps, no earlier than the clock over its bare wire (12.8 ps). A buffer on
+the clock would put it behind the data and every west input in need of hold
+buffers. The top has no register on a lane clock, so the
 data reaches the partition pins with ``clk_lane`` itself, and both figures
 count from the clock at the ``clk_lane`` pin (``against = "pin"`` in the
 partition's sign-off configuration). The partition's lane tree (about 124 ps

@@ -164,7 +164,9 @@ Taking the recommendation needs these changes.
 
 The branch, if taken later, is ``source flow/lane/capture_clock.tcl`` just
 before ``clock_tree_synthesis`` in ``flow/lane/cts.tcl`` and
-``attach_capture_clock`` just after it.
+``attach_capture_clock`` just after it. The branch was not taken, and
+release 1.1 removed the unused script (commit 28a2074), which stays in the
+repository's history.
 
 6. What failed or was not checked
 =================================
