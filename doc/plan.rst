@@ -63,6 +63,20 @@ Clock             Period  Port              Insertion  Skew    Reaches
 ``clk_scan``      10 ns   south             --         --      every flip-flop in ``shift``
 ================  ======  ================  =========  ======  ==================================
 
+Insertion is the latest arrival with the constraints' 5% late derate. Skew is
+the latest less the earliest arrival of the active edge over every flip-flop
+and bank clock pin of the clock in both levels, at the slow and at the fast
+corner, with propagated clocks and extracted wiring at nominal delays (timing
+derates set to 1.0). The early and late analyses are read separately,
+because the kit's Liberty gives input pins a capacitance range even at
+nominal delays, and the larger spread is judged. The skew targets are
+clock-tree targets and bound what the tree builder controls. On-chip
+variation is budgeted in every timing check by the 5% early and late derates
+and by the clock uncertainties, so it is not counted into the tree targets a
+second time. The clock report prints the skew with derates and common-path
+credit, and that of register pairs with a path between them, beside the
+judged figure.
+
 2.2 Clock multiplexers
 ----------------------
 
@@ -330,6 +344,21 @@ Level          Chains  Scan ports of the top
 Top            4       ``scan_in[19:16]``, ``scan_out[19:16]``
 =============  ======  ==========================================
 
+The chains are stitched by location, one clock a chain. The second stage of
+each ``rdi_sync`` bit follows its first stage on the chain, so that a first
+stage drives only its own second stage and no chain can end on it.
+
+Each level also carries spare cells for a metal-only fix after tape-out, 22
+clusters of twelve cells, about 1% of the level's cells. A cluster holds a
+NAND2, NOR2, inverter, buffer, AOI21, OAI21, XOR2, an AO22 that stands in for
+a two-input mux (the kit has none), a flip-flop with set and reset, and the
+tie cells that hold every input. They are placed after global placement,
+denser where late fixes are likeliest (the marker lock and the lane
+configuration in the partition, the register block, the deskew control and
+the bank controllers in the top) and spread over the logic region
+otherwise, and they stay fixed from legalization on. The spare-cell table
+of the hand-off set lists them.
+
 7. Checks that the project writes
 =================================
 
@@ -342,8 +371,10 @@ The following table lists these checks.
 =====================  ==================================================  ========================
 Check                  Target                                              Read from
 =====================  ==================================================  ========================
-Gray-bus report        pointer buses of every lane: bit-to-bit skew at     routed partition
-                       most 150 ps, delay at most 250 ps, slow and fast
+Gray-bus report        every Gray bus: data path from the source           routed netlists and
+                       register's clock pin to the first stage at most     parasitics of both
+                       250 ps on the write pointers and 700 ps otherwise,  levels
+                       bit-to-bit skew at most 150 ps, slow and fast
                        corners
 Flat clock report      core insertion 595 ps and skew 100 ps, lane         routed partition and top
                        insertion 350 ps and skew 80 ps, output and
@@ -356,7 +387,8 @@ Floorplan check        partition utilization 54% and aspect 1.4:1,         place
                        channels of at most 12 um, keep-outs, pin edges     after global placement
                        and layers, bank orientation, scan chains, routing
                        layers
-Scan shift simulation  a pattern shifts through every chain                scan-stitched netlists
+Scan shift simulation  a pattern shifts through every chain, and every     scan-stitched netlists
+                       flop is on a chain or a listed exception
 Four-state simulation  no control output unknown after reset (Icarus)      ``rdi_top``
 Latency check          fixed part of 12 core cycles after every relock,    testbench runs
                        at every branch and lane offset

@@ -1,142 +1,147 @@
 .. ==========================================================================
-.. gray_bus.rst : Gray-bus delay and skew on the routed top-6, top-8 and top-9
+.. gray_bus.rst : Gray-bus delay and skew, release 1.0 databases
 .. ==========================================================================
 
-=========================================
-Gray buses on the routed layout (top-6)
-=========================================
+=====================================
+Gray buses on the release 1.0 layout
+=====================================
 
-Every multi-bit ``rdi_sync`` carries a Gray-coded bus. In the routed block
-these are the four write pointers of the elastic buffers, one in each
-partition copy, each four bits wide from ``u_eb.wptr_gray`` under
-``clk_lane<l>`` to the first stage of ``u_eb.u_wptr_sync`` under
-``clk_core``. The general limits are 150 ps of bit-to-bit skew and 700 ps of
-delay. A write pointer is held to 250 ps of delay, because its delay enters
-the elastic buffer's fill window.
+The design has four Gray buses, the write pointers of the elastic buffers, one
+in each partition copy. Each is four bits wide, from ``u_eb.wptr_gray`` under
+``clk_lane<l>`` to the first stage of ``u_eb.u_wptr_sync`` under ``clk_core``.
+Every other ``rdi_sync`` in either level is one bit wide (the handshake
+requests and acknowledges of ``u_config`` and ``u_regs``), and the reset
+synchronisers are ``rdi_reset_sync``, so no other Gray bus exists. The check
+judges any ``rdi_sync`` wider than one bit that it finds, at the general
+bound if it is not a write pointer.
 
-Run: ``make -k CHECK_SOURCE=signoff project-checks`` on the netlists and
-SPEF of the top-6 sign-off run (``signoff run signoff/rdi_top.toml
---record``, clean checkout at c2e0dcf) and of the lane-5 sign-off run
-repeated in the same checkout, with the four partition copies linked into
-the top. Both corners passed::
+1. Limits and method
+====================
 
-    PASS gray_bus func slow: delay/skew u_lane0/u_eb.u_wptr_sync -27.7/50.4 ps, u_lane1/u_eb.u_wptr_sync -27.6/50.4 ps, u_lane2/u_eb.u_wptr_sync -29.2/50.4 ps, u_lane3/u_eb.u_wptr_sync -24.2/50.4 ps
-    PASS gray_bus func fast: delay/skew u_lane0/u_eb.u_wptr_sync -74.1/21.7 ps, u_lane1/u_eb.u_wptr_sync -74.1/21.7 ps, u_lane2/u_eb.u_wptr_sync -75.2/21.7 ps, u_lane3/u_eb.u_wptr_sync -71.0/21.7 ps
+The following table gives the limits, which hold at the slow corner (SS,
+0.63 V, 100 C) and at the fast corner (FF, 0.77 V, 0 C).
 
-1. Figures
-==========
+=================================  ===========  ======
+Bus                                Figure       Limit
+=================================  ===========  ======
+``u_lane<l>/u_eb.u_wptr_sync``     delay        250 ps
+Any other Gray bus                 delay        700 ps
+Every Gray bus                     skew         150 ps
+=================================  ===========  ======
 
-Delay is the data arrival at the first synchroniser stage less the capture
-clock's arrival at that flop, so it holds both clock insertions. The late
-delay takes the late data against the early capture clock, and the early
-delay the reverse. Skew is the larger spread over a bus's bits of the late
-or of the early delays. A negative delay means the bit settles before the
-capture clock reaches the flop. The following table gives every bit at the
-slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C), in ps.
+The delay of a bit is its late data path from the clock pin of the source
+register to the D pin of the first synchroniser stage. It holds clock to
+output, wire and logic, with the 1.05 late derate of ``rdi_top_func.sdc``
+and the extracted parasitics of both levels. It is taken as the late arrival
+at D, rise or fall, less the late arrival of the launching edge at the
+source's clock pin, so neither clock tree enters it. The bus delay is the
+largest over its bits, and the skew is the largest less the smallest.
 
-===========  ===  =======  =======  =======  =======
-Bus          Bit  Late SS  Early    Late FF  Early
-                           SS                FF
-===========  ===  =======  =======  =======  =======
-``u_lane0``  0    -27.7    -147.6   -74.1    -147.5
-``u_lane0``  1    -78.1    -196.7   -95.8    -166.4
-``u_lane0``  2    -74.1    -192.7   -94.4    -164.7
-``u_lane0``  3    -77.1    -195.7   -95.2    -165.7
-``u_lane1``  0    -27.6    -147.5   -74.1    -147.4
-``u_lane1``  1    -78.0    -196.6   -95.8    -166.3
-``u_lane1``  2    -73.9    -192.5   -94.3    -164.6
-``u_lane1``  3    -77.0    -195.6   -95.2    -165.7
-``u_lane2``  0    -29.2    -149.2   -75.2    -148.6
-``u_lane2``  1    -79.6    -198.2   -96.9    -167.5
-``u_lane2``  2    -75.5    -194.2   -95.5    -165.9
-``u_lane2``  3    -78.6    -197.2   -96.3    -166.9
-``u_lane3``  0    -24.2    -143.7   -71.0    -144.1
-``u_lane3``  1    -74.6    -192.7   -92.8    -163.0
-``u_lane3``  2    -70.5    -188.7   -91.3    -161.3
-``u_lane3``  3    -73.6    -191.8   -92.1    -162.3
-===========  ===  =======  =======  =======  =======
+The check links the top's netlist with the partition's netlist under
+``u_lane0`` to ``u_lane3``, reads the top's SPEF once and the partition's
+SPEF once for each copy (``read_spef -path``), and times with propagated
+clocks. The run fails on a bus over either limit, on a missing write-pointer
+bus or bit, and on a bit whose D is not fed from exactly one register (for a
+write pointer, from ``u_eb.wptr_gray`` of the same bit and copy).
 
-The following table gives each bus against its limits.
+The earlier versions of the check judged the data arrival at D less the
+capture clock's arrival at the first stage. That figure holds both clock
+insertions and was negative on every bus, and the data path was printed but
+not judged. Its failing case broke the skew only.
 
-===========  ========  =======  ========  =======  ============
-Bus          Delay SS  Skew SS  Delay FF  Skew FF  Limits
-===========  ========  =======  ========  =======  ============
-``u_lane0``  -27.7     50.4     -74.1     21.7     250, 150 ps
-``u_lane1``  -27.6     50.4     -74.1     21.7     250, 150 ps
-``u_lane2``  -29.2     50.4     -75.2     21.7     250, 150 ps
-``u_lane3``  -24.2     50.4     -71.0     21.7     250, 150 ps
-===========  ========  =======  ========  =======  ============
+2. Release 1.0 run
+==================
 
-Each bus lies inside one partition copy, so the four differ only by the
-clock arrivals at their copy's pins. Bit 0 is the slowest bit in every bus
-and sets the skew. The check's failing case (``make CHECK_SOURCE=signoff
-gray-bus-fails``, one pointer bit launched from a slow register in lane 2)
-was run on the same inputs and failed as it must::
+Run: release 1.0 databases, commit 127fc4e build, script from the working
+tree. The recipes of ``make CHECK_SOURCE=signoff gray-bus gray-bus-fails``
+were run with the netlists and SPEF of both levels' sign-off runs and the
+partition's platform settings from that build. Both corners passed::
 
-    FAIL gray_bus func slow: missed u_lane2/u_eb.u_wptr_sync; ... u_lane2/u_eb.u_wptr_sync 141.3/220.0 ps ...
+    PASS gray_bus func slow: delay/skew u_lane0/u_eb.u_wptr_sync 163.7/50.5 ps, u_lane1/u_eb.u_wptr_sync 163.7/50.5 ps, u_lane2/u_eb.u_wptr_sync 163.7/50.5 ps, u_lane3/u_eb.u_wptr_sync 163.7/50.5 ps
+    PASS gray_bus func fast: delay/skew u_lane0/u_eb.u_wptr_sync 75.0/21.9 ps, u_lane1/u_eb.u_wptr_sync 75.0/21.9 ps, u_lane2/u_eb.u_wptr_sync 75.0/21.9 ps, u_lane3/u_eb.u_wptr_sync 75.0/21.9 ps
 
-2. The signed-off top-8
-=======================
+The following table gives each bit's delay in ps. The four copies agree to
+0.1 ps, because the paths lie inside the hardened partition and the clock
+arrivals cancel.
 
-``make -k -j 4 CHECK_SOURCE=signoff project-checks`` on the netlists and SPEF
-of the top-8 sign-off run (``top_8.rst``) and lane-5's, linked the same way,
-passed at both corners. The buses lie inside the partitions, which are
-unchanged; the delays moved with the clock arrivals at the partition pins,
-and the skews are as in section 1. The per-bit table above is top-6's::
+=====  ==========================  =======  =======
+Bit    Source                      SS       FF
+=====  ==========================  =======  =======
+0      ``u_eb.wptr_gray[0]_reg``   163.7    75.0
+1      ``u_eb.wptr_gray[1]_reg``   113.2    53.1
+2      ``u_eb.wptr_gray[2]_reg``   117.5    54.7
+3      ``u_eb.wptr_gray[3]_reg``   113.9    53.5
+=====  ==========================  =======  =======
 
-    PASS gray_bus func slow: delay/skew u_lane0/u_eb.u_wptr_sync -19.7/50.4 ps, u_lane1/u_eb.u_wptr_sync -19.0/50.4 ps, u_lane2/u_eb.u_wptr_sync -21.3/50.4 ps, u_lane3/u_eb.u_wptr_sync -18.8/50.4 ps
-    PASS gray_bus func fast: delay/skew u_lane0/u_eb.u_wptr_sync -67.2/21.7 ps, u_lane1/u_eb.u_wptr_sync -66.5/21.7 ps, u_lane2/u_eb.u_wptr_sync -68.2/21.7 ps, u_lane3/u_eb.u_wptr_sync -66.3/21.7 ps
+Bit 0 sets both the delay and the skew. Its register's QN net carries
+6.72 fF against 1.2 to 1.5 fF on the other bits, which gives 134.8 ps clock
+to output at SS against 94 to 98 ps::
 
-The failing case, run on the same inputs, failed as it must::
+    2    6.72   95.98  134.76  359.26 v u_lane0/u_eb.wptr_gray[0]_reg/QN (SDFHx1_ASAP7_75t_R)
+    2    1.18   36.54   94.06  318.51 v u_lane0/u_eb.wptr_gray[1]_reg/QN (SDFHx1_ASAP7_75t_R)
 
-    FAIL gray_bus func slow: missed u_lane2/u_eb.u_wptr_sync; ... u_lane2/u_eb.u_wptr_sync 149.2/220.0 ps ...
+The following table gives each bus against its limits, the same for all four
+copies.
 
-3. The signed-off top-9
-=======================
+==============================  ======  =====  =====  ======  =====  =======
+Bus                             Corner  Delay  Limit  Skew    Limit  Verdict
+==============================  ======  =====  =====  ======  =====  =======
+``u_lane<l>/u_eb.u_wptr_sync``  SS      163.7  250    50.5    150    PASS
+``u_lane<l>/u_eb.u_wptr_sync``  FF      75.0   250    21.9    150    PASS
+==============================  ======  =====  =====  ======  =====  =======
 
-``make -k -j 4 CHECK_SOURCE=signoff project-checks`` on the netlists and
-SPEF of the top-9 sign-off run (``top_9.rst``, flow 3571a39) and lane-5's,
-linked the same way, passed at both corners::
+The following table compares the figures of the earlier check on the same
+databases with the new ones. The earlier SS figures were reproduced with the
+committed script, and the earlier FF figures are those of the build's own
+``checks/gray_bus_func_fast.txt``.
 
-    PASS gray_bus func slow: delay/skew u_lane0/u_eb.u_wptr_sync -20.0/50.4 ps, u_lane1/u_eb.u_wptr_sync -19.7/50.4 ps, u_lane2/u_eb.u_wptr_sync -21.4/50.4 ps, u_lane3/u_eb.u_wptr_sync -18.9/50.4 ps
-    PASS gray_bus func fast: delay/skew u_lane0/u_eb.u_wptr_sync -67.3/21.7 ps, u_lane1/u_eb.u_wptr_sync -67.2/21.7 ps, u_lane2/u_eb.u_wptr_sync -68.3/21.7 ps, u_lane3/u_eb.u_wptr_sync -66.4/21.7 ps
+======  ======================  ===========  =====================  ==========
+Corner  Earlier delay           Earlier      New delay              New skew
+                                skew
+======  ======================  ===========  =====================  ==========
+SS      -18.9 to -21.4 ps       50.4 ps      163.7 ps (all four)    50.5 ps
+FF      -66.4 to -68.3 ps       21.7 ps      75.0 ps (all four)     21.9 ps
+======  ======================  ===========  =====================  ==========
 
-Every bit, in ps, as the check wrote it (``build/checks/gray_bus_func_slow.txt``
-and ``gray_bus_func_fast.txt``), with the terms of section 1:
+The write pointers keep 86.3 ps of margin to 250 ps at SS.
 
-===========  ===  =======  =======  =======  =======
-Bus          Bit  Late SS  Early    Late FF  Early
-                           SS                FF
-===========  ===  =======  =======  =======  =======
-``u_lane0``  0    -20.0    -139.0   -67.3    -139.9
-``u_lane0``  1    -70.4    -188.0   -89.1    -158.8
-``u_lane0``  2    -66.3    -184.0   -87.6    -157.1
-``u_lane0``  3    -69.4    -187.1   -88.4    -158.2
-``u_lane1``  0    -19.7    -138.7   -67.2    -139.7
-``u_lane1``  1    -70.2    -187.8   -88.9    -158.6
-``u_lane1``  2    -66.1    -183.7   -87.4    -156.9
-``u_lane1``  3    -69.2    -186.8   -88.2    -158.0
-``u_lane2``  0    -21.4    -140.5   -68.3    -140.9
-``u_lane2``  1    -71.9    -189.5   -90.1    -159.8
-``u_lane2``  2    -67.8    -185.5   -88.6    -158.2
-``u_lane2``  3    -70.9    -188.5   -89.4    -159.2
-``u_lane3``  0    -18.9    -137.9   -66.4    -138.9
-``u_lane3``  1    -69.4    -186.9   -88.2    -157.8
-``u_lane3``  2    -65.3    -182.9   -86.7    -156.1
-``u_lane3``  3    -68.4    -186.0   -87.5    -157.2
-===========  ===  =======  =======  =======  =======
+3. Failing cases
+================
 
-===========  ========  =======  ========  =======  ============
-Bus          Delay SS  Skew SS  Delay FF  Skew FF  Limits
-===========  ========  =======  ========  =======  ============
-``u_lane0``  -20.0     50.4     -67.3     21.7     250, 150 ps
-``u_lane1``  -19.7     50.4     -67.2     21.7     250, 150 ps
-``u_lane2``  -21.4     50.4     -68.3     21.7     250, 150 ps
-``u_lane3``  -18.9     50.4     -66.4     21.7     250, 150 ps
-===========  ========  =======  ========  =======  ============
+Both cases run at SS in ``make gray-bus-fails`` and were run with the inputs
+of section 2. The following table lists them.
 
-The write-pointer bound of 250 ps is the tighter of the two delay limits
-(the general one is 700 ps). The failing case, run on the same inputs,
-failed as it must::
+==============================  ================================  ==============
+Case                            Change                            Misses
+==============================  ================================  ==============
+``gray_bus_slow_bit.sdc``       clock to output of lane 2's bit   delay and skew
+                                1 set to 300 ps
+``gray_bus_slow_bus.sdc``       last wire into every first-stage  delay only
+                                D of lane 1 set to 300 ps
+==============================  ================================  ==============
 
-    FAIL gray_bus func slow: missed u_lane2/u_eb.u_wptr_sync; ... u_lane2/u_eb.u_wptr_sync 149.1/220.0 ps ...
+Both failed as they must::
+
+    FAIL gray_bus func slow: missed u_lane2/u_eb.u_wptr_sync delay, u_lane2/u_eb.u_wptr_sync skew; ... u_lane2/u_eb.u_wptr_sync 334.1/220.2 ps ...
+    FAIL gray_bus func slow: missed u_lane1/u_eb.u_wptr_sync delay; ... u_lane1/u_eb.u_wptr_sync 478.7/50.5 ps ...
+
+The assigned wire delay is derated like any other, so lane 1 gains 315 ps on
+every bit and its skew stays at 50.5 ps. On a write pointer a skew over
+150 ps at SS always comes with a delay over 250 ps, because the fastest bit
+takes 113.2 ps, so the skew case cannot miss the skew alone.
+
+4. Not checked
+==============
+
+The SS, TT and FF SPEF of each level are the same file, one extraction, so
+the corners differ only by their cell libraries. The early data path is not
+judged. A bus at the general 700 ps bound exists only in principle, so that
+bound has not been seen to fail. The refusals for a missing bus and a missing
+bit were each seen once on copies of the partition's netlist with the first
+stages renamed, without SPEF, and are not committed cases::
+
+    FAIL gray_bus func slow: u_lane0/u_eb.u_wptr_sync has first-stage bits {0 1 2}, expected {0 1 2 3}
+    FAIL gray_bus func slow: no write-pointer synchroniser found in u_lane0
+
+A bit fed from more than one register, or from no register, has not been
+seen to fail. No run was made on the placed stand-ins or with ideal clocks.

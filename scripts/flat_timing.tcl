@@ -45,6 +45,83 @@ dict for {check values} $figures {
 check_note ""
 check_note "$endpoints endpoints. The worst paths of each group are in $paths_file."
 
+# ============================================================================
+# Unconstrained endpoints
+# ============================================================================
+
+# check_setup prints one count line per finding and one indented line per
+# object. Output ports without a delay are asked for only to give each
+# unconstrained port its reason, and do not fail the check by themselves
+# (a port bounded by set_max_delay has no output delay). A register pin is
+# reported when one of its setup checks has no clock at the clock pin or no
+# clocked data.
+sta::redirect_string_begin
+set failed [catch { check_setup -verbose -unconstrained_endpoints -no_output_delay } clean]
+set listing [sta::redirect_string_end]
+if { $failed } {
+  check_fail "check_setup: $clean"
+}
+
+set findings [dict create unconstrained {} no_output_delay {}]
+set counts   [dict create]
+set finding  ""
+foreach line [split $listing "\n"] {
+  if { [string trim $line] eq "" } {
+    continue
+  }
+  if { [regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count what] } {
+    switch -regexp -- $what {
+      {^unconstrained endpoints?$}               { set finding unconstrained }
+      {^output ports? missing set_output_delay$} { set finding no_output_delay }
+      default { check_fail "unparsed line from check_setup: $line" }
+    }
+    dict set counts $finding $count
+  } elseif { $finding ne "" && [regexp {^  (\S.*)$} $line -> object] } {
+    dict lappend findings $finding $object
+  } else {
+    check_fail "unparsed line from check_setup: $line"
+  }
+}
+dict for {finding count} $counts {
+  if { [llength [dict get $findings $finding]] != $count } {
+    check_fail "check_setup counts $count for $finding but lists [llength [dict get $findings $finding]]"
+  }
+}
+if { $clean != ([dict size $counts] == 0) } {
+  check_fail "check_setup returned $clean with [dict size $counts] findings"
+}
+
+set unconstrained {}
+foreach endpoint [dict get $findings unconstrained] {
+  if { [string first / $endpoint] >= 0 } {
+    set reason "no clocked setup check"
+  } elseif { $endpoint in [dict get $findings no_output_delay] } {
+    set reason "no output delay"
+  } else {
+    set reason "no clocked path reaches it"
+  }
+  lappend unconstrained [list $endpoint $reason]
+}
+
+set endpoint_count [format "%d unconstrained endpoint%s" [llength $unconstrained] \
+                      [expr {[llength $unconstrained] == 1 ? "" : "s"}]]
+check_note ""
+check_note $endpoint_count
+foreach item $unconstrained {
+  check_note [format "  %-64s %s" {*}$item]
+}
+set named {}
+foreach item [lrange $unconstrained 0 2] {
+  lappend named "[lindex $item 0] ([lindex $item 1])"
+}
+if { [llength $unconstrained] > 0 } {
+  lappend failures unconstrained
+  set more [expr {[llength $unconstrained] > 3 ? ", ..." : ""}]
+  lappend summary "$endpoint_count: [join $named {, }]$more"
+} else {
+  lappend summary $endpoint_count
+}
+
 # ---- worst paths ------------------------------------------------------------
 set paths [open $paths_file w]
 puts $paths "flat_timing $mode $corner, $clocks clocks, worst $path_count paths of each group"

@@ -12,6 +12,7 @@ source [file join [file dirname [info script]] flat_timing.session.tcl]
 # The write pointer's delay enters the elastic-buffer fill window, so it is
 # held far below the general bound for a Gray bus.
 set pointer_bus    {*u_eb.u_wptr_sync}
+set pointer_bits   4
 set pointer_delay  250
 set general_delay  700
 set skew_limit     150
@@ -34,9 +35,20 @@ foreach prefix [array names buses] {
     unset buses($prefix)
   }
 }
+
+# one write pointer in every partition copy, all bits present
+set expected_bits {}
+for { set bit 0 } { $bit < $pointer_bits } { incr bit } {
+  lappend expected_bits $bit
+}
 foreach lane $lanes {
-  if { ![info exists buses(u_lane$lane/u_eb.u_wptr_sync)] } {
+  set prefix u_lane$lane/u_eb.u_wptr_sync
+  if { ![info exists buses($prefix)] } {
     check_fail "no write-pointer synchroniser found in u_lane$lane"
+  }
+  set found [lsort -integer [lmap entry $buses($prefix) { lindex $entry 0 }]]
+  if { $found ne $expected_bits } {
+    check_fail "$prefix has first-stage bits {$found}, expected {$expected_bits}"
   }
 }
 
@@ -44,6 +56,10 @@ array set clock_pin {}
 foreach pin [all_registers -clock_pins] {
   set clock_pin([get_full_name [get_cells -of_objects $pin]]) $pin
 }
+
+# ============================================================================
+# Arrivals
+# ============================================================================
 
 proc arrival { pin side } {
   set values {}
@@ -78,25 +94,29 @@ proc clock_arrival { pin side } {
 # Figures
 # ============================================================================
 
-check_note "Path is the late arrival at the first synchroniser stage less the"
-check_note "late clock arrival at the source register. Delay is the data arrival"
-check_note "at the first stage less the capture clock's arrival at that flop,"
-check_note "edges aside, so it holds both clock insertions. The late delay takes"
-check_note "the late data and the early capture clock, the early delay the"
-check_note "reverse. Skew is the larger spread, over the bits of a bus, of the late"
-check_note "delays or of the early delays."
+check_note "Delay is the late data path of a bit, from the clock pin of its source"
+check_note "register to the D pin of its first synchroniser stage: clock to output,"
+check_note "wire and logic, derated. It is the late arrival at D, rise or fall,"
+check_note "less the late arrival of the launching edge at the source's clock pin."
+check_note "Skew is the spread of these delays over the bits of a bus."
 check_note ""
-check_note [format "%-28s %3s  %-36s %8s %8s %8s" Bus Bit Source Path Late Early]
+check_note [format "%-26s %3s  %-34s %9s %9s %8s" Bus Bit Source Clock Data Delay]
 
 set failures {}
-set summary {}
+set summary  {}
+set results  {}
 foreach prefix [lsort [array names buses]] {
-  set limit [expr {[string match $pointer_bus $prefix] ? $pointer_delay : $general_delay}]
-  set late_delays  {}
-  set early_delays {}
+  set pointer [string match $pointer_bus $prefix]
+  set limit [expr {$pointer ? $pointer_delay : $general_delay}]
+  set delays {}
+  set traced {}
   foreach entry [lsort -integer -index 0 $buses($prefix)] {
     lassign $entry bit cell
     set capture [get_full_name $cell]
+    if { [dict exists $traced $bit] } {
+      check_fail "$prefix bit $bit has two first-stage flops, [dict get $traced $bit] and $capture"
+    }
+    dict set traced $bit $capture
     set data [get_pins -quiet $capture/D]
     if { [llength $data] != 1 || ![info exists clock_pin($capture)] } {
       check_fail "$capture has no D or clock pin"
@@ -119,31 +139,50 @@ foreach prefix [lsort [array names buses]] {
     if { ![info exists clock_pin($source)] } {
       check_fail "$capture/D is fed from $source, which is no register"
     }
-    if { [string match $pointer_bus $prefix] && ![string match *u_eb.wptr_gray* $source] } {
-      check_fail "$capture/D is fed from $source, not the Gray pointer register"
+    if { $pointer } {
+      set copy [string range $prefix 0 end-[string length u_wptr_sync]]
+      if { ![regexp {^(.*)wptr_gray(?:_reg)?\[(\d+)\](?:_reg)?$} $source -> source_copy source_bit]
+           || $source_copy ne $copy || $source_bit != $bit } {
+        check_fail "$capture/D is fed from $source, not ${copy}wptr_gray\[$bit\]"
+      }
     }
 
-    set path  [expr {[arrival $data max] - [clock_arrival $clock_pin($source) max]}]
-    set late  [expr {[arrival $data max] - [clock_arrival $clock_pin($capture) min]}]
-    set early [expr {[arrival $data min] - [clock_arrival $clock_pin($capture) max]}]
-    lappend late_delays $late
-    lappend early_delays $early
-    check_note [format "%-28s %3d  %-36s %8.1f %8.1f %8.1f" $prefix $bit $source $path $late $early]
+    set launch [clock_arrival $clock_pin($source) max]
+    set settle [arrival $data max]
+    set delay  [expr {$settle - $launch}]
+    if { $delay <= 0 } {
+      check_fail "$capture/D settles at $settle ps, before its source's clock at $launch ps"
+    }
+    lappend delays $delay
+    check_note [format "%-26s %3d  %-34s %9.1f %9.1f %8.1f" $prefix $bit $source $launch $settle $delay]
   }
 
-  set delay [tcl::mathfunc::max {*}$late_delays]
-  set skew  [tcl::mathfunc::max \
-    [expr {$delay - [tcl::mathfunc::min {*}$late_delays]}] \
-    [expr {[tcl::mathfunc::max {*}$early_delays] - [tcl::mathfunc::min {*}$early_delays]}]]
-  set missed [expr {$delay > $limit || $skew > $skew_limit}]
-  if { $missed } {
-    lappend failures $prefix
+  set worst [tcl::mathfunc::max {*}$delays]
+  set skew  [expr {$worst - [tcl::mathfunc::min {*}$delays]}]
+  set delay_verdict [expr {$worst > $limit ? "FAIL" : "PASS"}]
+  set skew_verdict  [expr {$skew > $skew_limit ? "FAIL" : "PASS"}]
+  if { $delay_verdict eq "FAIL" } {
+    lappend failures "$prefix delay"
   }
-  check_note [format "%-28s delay %.1f ps (limit %d), skew %.1f ps (limit %d)  %s" \
-    $prefix $delay $limit $skew $skew_limit [expr {$missed ? "FAIL" : "pass"}]]
-  check_note ""
-  lappend summary [format "%s %.1f/%.1f ps" $prefix $delay $skew]
+  if { $skew_verdict eq "FAIL" } {
+    lappend failures "$prefix skew"
+  }
+  lappend results [list $prefix $worst $limit $delay_verdict $skew $skew_verdict]
+  lappend summary [format "%s %.1f/%.1f ps" $prefix $worst $skew]
 }
+check_note ""
+
+# ============================================================================
+# Buses against their limits
+# ============================================================================
+
+check_note [format "%-26s %-6s %8s %6s  %-7s %8s %6s  %s" Bus Corner Delay Limit Verdict Skew Limit Verdict]
+foreach result $results {
+  lassign $result prefix worst limit delay_verdict skew skew_verdict
+  check_note [format "%-26s %-6s %8.1f %6d  %-7s %8.1f %6d  %s" \
+    $prefix $corner $worst $limit $delay_verdict $skew $skew_limit $skew_verdict]
+}
+check_note ""
 
 # ============================================================================
 # Verdict

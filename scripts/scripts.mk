@@ -118,12 +118,18 @@ clock-report-slow clock-report-fast: clock-report-%: scripts/clock_report.tcl sc
 	$(call run_check,clock_report_$*,$(CHECK_ENV) $(call check_spef,$*) \
 	  CHECK_CORNER=$* CHECK_MODE=func CHECK_CLOCKS=propagated $(CHECK_STA) scripts/clock_report.tcl)
 
-# A bank cut off from the core tree
-clock-report-fails: scripts/clock_report.tcl tests/cases/clock_report_bank_off.sdc $(CHECK_INPUTS)
+# A bank cut off from the core tree, and one core sink behind the rest of
+# the tree by more than the skew limit while still within the insertion cap
+clock-report-fails: scripts/clock_report.tcl tests/cases/clock_report_bank_off.sdc \
+                    tests/cases/clock_report_late_sink.sdc $(CHECK_INPUTS)
 	$(call expect_fail,clock_report_fails,$(CHECK_ENV) $(call check_spef,slow) CHECK_CORNER=slow \
-	  CHECK_MODE=func CHECK_CLOCKS=propagated CHECK_REPORT_DIR=$(CHECKS_DIR)/cases \
+	  CHECK_MODE=func CHECK_CLOCKS=propagated CHECK_REPORT_DIR=$(CHECKS_DIR)/cases/clock_report_bank_off \
 	  CHECK_EXTRA_SDC=tests/cases/clock_report_bank_off.sdc \
 	  $(CHECK_STA) scripts/clock_report.tcl,^FAIL clock_report func slow: clk_core does not reach u_lines1.u_bank2.u_ram/clk)
+	$(call expect_fail,clock_report_fails_skew,$(CHECK_ENV) $(call check_spef,slow) CHECK_CORNER=slow \
+	  CHECK_MODE=func CHECK_CLOCKS=propagated CHECK_REPORT_DIR=$(CHECKS_DIR)/cases/clock_report_late_sink \
+	  CHECK_EXTRA_SDC=tests/cases/clock_report_late_sink.sdc \
+	  $(CHECK_STA) scripts/clock_report.tcl,^FAIL clock_report func slow: missed clk_core skew;)
 
 # ============================================================================
 # Gray buses, slow and fast
@@ -136,11 +142,16 @@ gray-bus-slow gray-bus-fast: gray-bus-%: scripts/gray_bus.tcl scripts/flat_timin
 	$(call run_check,gray_bus_$*$(CHECK_RUN),$(CHECK_ENV) $(call check_spef,$*) \
 	  CHECK_CORNER=$* CHECK_MODE=func $(CHECK_STA) scripts/gray_bus.tcl)
 
-# One pointer bit launched from a slow register in lane 2
-gray-bus-fails: scripts/gray_bus.tcl tests/cases/gray_bus_slow_bit.sdc $(CHECK_INPUTS)
+# One pointer bit launched from a slow register in lane 2, which on a bus
+# bounded at 250 ps breaks the delay as well as the skew, and every pointer
+# bit of lane 1 slowed alike, which breaks the delay alone
+gray-bus-fails: scripts/gray_bus.tcl tests/cases/gray_bus_slow_bit.sdc tests/cases/gray_bus_slow_bus.sdc $(CHECK_INPUTS)
 	$(call expect_fail,gray_bus_fails$(CHECK_RUN),$(CHECK_ENV) $(call check_spef,slow) CHECK_CORNER=slow \
-	  CHECK_MODE=func CHECK_REPORT_DIR=$(CHECKS_DIR)/cases CHECK_EXTRA_SDC=tests/cases/gray_bus_slow_bit.sdc \
-	  $(CHECK_STA) scripts/gray_bus.tcl,^FAIL gray_bus func slow: missed .*u_lane2/u_eb.u_wptr_sync)
+	  CHECK_MODE=func CHECK_REPORT_DIR=$(CHECKS_DIR)/cases/gray_bus_slow_bit CHECK_EXTRA_SDC=tests/cases/gray_bus_slow_bit.sdc \
+	  $(CHECK_STA) scripts/gray_bus.tcl,^FAIL gray_bus func slow: missed u_lane2/u_eb.u_wptr_sync delay$(comma) u_lane2/u_eb.u_wptr_sync skew;)
+	$(call expect_fail,gray_bus_fails_delay$(CHECK_RUN),$(CHECK_ENV) $(call check_spef,slow) CHECK_CORNER=slow \
+	  CHECK_MODE=func CHECK_REPORT_DIR=$(CHECKS_DIR)/cases/gray_bus_slow_bus CHECK_EXTRA_SDC=tests/cases/gray_bus_slow_bus.sdc \
+	  $(CHECK_STA) scripts/gray_bus.tcl,^FAIL gray_bus func slow: missed u_lane1/u_eb.u_wptr_sync delay;)
 
 # ============================================================================
 # Flat timing, two modes at two corners
@@ -172,14 +183,27 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: scripts/flat_timing.tcl s
 	  $(call port_references,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
 	  CHECK_SDC='$(FLAT_SDC_$(word 1,$(subst -, ,$*)))' $(CHECK_STA) scripts/flat_timing.tcl)
 
-# Constraints that no design can meet, in setup and in hold
-flat-timing-fails: scripts/flat_timing.tcl tests/cases/flat_timing_uncertainty.sdc tests/cases/flat_timing_bad_reference.sdc $(CHECK_INPUTS)
+# Constraints that no design can meet, in setup and in hold, port references
+# that cannot be read, an output cut off from its register and a clock held
+# constant
+FLAT_CASES := tests/cases/flat_timing_uncertainty.sdc tests/cases/flat_timing_bad_reference.sdc \
+              tests/cases/flat_timing_cut_output.sdc tests/cases/flat_timing_clock_off.sdc
+
+flat-timing-fails: scripts/flat_timing.tcl $(FLAT_CASES) $(CHECK_INPUTS)
 	$(call expect_fail,flat_timing_fails$(CHECK_RUN),$(CHECK_ENV) $(call check_spef,slow) CHECK_CORNER=slow \
 	  CHECK_MODE=func CHECK_SDC='$(FLAT_SDC_func)' CHECK_REPORT_DIR=$(CHECKS_DIR)/cases \
 	  CHECK_EXTRA_SDC=tests/cases/flat_timing_uncertainty.sdc $(CHECK_STA) scripts/flat_timing.tcl,^FAIL flat_timing func slow: setup worst -[0-9.]+ ps.*hold worst -[0-9.]+ ps)
 	$(call expect_fail,flat_timing_fails_references$(CHECK_RUN),$(CHECK_ENV) $(call check_spef,slow) CHECK_CORNER=slow \
 	  CHECK_MODE=func CHECK_SDC='$(FLAT_SDC_func)' CHECK_REPORT_DIR=$(CHECKS_DIR)/cases \
 	  CHECK_PORT_REFERENCES=tests/cases/flat_timing_bad_reference.sdc $(CHECK_STA) scripts/flat_timing.tcl,^FAIL flat_timing func slow: unparsed line)
+	$(call expect_fail,flat_timing_fails_cut_output$(CHECK_RUN),$(CHECK_ENV) $(call check_spef,slow) CHECK_CORNER=slow \
+	  CHECK_MODE=func CHECK_SDC='$(FLAT_SDC_func)' CHECK_REPORT_DIR=$(CHECKS_DIR)/cases/flat_timing_cut_output \
+	  CHECK_EXTRA_SDC=tests/cases/flat_timing_cut_output.sdc $(CHECK_STA) scripts/flat_timing.tcl,^FAIL flat_timing func slow: .*; 1 unconstrained endpoint: rs_frame \(no clocked path reaches it\)$$)
+	$(call expect_fail,flat_timing_fails_clock_off$(CHECK_RUN),$(CHECK_ENV) $(call check_spef,slow) CHECK_CORNER=slow \
+	  CHECK_MODE=func CHECK_SDC='$(FLAT_SDC_func)' CHECK_REPORT_DIR=$(CHECKS_DIR)/cases/flat_timing_clock_off \
+	  CHECK_EXTRA_SDC=tests/cases/flat_timing_clock_off.sdc $(CHECK_STA) scripts/flat_timing.tcl,^FAIL flat_timing func slow: .*; [0-9]+ unconstrained endpoints: reg_ack \(no clocked path reaches it\))
+	@grep -q '/D  *no clocked setup check$$' $(CHECKS_DIR)/cases/flat_timing_clock_off/flat_timing_func_slow$(CHECK_RUN).txt \
+	  || { echo "FAIL flat_timing_fails_clock_off: no register pin reported without a clocked check"; exit 1; }
 
 # ============================================================================
 # Cell mix
