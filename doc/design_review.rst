@@ -133,14 +133,14 @@ the crossing check of sign-off as well.
 |      | until lane 0's next marker removes its         |          |                                            |                      |
 |      | alignment, up to P cycles later.               |          |                                            |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
-| R15  | All lanes aligned at P = 1024, then            | medium   | Fixed in the specification (5.2, 6.7): a   | reload (no directed  |
-|      | MARKER_PERIOD is written to 200. The period    |          | new period takes effect in each lane at    | case yet)            |
-|      | counters and the deskew counter may stand      |          | its next expected marker, the deskew       |                      |
-|      | above the new P - 1, where their behaviour is  |          | counter wraps at the first cycle at or     |                      |
-|      | not given (a counter that wraps only on        |          | above the new P - 1, and lanes whose       |                      |
-|      | equality runs to 4095 first). The deskew       |          | markers move lose alignment and realign.   |                      |
-|      | counter changes its modulus a lane transfer    |          | The change is stated as not hitless.       |                      |
-|      | before the lanes do, and R0 and every d were   |          |                                            |                      |
+| R15  | All lanes aligned at P = 1024, then            | medium   | Fixed in the specification (5.2, 6.7): a   | partition config     |
+|      | MARKER_PERIOD is written to 200. The period    |          | new period takes effect in each lane at    | (lock_good_lowered,  |
+|      | counters and the deskew counter may stand      |          | its next expected marker, the deskew       | lock_good_raised,    |
+|      | above the new P - 1, where their behaviour is  |          | counter wraps at the first cycle at or     | lock_bad_lowered,    |
+|      | not given (a counter that wraps only on        |          | above the new P - 1, and lanes whose       | lock_bad_cleared),   |
+|      | equality runs to 4095 first). The deskew       |          | markers move lose alignment and realign.   | top reload           |
+|      | counter changes its modulus a lane transfer    |          | The change is stated as not hitless.       | (lock_bad_lowered,   |
+|      | before the lanes do, and R0 and every d were   |          |                                            | lock_good_lowered)   |
 |      | taken modulo the old P, so lanes lose          |          |                                            |                      |
 |      | alignment one at a time and a lane that        |          |                                            |                      |
 |      | relocks meanwhile gets a deskew against a      |          |                                            |                      |
@@ -273,4 +273,100 @@ the crossing check of sign-off as well.
 |      | (runs/rdi_top_place.png), facing 9,200 bank    |          | most 12.5% on any layer, with no overflow  |                      |
 |      | pins, while most of the logic region is empty. |          | (top-3 probe), so no region was given to   |                      |
 |      |                                                |          | the bank-group registers.                  |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+
+3. Hand-off review of release 1.0
+==================================
+
+Release 1.0 (commit 127fc4e) was read as a chip team reads a block before
+it accepts it, and ``make signoff`` was run once more from a clean checkout.
+Both levels signed off again with every figure unchanged. Rows H1 to H12
+are the hand-off findings. A change of RTL was made only where a row calls
+for one (H8), and the bench, the mutants and coverage were run again on the
+changed RTL.
+
+The following table gives each finding with its fix and the run or test
+that shows it.
+
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| No.  | Finding                                        | Severity | Fix, or reason for none                    | Test or run          |
++======+================================================+==========+============================================+======================+
+| H1   | The timing views were written with no input    | serious  | Each view is written at the transitions    | release 1.1 flat     |
+|      | transition, so their scalar arcs read hold at  |          | that its user presents, per input bus and  | timing against the   |
+|      | the partition pins about 15 ps kinder than     |          | corner (partition pins as the routed top   | top's sign-off       |
+|      | flat timing (top-8). The top's ECO rounds made |          | delivers them, top ports behind the        |                      |
+|      | up for it with 23 ps of hold uncertainty on    |          | limits' BUFx2 driver), measured by         |                      |
+|      | the partition clock pins and a 10 ps margin    |          | scripts/view_slews.tcl. The extra pin      |                      |
+|      | held only in make variables.                   |          | uncertainty is gone. The 10 ps hold margin |                      |
+|      |                                                |          | of the top's last rounds stays, with its   |                      |
+|      |                                                |          | reason in the constraints document.        |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| H2   | Every hand-off SDC sourced the sign-off        | serious  | scripts/handoff_sdc.tcl writes one SDC a   | make handoff and     |
+|      | command's helper for at_mean_arrival, so it    |          | level, mode and corner with each port      | handoff-fails        |
+|      | could not be read off this machine.            |          | reference written out as the routed block  |                      |
+|      |                                                |          | resolves it. make handoff reads each in a  |                      |
+|      |                                                |          | clean OpenSTA session with the handed      |                      |
+|      |                                                |          | netlist and SPEF and compares every        |                      |
+|      |                                                |          | port-path endpoint with sign-off (1 ps).   |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| H3   | The Gray-bus report judged delay as data       | medium   | Delay is judged from the source register's | gray-bus and         |
+|      | arrival less the capture clock's arrival       |          | clock pin to the first-stage D, against    | gray-bus-fails (two  |
+|      | across asynchronous clocks (-18.9 to -68.3     |          | 250 ps on the write pointers and 700 ps    | cases, skew and      |
+|      | ps), and its failing case could fail on skew   |          | otherwise, and skew is the spread of those | delay)               |
+|      | only.                                          |          | delays. A second case breaks delay alone.  |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| H4   | Core skew had three figures (80.7, 121.0 and   | medium   | The plan states the measure, the global    | clock report,        |
+|      | 101.7 ps) and no definition.                   |          | skew over every flop and bank clock pin of | runs/core_skew.rst   |
+|      |                                                |          | both levels at nominal delays, and the     |                      |
+|      |                                                |          | clock report judges it at both corners and |                      |
+|      |                                                |          | prints the figure with on-chip variation   |                      |
+|      |                                                |          | and common-path credit beside it.          |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| H5   | Scan kept 28 synchroniser flops of each        | serious  | Only the reset synchronisers stay off the  | scan flush of both   |
+|      | partition and 16 of the top off the chains,    |          | chains. Each rdi_sync second stage follows | levels and its       |
+|      | where the plan leaves out only the reset       |          | its first stage on the chain, so no chain  | failing case; chain  |
+|      | synchronisers, and the flush counted scan      |          | ends on a first stage. The flush fails on  | table in the         |
+|      | flops only, so a flop off every chain passed.  |          | any flop that is on no chain and not a     | hand-off set         |
+|      |                                                |          | listed exception.                          |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| H6   | No spare cells, so a late fix would need new   | medium   | Clusters of twelve cells (NAND2, NOR2,     | spare-cell tables of |
+|      | base layers.                                   |          | INV, BUF, AOI21, OAI21, XOR2, AO22 for a   | both levels          |
+|      |                                                |          | mux, a flop with set and reset, and their  |                      |
+|      |                                                |          | tie cells), 22 in each level, about 1% of  |                      |
+|      |                                                |          | the cells, placed after global placement   |                      |
+|      |                                                |          | and fixed from legalization on.            |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| H7   | The top's static drop was 1.98% of its 2%,     | medium   | Every fourth M7 pair is fed and the        | top sign-off, ir     |
+|      | while the grid study had read 1.13% with the   |          | offset puts a fed pair on the partitions'  |                      |
+|      | M7 pair centred on the partitions at the same  |          | pin strap centre (offset 1.58 um, feed     |                      |
+|      | feed pitch.                                    |          | points 5.82 um west).                      |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| H8   | pack_valid of each partition was read by       | minor    | The partition no longer has pack_valid;    | bench, mutants,      |
+|      | nothing at the top. flow/lane/capture_clock.   |          | its content is in pack_flags and the       | coverage; lane       |
+|      | tcl was never sourced. The partition's stages  |          | status outputs. The unused script is       | placement reports    |
+|      | before its tree inherited CLOCK_TREE_BUILT     |          | removed. The partition's tree-built        |                      |
+|      | from make's target variables.                  |          | settings are private to their stages, as   |                      |
+|      |                                                |          | the top's are.                             |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| H9   | The top's floorplan check ran neither in CI    | medium   | Both levels' checks run in make signoff.   | make signoff, CI,    |
+|      | nor in make signoff, flat timing never looked  |          | Flat timing fails on an unconstrained      | flat-timing failing  |
+|      | for unconstrained endpoints, and a bare wait   |          | endpoint, with a failing case. Each        | cases                |
+|      | in scripts/signoff_all.sh reaped the scan      |          | sign-off step waits on its own jobs.       |                      |
+|      | flush's job.                                   |          |                                            |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| H10  | The flow read scan_out[13] at +5.8 ps and      | minor    | No change. The +5.8 ps is the closing ECO  | runs/scan_out_rc.rst |
+|      | sign-off at +39.1 ps.                          |          | round's own figure, timed on the shift     |                      |
+|      |                                                |          | round's extraction before it rerouted a    |                      |
+|      |                                                |          | net that then lost 10 fF of coupling. The  |                      |
+|      |                                                |          | flow's final extraction equals sign-off's. |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| H11  | Review row R15 had no directed case, and the   | minor    | The specification (5.2) gives the rule: a  | directed cases of    |
+|      | specification gave no rule for LOCK_GOOD or    |          | new value applies at the next expected     | the partition bench  |
+|      | LOCK_BAD lowered below a count in progress.    |          | marker cycle and the count is kept.        |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| H12  | Documents disagreed with the scripts and with  | minor    | Corrected: the lane clock has no strip     | documents            |
+|      | each other (strip buffer on the lane clock,    |          | buffer, the integration notes name the     |                      |
+|      | open items, run names, mixed arrivals, the     |          | runs of their figures, and the mutant and  |                      |
+|      | latency figure's source, mutant and coverage   |          | coverage rows cite runs on the released    |                      |
+|      | rows of old commits, the banks' abstract).     |          | RTL.                                       |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+

@@ -57,7 +57,7 @@ Port                 Dir  Width  Clock            Side   Function
 2. Partition ports
 ==================
 
-``rdi_lane`` has 1,271 pins, 803 on its west edge and 468 on its east edge.
+``rdi_lane`` has 1,270 pins, 803 on its west edge and 467 on its east edge.
 Every east port is in the core domain and is driven from or captured by a
 register.
 
@@ -83,9 +83,9 @@ Port                      Dir  Width  Clock   Side  Function
 ``pack_word``             out  416    core    east  word 0 in bits 207:0, word 1 above
 ``pack_flags``            out  12     core    east  3:0 word 0 valid, 7:4 word 0 marker
                                                     (branch 0 only), 11:8 word 1 valid
-``pack_valid``            out  1      core    east  the read register held a running, valid,
-                                                    locked entry one cycle before
-``pack_marker``           out  1      core    east  and that entry carried the marker flag
+``pack_marker``           out  1      core    east  the read register held a running, valid,
+                                                    locked entry one cycle before, and that
+                                                    entry carried the marker flag
 ``status_running``        out  1      core    east  the read side is running
 ``status_locked``         out  1      core    east  lock bit of the entry in the read
                                                     register (0 while not running)
@@ -227,9 +227,13 @@ which the specification gives no rule yet.
 |                            | at the first cycle in which it is at or above the new          |                    |
 |                            | ``P - 1``. A change of period while lanes are aligned is not   |                    |
 |                            | hitless, and a lane whose markers then arrive away from their  |                    |
-|                            | expected count loses its alignment and realigns. What a        |                    |
-|                            | ``LOCK_GOOD`` or ``LOCK_BAD`` lowered below a count in         |                    |
-|                            | progress does is not yet given.                                |                    |
+|                            | expected count loses its alignment and realigns. A lowered     |                    |
+|                            | ``LOCK_GOOD`` or ``LOCK_BAD`` applies at the next expected     |                    |
+|                            | marker cycle and keeps the count in progress: a lane in        |                    |
+|                            | ``VERIFY`` that has counted at least ``LOCK_GOOD`` good        |                    |
+|                            | markers locks on the next hit, and a locked lane that has      |                    |
+|                            | counted at least ``LOCK_BAD`` misses loses lock on the next    |                    |
+|                            | miss.                                                          |                    |
 +----------------------------+----------------------------------------------------------------+--------------------+
 | Core reset and a pending   | No acknowledge while the core is in reset or waiting for its   | specification 2.3  |
 | access to a core-side      | configuration. The access is then performed and acknowledged.  | and 7.4, review    |

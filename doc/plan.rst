@@ -161,7 +161,7 @@ The first-cut cell area of the partition is 3,700 um² for about 26,000 cells.
 At the utilization target of 54% it needs 3,700 / 0.54 = 6,850 um², which at
 1.4:1 is 70 um wide and 98 um tall. The partition has
 its 803 lane pins on its west edge, spread over its full height on M4 and M6,
-and its 468 core and test pins on its east edge.
+and its 467 core and test pins on its east edge.
 
 3.2 Bank column
 ---------------

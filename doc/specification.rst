@@ -220,6 +220,16 @@ configuration is valid (section 5.3), and otherwise stays in ``SEARCH``.
   count, and a miss increments it. ``N_bad`` consecutive misses return to
   ``SEARCH`` (lock lost).
 
+``LOCK_GOOD`` and ``LOCK_BAD`` are read only in expected marker cycles, where
+the count so far is compared with the value in use in that cycle. A value
+changed during a count therefore applies from the next expected marker cycle,
+and the count in progress is kept. If ``LOCK_GOOD`` is lowered to or below the
+good markers already counted in ``VERIFY``, the next hit at ``o`` locks. If
+``LOCK_BAD`` is lowered to or below the misses already counted in ``LOCKED``,
+the next miss returns to ``SEARCH``, and a hit clears the count as usual. A
+raised value lengthens the count in progress. The state never changes between
+expected marker cycles because of a new value.
+
 The period counter counts lane cycles from 0 to ``P - 1``. The cycle in which
 it is 0 is an expected marker cycle. A new ``MARKER_PERIOD`` takes effect at
 the next expected marker cycle, so the period in progress ends at its old

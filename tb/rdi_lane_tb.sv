@@ -83,7 +83,6 @@ module rdi_lane_tb;
 
   logic [415:0] pack_word;
   logic [11:0]  pack_flags;
-  logic         pack_valid;
   logic         pack_marker;
   logic         status_running;
   logic         status_locked;
@@ -107,7 +106,6 @@ module rdi_lane_tb;
     .config_aligned       (config_aligned),
     .pack_word            (pack_word),
     .pack_flags           (pack_flags),
-    .pack_valid           (pack_valid),
     .pack_marker          (pack_marker),
     .status_running       (status_running),
     .status_locked        (status_locked),
@@ -487,8 +485,10 @@ module rdi_lane_tb;
   entry_t       eb [DEPTH];
   int           write_pointer = 0;
 
-  int lock_events [3] = '{default: 0};
-  int hit_cycles  = 0;
+  int     lock_events [3] = '{default: 0};
+  int     hit_cycles      = 0;
+  int     expected_count  = 0;
+  longint expected_edge   = 0;
 
   function automatic logic [2:0] min3(input logic [2:0] a, input logic [2:0] b);
     return (a < b) ? a : b;
@@ -557,6 +557,11 @@ module rdi_lane_tb;
     end
     if (fsm.state != previous_state) lock_events[fsm.state]++;
     if (hit != '0) hit_cycles++;
+    if (!lane_reset && cfg_lane.valid && fsm.counter == 0
+        && (previous_state != SEARCH || fsm.state != SEARCH)) begin
+      expected_count++;
+      expected_edge = lane_edges;
+    end
 
     // reliability stage 2 and the entry fields
     for (int s = 0; s < SYMBOLS; s++) begin
@@ -629,7 +634,6 @@ module rdi_lane_tb;
   bit                  exp_running  = 1'b0;
   bit                  exp_locked   = 1'b0;
   bit                  exp_slip     = 1'b0;
-  bit                  exp_pvalid   = 1'b0;
   bit                  exp_pmarker  = 1'b0;
   bit                  exp_pknown   = 1'b0;
   logic [11:0]         exp_flags    = '0;
@@ -704,9 +708,8 @@ module rdi_lane_tb;
     if (status_running !== exp_running) fail($sformatf("status_running is %b, expected %b", status_running, exp_running));
     if (status_locked !== exp_locked) fail($sformatf("status_locked is %b, expected %b", status_locked, exp_locked));
     if (status_slip !== exp_slip) fail($sformatf("status_slip is %b, expected %b", status_slip, exp_slip));
-    if (exp_pknown) begin
-      if (pack_valid !== exp_pvalid) fail($sformatf("pack_valid is %b, expected %b", pack_valid, exp_pvalid));
-      if (pack_marker !== exp_pmarker) fail($sformatf("pack_marker is %b, expected %b", pack_marker, exp_pmarker));
+    if (exp_pknown && pack_marker !== exp_pmarker) begin
+      fail($sformatf("pack_marker is %b, expected %b", pack_marker, exp_pmarker));
     end
     for (int i = 0; i < 12; i++) begin
       if (exp_fknown[i]) begin
@@ -792,10 +795,9 @@ module rdi_lane_tb;
       end
     end
 
-    // pack_valid and pack_marker follow the read register
+    // pack_marker follows the read register
     exp_pknown  = read_entry.fknown || !read_running;
-    exp_pvalid  = !core_reset && read_running && read_entry.valid && read_entry.lock;
-    exp_pmarker = exp_pvalid && read_entry.marker;
+    exp_pmarker = !core_reset && read_running && read_entry.valid && read_entry.lock && read_entry.marker;
     if (core_reset) exp_pknown = 1'b1;
     if (exp_pknown && exp_pmarker) markers_seen++;
 
@@ -1023,6 +1025,29 @@ module rdi_lane_tb;
     end
   endtask
 
+  // Steps to the next expected marker cycle and returns the lock state
+  // after it. The state may change only in that cycle.
+  task automatic next_expected(input string what, output int state);
+    int     held;
+    int     count;
+    longint start;
+    held   = fsm.state;
+    count  = expected_count;
+    start  = lane_edges;
+    while (expected_count == count) begin
+      @(lane_tick);
+      if (expected_count == count && fsm.state != held) begin
+        fail($sformatf("%s: lock state %0d to %0d between expected marker cycles", what, held, fsm.state));
+      end
+      if (lane_edges - start > 5000) fail($sformatf("%s: no expected marker cycle", what));
+    end
+    state = fsm.state;
+  endtask
+
+  task automatic case_name(input string name);
+    $display("%0.3f ns: case %s", $realtime, name);
+  endtask
+
   task automatic wait_locked_output(input int limit, input string what);
     int waited;
     waited = 0;
@@ -1225,6 +1250,139 @@ module rdi_lane_tb;
     wait_state(SEARCH, 2 * 128, "LOCK_BAD 0 after config_valid rose");
     wait_state(LOCKED, 3 * 128, "final relock");
     core_wait(200);
+
+    lock_good_lowered();
+    lock_good_raised();
+    lock_bad_lowered();
+    lock_bad_cleared();
+    core_wait(200);
+  endtask
+
+  // ---- lock counts changed during a count -------------------------------------
+  // Each new value is sent just after an expected marker cycle, so it is in
+  // the lane well before the next one. Every step must fall exactly one
+  // period after the one before, and the outputs follow the model as always.
+  task automatic expect_step(input string what, input int state, input int wanted, input longint last);
+    expect_true(state == wanted, $sformatf("%s: lock state %0d, expected %0d", what, state, wanted));
+    expect_true(expected_edge == last + 128, $sformatf("%s: %0d lane cycles after the last expected marker",
+                                                       what, expected_edge - last));
+  endtask
+
+  // From LOCKED with LOCK_BAD 0, one missing marker and the next hit leave
+  // the lane in VERIFY with one good marker counted.
+  task automatic enter_verify(input string what, output longint last);
+    int state;
+    after_marker(20);
+    grid_remove = 1;
+    next_expected({what, ", missing marker"}, state);
+    expect_true(state == SEARCH, {what, ": one miss with LOCK_BAD 0"});
+    next_expected({what, ", first marker"}, state);
+    expect_true(state == VERIFY && fsm.good == 1, {what, ": VERIFY after the first marker"});
+    last = expected_edge;
+  endtask
+
+  // LOCK_GOOD 3 lowered to 1 with two good markers counted: the third locks.
+  task automatic lock_good_lowered();
+    int     state;
+    longint last;
+    case_name("lock_good_lowered");
+    after_marker(20);
+    set_config(1'b1, 128, 3, 0);
+    lane_wait(TRANSFER_CYCLES + 10);
+    enter_verify("lock_good_lowered", last);
+    next_expected("lock_good_lowered, second marker", state);
+    expect_step("lock_good_lowered, second marker", state, VERIFY, last);
+    expect_true(fsm.good == 2, "lock_good_lowered: two good markers counted");
+    last = expected_edge;
+    set_config(1'b1, 128, 1, 0);
+    next_expected("lock_good_lowered, third marker", state);
+    expect_step("lock_good_lowered, third marker", state, LOCKED, last);
+    expect_true(status_locked === 1'b0, "lock_good_lowered: status_locked low until the lock reaches the read side");
+    wait_locked_output(40, "lock_good_lowered");
+    @(negedge clk_core);
+    expect_true(status_locked === 1'b1, "lock_good_lowered: status_locked high after the lock");
+  endtask
+
+  // LOCK_GOOD 1 raised to 3 with one good marker counted: the fourth locks.
+  task automatic lock_good_raised();
+    int     state;
+    longint last;
+    case_name("lock_good_raised");
+    after_marker(20);
+    set_config(1'b1, 128, 1, 0);
+    lane_wait(TRANSFER_CYCLES + 10);
+    enter_verify("lock_good_raised", last);
+    set_config(1'b1, 128, 3, 0);
+    for (int k = 2; k <= 4; k++) begin
+      next_expected($sformatf("lock_good_raised, marker %0d", k), state);
+      expect_step($sformatf("lock_good_raised, marker %0d", k), state, (k == 4) ? LOCKED : VERIFY, last);
+      last = expected_edge;
+    end
+    wait_locked_output(40, "lock_good_raised");
+  endtask
+
+  // Two misses counted with LOCK_BAD 3, then LOCK_BAD lowered to 1 and the
+  // next marker missing: lock is lost at that miss.
+  task automatic lock_bad_lowered();
+    int     state;
+    longint last;
+    case_name("lock_bad_lowered");
+    after_marker(20);
+    set_config(1'b1, 128, 0, 3);
+    lane_wait(TRANSFER_CYCLES + 10);
+    after_marker(20);
+    last = expected_edge;
+    grid_remove = 3;
+    for (int k = 1; k <= 2; k++) begin
+      next_expected($sformatf("lock_bad_lowered, miss %0d", k), state);
+      expect_step($sformatf("lock_bad_lowered, miss %0d", k), state, LOCKED, last);
+      expect_true(fsm.miss == k, $sformatf("lock_bad_lowered: %0d misses counted", k));
+      last = expected_edge;
+    end
+    set_config(1'b1, 128, 0, 1);
+    next_expected("lock_bad_lowered, miss 3", state);
+    expect_step("lock_bad_lowered, miss 3", state, SEARCH, last);
+    expect_true(status_locked === 1'b1, "lock_bad_lowered: status_locked high until the loss reaches the read side");
+    last = expected_edge;
+    next_expected("lock_bad_lowered, relock", state);
+    expect_step("lock_bad_lowered, relock", state, LOCKED, last);
+    wait_locked_output(40, "lock_bad_lowered");
+  endtask
+
+  // The same two misses and lowered LOCK_BAD, then a hit: the count starts
+  // again, so one more miss keeps lock and the second loses it.
+  task automatic lock_bad_cleared();
+    int     state;
+    longint last;
+    case_name("lock_bad_cleared");
+    after_marker(20);
+    set_config(1'b1, 128, 0, 3);
+    lane_wait(TRANSFER_CYCLES + 10);
+    after_marker(20);
+    last = expected_edge;
+    grid_remove = 2;
+    for (int k = 1; k <= 2; k++) begin
+      next_expected($sformatf("lock_bad_cleared, miss %0d", k), state);
+      expect_step($sformatf("lock_bad_cleared, miss %0d", k), state, LOCKED, last);
+      expect_true(fsm.miss == k, $sformatf("lock_bad_cleared: %0d misses counted", k));
+      last = expected_edge;
+    end
+    set_config(1'b1, 128, 0, 1);
+    next_expected("lock_bad_cleared, hit", state);
+    expect_step("lock_bad_cleared, hit", state, LOCKED, last);
+    expect_true(fsm.miss == 0, "lock_bad_cleared: a hit clears the miss count");
+    last = expected_edge;
+    grid_remove = 1;
+    next_expected("lock_bad_cleared, miss after the hit", state);
+    expect_step("lock_bad_cleared, miss after the hit", state, LOCKED, last);
+    last = expected_edge;
+    grid_remove = 1;
+    next_expected("lock_bad_cleared, second miss after the hit", state);
+    expect_step("lock_bad_cleared, second miss after the hit", state, SEARCH, last);
+    last = expected_edge;
+    next_expected("lock_bad_cleared, relock", state);
+    expect_step("lock_bad_cleared, relock", state, LOCKED, last);
+    wait_locked_output(40, "lock_bad_cleared");
   endtask
 
   // ==========================================================================

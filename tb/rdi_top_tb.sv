@@ -2405,6 +2405,88 @@ module rdi_top_tb;
     end
     report_latency(4'hF, "reset");
     expect_reg(ADDR_STATUS, STATUS_ALL_ALIGNED, "STATUS after management resets");
+
+    lock_bad_lowered(2);
+    lock_good_lowered(1);
+    write_lock(LOCK_DEFAULT);
+    core_wait(300);
+    expect_reg(ADDR_STATUS, STATUS_ALL_ALIGNED, "STATUS after the lock count cases");
+  endtask
+
+  // ---- lock counts changed during a count -----------------------------------
+  // Each LOCK_CONFIG write is made just after lane l has sent a marker, so
+  // at P = 1024 it reaches the lanes long before the next one. STATUS is
+  // read 300 cycles ahead of the marker that must change the lock, because
+  // a core-side read takes tens of core cycles.
+  task automatic case_name(input string name);
+    $display("%0.3f ns: case %s", $realtime, name);
+  endtask
+
+  task automatic write_lock(input logic [31:0] value);
+    write_reg(ADDR_LOCK, value);
+    cfg_lock_good = value[1:0];
+    cfg_lock_bad  = value[5:4];
+  endtask
+
+  task automatic expect_one_loss(input int l, input logic [31:0] losses, input string what);
+    logic [31:0] value;
+    read_reg(ADDR_LOCK_LOSS + 12'(4 * l), value);
+    if (value !== losses + 1) fail($sformatf("%s: LOCK_LOSS%0d went from %0d to %0d", what, l, losses, value));
+  endtask
+
+  // LOCK_BAD 3 with two misses counted, then LOCK_BAD 1: lane l stays
+  // locked up to the third miss and loses lock there.
+  task automatic lock_bad_lowered(input int l);
+    logic [31:0] losses;
+    longint      first;
+    case_name("lock_bad_lowered");
+    write_lock(32'h0000_0030);
+    core_wait(300);
+    read_reg(ADDR_LOCK_LOSS + 12'(4 * l), losses);
+    remove_markers(l, 3, first);
+    wait_sent(l, first + cfg_period);
+    core_wait(40);
+    expect_locked(4'hF, "lock_bad_lowered, two misses with LOCK_BAD 3");
+    write_lock(32'h0000_0010);
+    wait_sent(l, first + 2 * cfg_period - 300);
+    expect_locked(4'hF, "lock_bad_lowered, LOCK_BAD 1 before the third miss");
+    wait_sent(l, first + 2 * cfg_period);
+    steady[l] = 1'b0;
+    wait_down(4'(1 << l), 40, "lock_bad_lowered, third miss");
+    hold_low(l, $realtime, $realtime + HOLDOFF * period);
+    wait_valid(4'(1 << l), align_timeout(), "lock_bad_lowered");
+    report_latency(4'(1 << l), "relock");
+    expect_one_loss(l, losses, "lock_bad_lowered");
+  endtask
+
+  // LOCK_GOOD 3 with two good markers counted after a loss, then
+  // LOCK_GOOD 1: lane l locks at the third marker, not the fourth.
+  task automatic lock_good_lowered(input int l);
+    logic [31:0] losses;
+    logic [3:0]  others;
+    longint      first;
+    case_name("lock_good_lowered");
+    others = 4'hF & ~4'(1 << l);
+    write_lock(32'h0000_0003);
+    core_wait(300);
+    read_reg(ADDR_LOCK_LOSS + 12'(4 * l), losses);
+    remove_markers(l, 1, first);
+    wait_sent(l, first);
+    steady[l] = 1'b0;
+    wait_down(4'(1 << l), 40, "lock_good_lowered, one miss with LOCK_BAD 0");
+    hold_low(l, $realtime, $realtime + HOLDOFF * period);
+    wait_sent(l, first + 2 * cfg_period);
+    core_wait(40);
+    expect_locked(others, "lock_good_lowered, two good markers with LOCK_GOOD 3");
+    write_lock(32'h0000_0001);
+    wait_sent(l, first + 3 * cfg_period - 300);
+    expect_locked(others, "lock_good_lowered, LOCK_GOOD 1 before the third marker");
+    wait_sent(l, first + 3 * cfg_period);
+    core_wait(40);
+    expect_locked(4'hF, "lock_good_lowered, third marker");
+    wait_valid(4'(1 << l), align_timeout(), "lock_good_lowered");
+    report_latency(4'(1 << l), "relock");
+    expect_one_loss(l, losses, "lock_good_lowered");
   endtask
 
   // ==========================================================================

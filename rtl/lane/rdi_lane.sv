@@ -21,7 +21,6 @@ module rdi_lane
   input  logic                      config_aligned,
   output logic [2*WORD_BITS-1:0]    pack_word,
   output logic [PACK_FLAG_BITS-1:0] pack_flags,
-  output logic                      pack_valid,
   output logic                      pack_marker,
   output logic                      status_running,
   output logic                      status_locked,
@@ -218,7 +217,6 @@ module rdi_lane
     .read_marker    (read_entry[ENTRY_MARKER]),
     .pack_word      (pack_word),
     .pack_flags     (pack_flags),
-    .pack_valid     (pack_valid),
     .pack_marker    (pack_marker)
   );
 

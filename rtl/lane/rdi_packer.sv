@@ -18,7 +18,6 @@ module rdi_packer
   input  logic                      read_marker,
   output logic [2*WORD_BITS-1:0]    pack_word,
   output logic [PACK_FLAG_BITS-1:0] pack_flags,
-  output logic                      pack_valid,
   output logic                      pack_marker
 );
 
@@ -123,10 +122,8 @@ module rdi_packer
   // ---- read register status --------------------------------------------------
   always_ff @(posedge clk) begin
     if (reset) begin
-      pack_valid  <= 1'b0;
       pack_marker <= 1'b0;
     end else begin
-      pack_valid  <= read_running && read_valid && read_lock;
       pack_marker <= read_running && read_valid && read_lock && read_marker;
     end
   end

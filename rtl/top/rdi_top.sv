@@ -121,11 +121,6 @@ module rdi_top
   logic [LANES-1:0]                     status_locked;
   logic [LANES-1:0]                     status_slip;
 
-  // The deskew control works from pack_marker and the status alone.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [LANES-1:0]                     pack_valid;
-  /* verilator lint_on UNUSEDSIGNAL */
-
   rdi_lane u_lane0 (
     .clk_lane             (clk_lane0),
     .rst_lane_n           (rst_lane0_n),
@@ -143,7 +138,6 @@ module rdi_top
     .config_aligned       (config_aligned[0]),
     .pack_word            (pack_word[0]),
     .pack_flags           (pack_flags[0]),
-    .pack_valid           (pack_valid[0]),
     .pack_marker          (pack_marker[0]),
     .status_running       (status_running[0]),
     .status_locked        (status_locked[0]),
@@ -172,7 +166,6 @@ module rdi_top
     .config_aligned       (config_aligned[1]),
     .pack_word            (pack_word[1]),
     .pack_flags           (pack_flags[1]),
-    .pack_valid           (pack_valid[1]),
     .pack_marker          (pack_marker[1]),
     .status_running       (status_running[1]),
     .status_locked        (status_locked[1]),
@@ -201,7 +194,6 @@ module rdi_top
     .config_aligned       (config_aligned[2]),
     .pack_word            (pack_word[2]),
     .pack_flags           (pack_flags[2]),
-    .pack_valid           (pack_valid[2]),
     .pack_marker          (pack_marker[2]),
     .status_running       (status_running[2]),
     .status_locked        (status_locked[2]),
@@ -230,7 +222,6 @@ module rdi_top
     .config_aligned       (config_aligned[3]),
     .pack_word            (pack_word[3]),
     .pack_flags           (pack_flags[3]),
-    .pack_valid           (pack_valid[3]),
     .pack_marker          (pack_marker[3]),
     .status_running       (status_running[3]),
     .status_locked        (status_locked[3]),
