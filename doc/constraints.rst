@@ -216,7 +216,9 @@ bits 16 to 18                        rdi_top   ``clk_core``
 bit 19                               rdi_top   ``clk_mgmt``
 ===================================  ========  ===============
 
-No chain may end on a synchroniser stage. Scan is declared under
+Every flip-flop is on a chain except those of the reset synchronisers. Each
+``rdi_sync`` second stage follows its first stage on the chain, so no chain
+can end on a first stage. Scan is declared under
 ``[[inserted]]`` at both levels, with ``scan_en`` held at 0 and the
 ``scan_in`` and ``scan_out`` ports added by the layout flow.
 
@@ -253,7 +255,26 @@ The partition's timing views are written from ``rdi_lane_views.sdc``, in one
 session for each corner. That file defines all three clocks and leaves
 ``test_mode`` and ``scan_en`` free, so that each view holds the arcs of both
 modes. It sets no driving cell, because ``write_timing_model`` would count the
-driver's delay into every arc.
+driver's delay into every arc. The arcs of a view are scalar, taken at the
+transition of each input, so each input bus is given the transition that its
+user presents, per corner. The partition's are the median transitions that
+the routed top delivers at the partition pins of each bus (for example
+``clk_core`` 68.3 ps at SS and 62.8 ps at FF, ``clk_scan`` 91.0 ps and 83.5
+ps), and the top's are those of the limits' BUFx2_ASAP7_75t_R driver at each
+port. ``scripts/view_slews.tcl`` measures both on the routed top with
+sign-off's extraction, and the tables in ``rdi_lane_views.sdc`` and
+``rdi_top_views.sdc`` hold its figures from the release 1.0 top (top-9).
+Written at zero transition, the partition's views read hold at its pins
+about 15 ps kinder than flat timing (top-8), because the partition's clock
+arrived earlier in the view than behind the real clock pin.
+
+The top's ECO rounds keep one margin of their own. The shift and closing
+rounds repair hold with 10 ps in hand (``ECO_HOLD_MARGIN`` in
+``flow/top/top.mk``) in place of the flow's 5 ps, because the closing round's
+rerouting moved a repaired shift path by 5.3 ps (top-7) and flat timing read
+a partition output into a bank 6.6 ps worse than the view (top-8). The
+margin is a repair target of the flow only. The handed constraints carry the
+specification's 8 ps hold uncertainty and no more.
 
 The following table gives the paths that sign-off reads.
 

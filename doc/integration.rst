@@ -16,8 +16,11 @@ east edge. The DSP carries two of these blocks, each serving four of its
 eight line lanes. The ports and their functions are listed in the
 *Purleywood-RDI interface*, section 1.
 
-Every measured figure in these notes names the run that produced it. The runs are
-recorded in ``runs/`` (top-6, lane-5, lane-4, top-ir).
+Every measured figure in these notes names the run that produced it, and the
+runs are recorded in ``runs/``. Release 1.0 (commit 127fc4e,
+``runs/release_1_0.rst``) rebuilt the partition equal to lane-5 and the top
+equal to top-9, so a figure of lane-5 or top-9 is also release 1.0's.
+Earlier runs are named only where a figure's history is given.
 
 1.1 Outline and partitions
 --------------------------
@@ -29,7 +32,8 @@ buffers, and twelve ``fakeram7_64x256`` banks in a column flush with the east
 core edge. Every copy is placed in ``R0`` from one set of views and with no
 parameter override, so ``EB_DEPTH`` is always the value set in ``rdi_pkg``.
 
-The following table gives the placement of the routed top of run top-6.
+The following table gives the placement of the routed top of release 1.0
+(top-9).
 
 ===============================  =====================  =====================  ======
 Instances                        Origin (um)            Size (um)              Orient
@@ -64,7 +68,8 @@ The following table lists the views.
 ============  ================================================================
 View          Contents
 ============  ================================================================
-GDS           layout of the level, the partition's included in the top's
+GDS           layout of the level, the partition's included in the top's and
+              the banks referenced by name only (section 1.3)
 LEF abstract  outline, pins and obstructions (M1 to M6 with supply pins on M6
               for the partition, M1 to M7 with supply straps on M7 for the
               top)
@@ -72,7 +77,10 @@ Liberty       one timing model for each corner below
 Netlist       final Verilog netlist with the scan chains stitched
 SPEF          parasitics from the single set of extraction rules of the kit,
               so the SS, TT and FF files are identical
-SDC           constraints for ``func`` and for ``shift``
+SDC           constraints for ``func`` and ``shift`` at each corner, with
+              every port reference written as a number
+Scan chains   chain table of the routed top and of the partition
+Spare cells   spare-cell table of each level (``<level>_spare_cells.txt``)
 ============  ================================================================
 
 The following table gives the corners of the Liberty views.
@@ -85,12 +93,68 @@ TT      0.70 V  25 C         power and static drop
 FF      0.77 V  0 C          setup and hold
 ======  ======  ===========  ======================
 
-The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
-is not part of the hand-off set. The banks come with an abstract layout and a
-model for the typical corner only, so every figure that rests on bank timing
-or layout is an estimate. The top is timed with the Liberty view of the
-partition, so the top's own slack leaves out the paths inside the partition.
-The flat timing check of the project covers both levels together.
+Each SDC reads in plain OpenSTA with nothing beside the hand-off set. It is
+written by ``scripts/handoff_sdc.tcl`` from the mode's constraints on the
+signed-off database and extraction, one file for each corner, because a port
+reference is a clock arrival and differs between corners. Read the SPEF after
+the SDC, and time with on-chip variation and with recovery and removal
+checks. ``make handoff`` reads every file in a clean ``sta`` session and
+compares each port-path endpoint with sign-off's session of the same mode
+and corner (1 ps at most, 0.001 ps on release 1.0).
+
+The hand-off set of release 1.0 (22 files) holds each level's two mode SDCs
+unchanged. They source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
+which is not part of the set, and the set has no chain or spare-cell table.
+Section 3.3 gives the port references of release 1.0 as numbers.
+
+The banks come with a model for the typical corner only, so every figure that
+rests on bank timing is an estimate. The top is timed with the Liberty view
+of the partition, so the top's own slack leaves out the paths inside the
+partition. The flat timing check of the project covers both levels together.
+
+1.3 Banks in the chip's DRC and LVS
+-----------------------------------
+
+The kit's ``fakeram7_64x256`` is an abstract with pins and obstructions and
+has no cell layout. The top's GDS places the twelve banks as references to a
+cell of that name which it does not define, and the netlist instantiates
+them without a definition. The chip's DRC and LVS must therefore merge the
+bank's own layout and netlist, from the memory vendor or compiler, in place
+of the abstract.
+
+The block's own DRC and LVS passed with the banks as abstracts. Sign-off
+(``signoff/rdi_top.toml``) lists the bank with its LEF, a typical Liberty
+view and a simulation model and no GDS, so its DRC and LVS took each bank as
+a black box with its LEF pins. The top's LVS traced each partition to its
+pins only, and the inside of the partition passed in the partition's own
+run. ``runs/top_9.rst`` gives the ``drc`` check as 3 of 3 items with 0
+markers and counts ``lvs`` among the 29 checks passed. The release 1.0
+sign-off reports also state the limits below, which the chip's own checks
+must cover:
+
+* The kit has no LVS deck. Sign-off's LVS traced the metal and vias of the
+  GDS to the cells' pins (no shorts, no opens) and extracted no device.
+* The DRC deck of 258 rules ran on a sample of windows, 228 of the top's
+  1,140 and 36 of the partition's 80.
+* Markers in rules that the kit's stock blocks also break are not judged
+  (106,374 markers in 17 rules at the top, 17,692 in 15 rules in the
+  partition).
+* The kit has no antenna rules, so no antenna check was made.
+
+1.4 Spare cells
+---------------
+
+Release 1.1 adds spare cells for a metal-only ECO, and release 1.0 has none.
+Each level holds 22 clusters of twelve cells: ``NAND2x1``, ``NOR2x1``,
+``INVx2``, ``BUFx2``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``AO22x1``
+(standing in for a two-input mux, which the kit lacks), ``DFFASRHQNx1`` and
+their tie cells. This is about 1% of each level's cells. The clusters are
+placed after global placement where late fixes are likeliest, at the marker
+lock and the lane configuration in the partition and at the register block,
+the deskew control and the bank controllers in the top, and are spread over
+the logic region otherwise. Every input is tied, and the cells are fixed from
+legalization on. The spare-cell table of each level lists every cell with its
+master, location and orientation.
 
 2. Pin map
 ==========
@@ -108,15 +172,15 @@ on M6 tracks clear of the M6 supply straps, symbol by symbol from the south.
 The north and south pins lie on M5 tracks clear of the M5 straps, over the top
 logic, except the partition scan ports, which sit under the partition stack.
 
-The following table gives the signal pins of the top-6 abstract by edge and
-bus. It was written by ``scripts/pin_map.py`` from
-``build/handoff/rdi_top/rdi_top.lef`` (run top-6) with ``--split scan_in=16
---split scan_out=16``. A span is measured along the edge from the die's
-south-west corner, in y on the west and east edges and in x on the north and
-south edges. The pitch is the median step between neighbouring pins of the
-row, with the smallest step in parentheses where it differs. A bus that is
-split across two layers has a row for each layer, and its bits are shared
-between the layers as the partition's pins are.
+The following table gives the signal pins of the release 1.0 abstract by edge
+and bus. It was written by ``scripts/pin_map.py`` from
+``build/handoff/rdi_top/rdi_top.lef`` of the release 1.0 build (top-9) with
+``--split scan_in=16 --split scan_out=16``. A span is measured along the edge
+from the die's south-west corner, in y on the west and east edges and in x on
+the north and south edges. The pitch is the median step between neighbouring
+pins of the row, with the smallest step in parentheses where it differs. A bus
+that is split across two layers has a row for each layer, and its bits are
+shared between the layers as the partition's pins are.
 
 =====  ===================  ====  =====  ==================  =================
 Edge   Port                 Pins  Layer  Span (um)           Pitch (um)
@@ -226,10 +290,7 @@ deselected clock is not timed.
 ----------------------
 
 Insertion is counted from the clock port of ``rdi_top`` to every flip-flop
-and bank clock pin, partition registers included. Every port budget of
-section 4 counts from the mean arrival of the port's clock at the block's
-port registers, so the chip's tree must reach each clock pin earlier than the
-chip's own registers by that arrival.
+and bank clock pin, partition registers included.
 
 The following table gives the targets of the plan.
 
@@ -242,10 +303,10 @@ Clock            Insertion, at most  Skew    Port registers off their mean
 ``clk_scan``     --                  --      5% of 10 ns
 ===============  ==================  ======  =============================
 
-The following table gives the measured figures. The clock report figures
-are late arrivals with the 5% derates from the flat clock report on the
-routed and extracted top-9 with lane-5 linked in. The sign-off figures come
-from sign-off's own extraction of the top with the partitions as views.
+The following table gives the figures of the flat clock report on the routed
+and extracted top-9 with lane-5 linked in. Every arrival in it is a late
+arrival, with the late derate of 1.05 on cells and wires from the functional
+constraints.
 
 ===============  =====================================  ============  ============  ======  ======================
 Clock            Measure                                SS            FF            Limit   Run
@@ -256,15 +317,12 @@ Clock            Measure                                SS            FF        
 ``clk_core``     east output registers, range           406.5 to      283.2 to      --      top-9, clock report
                                                         455.6 ps      319.8 ps
 ``clk_core``     east output registers off their mean   27.3 ps       21.5 ps       40 ps   top-9, clock report
-``clk_core``     mean arrival, top port registers       399.8 ps      277.9 ps      --      top-9 sign-off
 ``clk_lane<l>``  latest arrival, 3,079 sinks a lane     228.5 ps      144.0 ps      350 ps  top-9, clock report
 ``clk_lane<l>``  earliest arrival                       207.7 ps      126.7 ps      --      top-9, clock report
 ``clk_lane<l>``  skew                                   20.0 ps       17.0 ps       80 ps   top-9, clock report
 ``clk_lane<l>``  capture registers, range               207.7 to      128.8 to      --      top-9, clock report
                                                         221.8 ps      138.3 ps
 ``clk_lane<l>``  capture registers off their mean       6.8 ps        4.7 ps        40 ps   top-9, clock report
-``clk_mgmt``     mean arrival, port registers           311.1 ps      225.2 ps      --      top-9 sign-off
-``clk_scan``     mean arrival, top registers (shift)    406.1 ps      281.5 ps      --      top-9 sign-off
 ===============  =====================================  ============  ============  ======  ======================
 
 The lane figures are the worst of the four lanes, which lie within 0.8 ps of
@@ -276,11 +334,53 @@ at most 56.6 ps of clock slew against its 60 ps limit, since the shift ECO
 round moved the ``clk_mgmt`` reset synchroniser beside the other sinks of
 its clock leaf (top-7); top-6 had read 109.0 ps there.
 
+3.3 Port-budget references
+--------------------------
+
+Every port budget of section 4 counts from the arrival of the port's clock at
+a reference register inside the block. The following table gives the
+arrival, at the register that sign-off picked as each port budget's
+reference, of the rising clock, early and late with the 5% derates. It comes
+from the release 1.0 build (top-9 on lane-5's views), as
+``scripts/handoff_sdc.tcl`` writes it into the hand-off SDC. The figures
+rest on the typical-only bank model and are estimates.
+
+===============  =====  ============  ============  ============
+Clock            Mode   SS (ps),      TT (ps),      FF (ps),
+                        early, late   early, late   early, late
+===============  =====  ============  ============  ============
+``clk_core``     func   369.0, 430.5  296.0, 343.5  256.8, 299.1
+``clk_mgmt``     func   288.1, 334.1  235.7, 273.1  208.8, 241.7
+``clk_scan``     shift  374.6, 437.5  299.8, 348.4  260.8, 302.2
+``clk_lane<l>``  func   0, 0          0, 0          0, 0
+===============  =====  ============  ============  ============
+
+The lane clocks reach no register of the top, so their budgets count from
+the pin. The midpoint of each other row is sign-off's mean arrival over the
+clock's port registers, for example 399.8 ps at SS and 277.9 ps at FF on
+``clk_core``.
+
+The following table gives the partition's own references from the same
+build, as its hand-off SDC holds them.
+
+=============  =====  ============  ============  ============
+Clock          Mode   SS (ps),      TT (ps),      FF (ps),
+                      early, late   early, late   early, late
+=============  =====  ============  ============  ============
+``clk_core``   func   155.0, 184.1  117.7, 138.4  98.3, 115.0
+``clk_lane``   func   177.1, 207.8  134.1, 156.2  111.6, 129.3
+``clk_scan``   shift  217.7, 253.8  161.2, 187.7  131.2, 152.2
+=============  =====  ============  ============  ============
+
+These arrivals are the block's own insertion to each reference. The chip's
+clock tree must bring each clock to the block's clock port that much earlier
+than to the chip's own registers for the port budgets to hold.
+
 4. Port budgets
 ===============
 
-Each budget is the delay allowed outside the block, counted from the mean
-arrival of the port's clock at the block's own port registers. The lane
+Each budget is the delay allowed outside the block, counted from the
+arrival of the port's clock at its reference register (section 3.3). The lane
 clocks reach no register of the top, so the west budgets count from the
 clock at the ``clk_lane<l>`` port, and each partition makes up its own lane
 tree behind its pin with delay on its capture inputs (review row R29). An input
@@ -375,9 +475,10 @@ straps cross the partition's M6 supply pins. The top's supply pins are its M7
 straps, which run the full core height (y = 1.071 to 568.089 um), VSS first
 and VDD 0.8 um east of it.
 
-The following table gives the grid by level and layer. Widths, spacings
-between the VDD and VSS strap of a pair, pitches and offsets are in um, and
-offsets count from the core edge to the centre of the first strap.
+The following table gives the grid of release 1.0 by level and layer.
+Widths, spacings between the VDD and VSS strap of a pair, pitches and
+offsets are in um, and offsets count from the core edge to the centre of the
+first strap.
 
 =========  ======  ==========  =====  =======  =====  ======  ===========================
 Level      Layer   Direction   Width  Spacing  Pitch  Offset  Use
@@ -396,8 +497,8 @@ Top        M7      vertical    0.544  0.256    5.4    2.0     straps over the wh
                                                               the supply pins
 =========  ======  ==========  =====  =======  =====  ======  ===========================
 
-The top-6 layout has 35 M7 straps a rail, VSS at x = 3.080 + 5.4k um and
-VDD at x = 3.880 + 5.4k um.
+The release 1.0 layout (top-9) has 35 M7 straps a rail, VSS at x = 3.080 +
+5.4k um and VDD at x = 3.880 + 5.4k um.
 
 5.2 Feed points
 ---------------
@@ -409,7 +510,7 @@ strap, 21.6 um across, at every 20 um up. They are written by
 ``scripts/power_sources.py`` into the ``[power]`` section of
 ``signoff/rdi_top.toml``.
 
-The following table gives the points.
+The following table gives the points of release 1.0.
 
 =====  ===================  ============================  ======
 Rail   x (um)               y (um)                        Points
@@ -441,7 +542,7 @@ Total      3%           21 mV
 
 Each bank is taken at 5 mW at full rate, 60 mW for the column. The power of
 the logic is taken from the sign-off workload, in which the whole block drew
-213.2 mW (top-6 sign-off, 186.8 mW of it in the banks and partitions) and one
+213.2 mW (top-9 sign-off, 186.8 mW of it in the banks and partitions) and one
 partition 22.6 mW (lane-5).
 
 5.4 Measured drop
@@ -454,28 +555,27 @@ M7 stripe shown. Signal wiring was left in place, so shorts between the new
 straps and signal wires were not counted, and no such grid has been routed
 or checked for DRC in a built top.
 
-=========  ========  ===========  =====================  ======  ======  ===============================
-Level      Grid      M7 pitch,    Feed points (um)       VDD     VSS     Run
+=========  ========  ===========  ======================  ======  ======  ==========================
+Level      Grid      M7 pitch,    Feed points (um)        VDD     VSS     Run
                      offset (um)
-=========  ========  ===========  =====================  ======  ======  ===============================
-Partition  as built  --           its M6 pins            0.49%   --      lane-4
-Top        as built  10.8, 2.0    43.2 x 47.25, none     7.64%   7.78%   top-4 sign-off
+=========  ========  ===========  ======================  ======  ======  ==========================
+Partition  as built  --           its M6 pins             0.43%   0.43%   lane-5 sign-off
+Top        as built  10.8, 2.0    43.2 x 47.25, none      7.64%   7.78%   top-4 sign-off
                                   over the bank column
-Top        as built  10.8, 2.0    43.2 x 47.25           5.40%   5.01%   top-4, ``--only ir``
-Top        replaced  5.4, 2.0     43.2 x 47.25           4.95%   4.57%   top-ir, p54
-Top        as built  10.8, 2.0    21.6 x 20              2.01%   1.93%   ``--only ir`` with the points
-                                                                         of ddaf095, no run record
-Top        replaced  5.4, 2.0     21.6 x 20              1.94%   1.84%   top-ir method, commit ddaf095
-Top        replaced  5.4, 1.58    21.6 x 20              1.13%   1.11%   top-ir, s54 at the plan's pitch
-Top        as built  5.4, 2.0     21.6 x 20              1.98%   1.87%   top-6 sign-off
-=========  ========  ===========  =====================  ======  ======  ===============================
+Top        as built  10.8, 2.0    43.2 x 47.25            5.40%   5.01%   top-4, ``--only ir``
+Top        replaced  5.4, 2.0     43.2 x 47.25            4.95%   4.57%   top-ir, p54
+Top        replaced  5.4, 1.58    21.6 x 20, moved        1.13%   1.11%   top-ir, ``so_s54_plan``
+                                  5.82 um west
+Top        as built  5.4, 2.0     21.6 x 20               1.98%   1.87%   top-9 sign-off
+=========  ========  ===========  ======================  ======  ======  ==========================
 
-As built in top-6, with the flow's grid (M7 at 5.4 um, offset 2.0 um) and
-the plan's feed points, the top reads 1.98% on VDD (13.9 mV, inside
-``u_lane3``) and 1.87% on VSS against its 2%, and with the partition's 0.49%
-the block comes to 2.47% of its 3%. The partition figure is sign-off's
-worst rail. The offset of 1.58 um in the last row centres the M7 pair on the
-partition pin centres, and it is not the flow's setting.
+As built in release 1.0 (top-9), with the flow's grid (M7 at 5.4 um, offset
+2.0 um) and the plan's feed points, the top reads 1.98% on VDD (13.9 mV,
+inside ``u_lane3``) and 1.87% on VSS against its 2%. With the partition's
+0.43% (lane-5) the block comes to 2.41% of its 3%. Release 1.1 moves the M7
+pair to an offset of 1.58 um, centred on the partitions' pin strap centre,
+and the feed points 5.82 um west, as in the ``so_s54_plan`` run that read
+1.13% and 1.11% (``runs/top_ir_study.rst``, section 6).
 
 6. Scan
 =======
@@ -483,13 +583,13 @@ partition pin centres, and it is not the flow's setting.
 6.1 Chains
 ----------
 
-In ``shift`` every flip-flop except those of the synchronisers is on one of
-20 chains, from ``scan_in[c]`` to ``scan_out[c]``. Each chain holds the
-flip-flops of one functional clock, which is its chain clock in ``func``. The
-kit's scan flip-flop has only a QN output, so a chain with an odd number of
-flip-flops returns its stream inverted.
+In ``shift`` every flip-flop except those of the reset synchronisers is on
+one of 20 chains, from ``scan_in[c]`` to ``scan_out[c]``. Each chain holds
+the flip-flops of one functional clock, which is its chain clock in
+``func``. The kit's scan flip-flop has only a QN output, so a chain with an
+odd number of flip-flops returns its stream inverted.
 
-The following table gives the chains.
+The following table gives the chains of release 1.0.
 
 ==========  =============  ===============  ======  ========  ===========================
 Chain       Level          Chain clock      Length  Polarity  Run
@@ -509,8 +609,17 @@ with the routed lane-5 netlist in each partition copy, which shifted all 20
 chains as listed (``make scan-flush-top``, 2,553 s of simulation). The
 longest chain sets the load time, 2,137 cycles of ``clk_scan`` or 21.4 us.
 
-The flip-flops of every ``rdi_sync`` and ``rdi_reset_sync`` are kept off the
-chains, 28 in each partition and 16 in the top.
+Release 1.0 keeps the flip-flops of every ``rdi_sync`` and ``rdi_reset_sync``
+off the chains, 28 in each partition and 16 in the top. Release 1.1 puts every
+``rdi_sync`` flip-flop on its domain's chains, each second stage directly
+after its first and no chain ending on a first stage, so some of its chains
+are longer than the table's. Only the reset synchroniser flip-flops stay off,
+16 in each partition and 8 in the top. The scan flush now fails on any
+flip-flop that is on no chain and is not a listed exception in
+``tb/scan/scan_exceptions.txt`` (the reset synchroniser flip-flops and the
+spare-cell flip-flops).
+
+No ATPG tool is installed, so there is no fault-coverage figure.
 
 6.2 Scan control
 ----------------
@@ -530,8 +639,10 @@ resets         in use   high
 
 The scan flush shifts with ``scan_in`` changed on the falling edge of
 ``clk_scan``. Capture through the functional logic and the shift path's
-timing in the routed top have not been simulated. Shift timing at sign-off
-is open (section 9).
+timing have not been simulated. Shift timing is met in static timing. The
+top's sign-off of top-9 reads setup +581.7 ps and recovery +432.8 ps at SS
+and hold +8.0 ps at FF in ``shift``, and flat timing with both levels
+linked reads hold +38.3 ps at SS and +6.9 ps at FF.
 
 7. Resets
 =========
@@ -624,6 +735,9 @@ Order  Register             Offset  Value                                       
                                     lose lock, less one)
 =====  ===================  ======  ==============================================  ==========
 
+A new ``LOCK_GOOD`` or ``LOCK_BAD`` applies from the next expected marker
+cycle, and a count in progress is kept (specification, section 5.2).
+
 Once traffic runs, ``STATUS`` (0x024) shows the locked lanes in bits 3:0, the
 running read sides in 7:4 and the aligned lanes in 11:8, and bit 12 is set by
 a failed alignment. ``DESKEW<l>`` gives the deskew chosen for each lane. The
@@ -639,46 +753,65 @@ is tried again at the next set of markers.
 9. Known limits and open rows
 =============================
 
-``rdi_lane`` is signed off (lane-5, SIGNOFF PASS, and PASS again under
-``--release`` when rebuilt from a clean checkout for top-6). ``rdi_top`` is
-signed off too: its sign-off run on top-9, built by ``make top-gds`` with
-three ECO stages on the routed database, ended SIGNOFF PASS with 29 checks
-passed and ``signoff/pending`` empty. ``make handoff`` writes the views of
-lane-5 and top-9 (``make handoff HANDOFF_RUN_LANE=lane-5
-HANDOFF_RUN_TOP=top-9``: PASS, 22 files). Release 1.0 is commit 127fc4e:
-``make signoff`` from a clean clone, in one invocation, rebuilt the
-partition equal to lane-5 and the top equal to top-9, and every step
-passed, SIGNOFF PASS in the plain and ``--release`` runs at both levels
-among them; its views are those of ``make handoff
-HANDOFF_RUN_LANE=release-1.0 HANDOFF_RUN_TOP=release-1.0`` (22 files,
-manifest naming 127fc4e)
-(``runs/release_1_0.rst``).
+Both levels are signed off in ``func`` and ``shift`` at every corner.
+``rdi_lane`` gave SIGNOFF PASS in lane-5, and ``rdi_top`` in top-9 with 29
+checks passed and ``signoff/pending`` empty. Release 1.0 is commit 127fc4e.
+``make signoff`` from a clean clone rebuilt the partition equal to lane-5
+and the top equal to top-9 in one invocation, and every step passed, among
+them SIGNOFF PASS in the plain and ``--release`` runs at both levels and
+``make handoff HANDOFF_RUN_LANE=release-1.0 HANDOFF_RUN_TOP=release-1.0``
+with 22 files and a manifest naming 127fc4e (``runs/release_1_0.rst``).
 
-The following table lists every open item with its last figure.
+The following table lists the open rows with their last figures.
 
-==============================  ====================================  ====================  ==================================
-Item                            Figure                                Run                   State
-==============================  ====================================  ====================  ==================================
-Flat hold at partition pins     +3.3 ps FF ``func``, +6.9 ps FF       top-9, project        met by ECO margin; the views'
-                                ``shift``                             checks                scalar arcs read these paths kinder
-                                                                                            than flat timing (about 15 ps)
-Bank timing                     typical model only                    --                    every bank figure an estimate
-==============================  ====================================  ====================  ==================================
+==========================  ==================================  ===================  ====================================
+Item                        Figure                              Run                  State
+==========================  ==================================  ===================  ====================================
+Flat port references        output delays from the references   top-9, project       Open. Flat ``at_mean_arrival``
+                            that the top's sign-off resolved    checks               averages over the partitions'
+                            (its ``effective.sdc``), input                           registers as well, and the SDC
+                            delays from the flat references                          helper refuses to replace an input
+                                                                                     delay that has a reference pin.
+Closing ECO round against   ``scan_out[13]`` setup +5.8 ps in   top-9                Open. The flow's final extraction
+sign-off                    the round, +39.1 ps at sign-off                          equals sign-off's, and the round
+                            (47 ps apart on top-8)                                   times before it reroutes
+                                                                                     (``runs/scan_out_rc.rst``).
+Static drop at the          one solver node for each            top-9 sign-off,      Open. The top's figure at the
+partitions                  partition's current, at the centre  top-ir               partitions depends on where the
+                            of its M6 pin straps                                     node lies against the feed points.
+Bank read check             two loads counted on banks A and B  top-9, project       Open. The banks feed two lines by
+                                                                checks               design.
+==========================  ==================================  ===================  ====================================
+
+Every bank figure rests on the typical-only SRAM model and is an estimate.
+The limits of the block's DRC and LVS are given in section 1.3.
 
 The project's flat checks have run on the routed top-9 with lane-5 linked
-in. The Gray-bus report, the clock report (80.7 ps of core skew at SS
-against 100 ps), the cell mix (8.8% SLVT against 28%), the bank read check
-and flat timing at both corners in both modes passed (hold at FF +3.3 ps
-in ``func`` and +6.9 ps in ``shift``). Between the partition pins and the
-paths inside, hold through the views reads about 15 ps kinder than flat
-timing, which the top's ECO rounds cover with more hold uncertainty at the
-partitions' clock pins; a partition with a stronger drive at its clock pins
-or views written at the top's pin slews would shrink that gap. Flat timing counts the top's output delays from the
-references that the top's sign-off resolved, and the west inputs from the
-clock at the port, as the top's constraints write it. The four-state check
-runs on the RTL in continuous integration, and the latency check passed on
-the RTL and on the routed netlists of both levels (``runs/latency.rst``,
-``runs/top_9.rst``).
+in. The clock report (80.7 ps of core skew at SS against 100 ps), the cell
+mix (8.8% SLVT against 28%), the bank read check and flat timing at both
+corners in both modes passed. Flat timing reads setup +30.8 ps at SS and hold
++3.3 ps at FF in ``func``, and hold +38.3 ps at SS and +6.9 ps at FF in
+``shift``. The Gray-bus report
+judges the data path from each pointer register's clock pin to the first
+synchroniser stage. On the release 1.0 databases it is 163.7 ps at SS and
+75.0 ps at FF against 250 ps, with 50.5 ps and 21.9 ps of skew against
+150 ps (``runs/gray_bus.rst``, section 2). The four-state check runs on the
+RTL in continuous integration, and the latency check passed on the RTL and
+on the routed netlists of both levels (``runs/latency.rst``).
+
+In release 1.0 the partition's views hold scalar arcs written at zero input
+slew, and read the paths at the partition pins about 15 ps kinder than flat
+timing. The top's ECO rounds cover this with more hold uncertainty at the
+partitions' clock pins and a 10 ps hold margin (``runs/top_9.rst``).
+Release 1.1 writes the partition's views at the transitions that the routed
+top presents at the partition pins (``constraints/rdi_lane_views.sdc``),
+removes the partition's unread ``pack_valid`` output, puts the ``rdi_sync``
+flip-flops on the chains (section 6.1) and keeps the tree-built settings of
+the partition's flow to the stages after its clock tree. The specification,
+section 5.2, now gives the rule for a ``LOCK_GOOD`` or ``LOCK_BAD`` value
+changed during a count (review row R15).
+
+Release 1.1 figures follow in runs/release_1_1.rst.
 
 The interface, section 5, lists the cases where two requests meet. Where it
 gives two possible outcomes, the chip's software must accept either.

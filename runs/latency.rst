@@ -110,9 +110,20 @@ Lane  Branch  Event   Count  Latency (cycles)  Fixed part
 3     4       reset   26     16 to 39          12
 ====  ======  ======  =====  ================  ==========
 
-Sign-off's report for the same bench runs carries a figure of its own,
-``bench_fixed_latency_cycles`` = 16.6, which its help does not define and
-no check judges; it is not the count above and is not used here.
+Sign-off records one more latency figure, ``bench_fixed_latency_cycles``
+(16.6 for both levels in ``runs/signoff.csv``). It is not sign-off's own
+measure. The relock run of the top bench (``+test=relock``) prints it at its
+end as ``FIGURE fixed_latency_cycles`` (``tb/rdi_top_tb.sv``), and sign-off
+takes it from that log. The bench measures it on lane 0 from the lane edge
+that captures an aligned cycle to the east register, in core cycles, less
+the deskew and the longest branch delay (64 cycles). It therefore holds the
+lane stages ahead of the elastic buffer and the buffer occupancy as well as
+the fixed part above, so it is not the count of this record. The bench fails
+the run if this latency exceeds 24 cycles on any lane or moves by more than
+0.002 cycles at a relock. The record check of every sign-off run made without ``--record``
+compares it with ``runs/signoff.csv`` within 2%, and it read 16.6 against
+16.6 at both levels in the plain and ``--release`` runs of release 1.0.
+``scripts/latency.py`` reads the ``LATENCY`` lines only.
 
 2. Routed partition netlist
 ===========================
