@@ -304,22 +304,26 @@ Clock            Insertion, at most  Skew    Port registers off their mean
 ===============  ==================  ======  =============================
 
 The following table gives the figures of the flat clock report on the routed
-and extracted top-9 with lane-5 linked in. Every arrival in it is a late
-arrival, with the late derate of 1.05 on cells and wires from the functional
-constraints.
+and extracted top-9 with lane-5 linked in (``runs/core_skew.rst``). Every
+arrival and insertion in it is a late arrival, with the late derate of 1.05
+on cells and wires from the functional constraints. Skew is the plan's
+measure, the spread of arrivals at nominal delays. The skew with derates and
+common-path credit is given for information and is not judged.
 
 ===============  =====================================  ============  ============  ======  ======================
 Clock            Measure                                SS            FF            Limit   Run
 ===============  =====================================  ============  ============  ======  ======================
 ``clk_core``     latest arrival, 20,858 sinks           477.9 ps      330.2 ps      595 ps  top-9, clock report
 ``clk_core``     earliest arrival                       397.2 ps      278.8 ps      --      top-9, clock report
-``clk_core``     skew                                   80.7 ps       51.4 ps       100 ps  top-9, clock report
+``clk_core``     skew, nominal                          76.9 ps       49.0 ps       100 ps  top-9, clock report
+``clk_core``     skew with derates and credit           137.7 ps      90.1 ps       --      top-9, clock report
 ``clk_core``     east output registers, range           406.5 to      283.2 to      --      top-9, clock report
                                                         455.6 ps      319.8 ps
 ``clk_core``     east output registers off their mean   27.3 ps       21.5 ps       40 ps   top-9, clock report
 ``clk_lane<l>``  latest arrival, 3,079 sinks a lane     228.5 ps      144.0 ps      350 ps  top-9, clock report
 ``clk_lane<l>``  earliest arrival                       207.7 ps      126.7 ps      --      top-9, clock report
-``clk_lane<l>``  skew                                   20.0 ps       17.0 ps       80 ps   top-9, clock report
+``clk_lane<l>``  skew, nominal                          19.0 ps       16.2 ps       80 ps   top-9, clock report
+``clk_lane<l>``  skew with derates and credit           40.4 ps       29.8 ps       --      top-9, clock report
 ``clk_lane<l>``  capture registers, range               207.7 to      128.8 to      --      top-9, clock report
                                                         221.8 ps      138.3 ps
 ``clk_lane<l>``  capture registers off their mean       6.8 ps        4.7 ps        40 ps   top-9, clock report
@@ -327,9 +331,13 @@ Clock            Measure                                SS            FF        
 
 The lane figures are the worst of the four lanes, which lie within 0.8 ps of
 each other. The latest ``clk_core`` sink lies in a partition
-(``u_lane2/u_aligner``) and the earliest in the top's deskew search. Sign-off
-gives 121.0 ps of clock skew over the top's own registers as a figure, which
-it does not judge. The clock report has no TT corner. At TT, sign-off finds
+(``u_lane2/u_aligner``) and the earliest in the top's deskew search. The
+partitions' trunk and the top's register trunk share only the clock port, so
+no common-path credit applies between a partition register and a top
+register. Sign-off gives 121.0 ps of clock skew for the top as a figure,
+which it does not judge. It is the spread of midway arrivals of ``clk_scan``
+in ``shift`` at SS over the top's own registers, and ``clk_core`` reads 55.3
+ps on that basis (``runs/core_skew.rst``). The clock report has no TT corner. At TT, sign-off finds
 at most 56.6 ps of clock slew against its 60 ps limit, since the shift ECO
 round moved the ``clk_mgmt`` reset synchroniser beside the other sinks of
 its clock leaf (top-7); top-6 had read 109.0 ps there.
@@ -787,7 +795,7 @@ Every bank figure rests on the typical-only SRAM model and is an estimate.
 The limits of the block's DRC and LVS are given in section 1.3.
 
 The project's flat checks have run on the routed top-9 with lane-5 linked
-in. The clock report (80.7 ps of core skew at SS against 100 ps), the cell
+in. The clock report (76.9 ps of nominal core skew at SS against 100 ps), the cell
 mix (8.8% SLVT against 28%), the bank read check and flat timing at both
 corners in both modes passed. Flat timing reads setup +30.8 ps at SS and hold
 +3.3 ps at FF in ``func``, and hold +38.3 ps at SS and +6.9 ps at FF in
