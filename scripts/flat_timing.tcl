@@ -91,8 +91,15 @@ if { $clean != ([dict size $counts] == 0) } {
   check_fail "check_setup returned $clean with [dict size $counts] findings"
 }
 
+# A spare flop has its clock and data tied low on purpose, so its pins are
+# listed apart and do not fail the check.
 set unconstrained {}
+set spare_pins    {}
 foreach endpoint [dict get $findings unconstrained] {
+  if { [regexp {(^|/)spare_\d+_dff\w*/\w+$} $endpoint] } {
+    lappend spare_pins $endpoint
+    continue
+  }
   if { [string first / $endpoint] >= 0 } {
     set reason "no clocked setup check"
   } elseif { $endpoint in [dict get $findings no_output_delay] } {
@@ -106,6 +113,7 @@ foreach endpoint [dict get $findings unconstrained] {
 set endpoint_count [format "%d unconstrained endpoint%s" [llength $unconstrained] \
                       [expr {[llength $unconstrained] == 1 ? "" : "s"}]]
 check_note ""
+check_note "[llength $spare_pins] spare flop pins, tied and not timed"
 check_note $endpoint_count
 foreach item $unconstrained {
   check_note [format "  %-64s %s" {*}$item]

@@ -11,7 +11,13 @@ set failures {}
 # ---- constraints -----------------------------------------------------------
 tee -variable setup_messages \
   {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
-if { [string trim $setup_messages] ne "" } {
+
+# The spare flops' clock pins are tied low on purpose, so they alone are
+# taken out of the unclocked list.
+set spare_clocks [regexp -all -line {^\s+spare_\d+_\w+/CLK$} $setup_messages]
+set remaining [regsub -all -line {^\s+spare_\d+_\w+/CLK\n?} $setup_messages {}]
+regsub -line "^Warning: There (is|are) $spare_clocks unclocked register/latch pins?\\.\n?" $remaining {} remaining
+if { [string trim $remaining] ne "" } {
   lappend failures "check_setup reports unconstrained or unclocked timing (see above)"
 }
 
