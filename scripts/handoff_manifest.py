@@ -16,12 +16,12 @@ RC_CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 
 
-def expected_files(level):
+def expected_files(level, tables):
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
     names += [f"{level}_{corner}.lib" for corner in CORNERS]
     names += [f"{level}_{corner}.spef" for corner in RC_CORNERS]
-    names += [f"{level}_{mode}.sdc" for mode in MODES]
-    return [f"{level}/{name}" for name in names]
+    names += [f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+    return [f"{level}/{name}" for name in names] + [table for table in tables if table.startswith(f"{level}/")]
 
 
 def head(path, size=4096):
@@ -65,8 +65,15 @@ def content_problem(path, level):
         if design.group(1) != level:
             return f"names design {design.group(1)}"
     elif name.endswith(".sdc"):
-        if not re.search(r"^\s*create_clock\b", text(path), re.M):
+        constraints = text(path)
+        if not re.search(r"^\s*create_clock\b", constraints, re.M):
             return "has no create_clock"
+        # The set must read with nothing beside it
+        sourced = re.search(r"^\s*(?:source|read_sdc|include)\s+(\S+)", constraints, re.M)
+        if sourced:
+            return f"sources {sourced.group(1)}"
+    elif b"\x00" in head(path):
+        return "is not a text file"
     return None
 
 
@@ -102,6 +109,8 @@ def main():
                         help="level and the run that made its views")
     parser.add_argument("--origin", action="append", default=[], metavar="FILE=SOURCE",
                         help="where a hand-off file was taken from")
+    parser.add_argument("--table", action="append", default=[], metavar="FILE",
+                        help="a table handed off beside the views, as LEVEL/NAME")
     parser.add_argument("--manifest", default="manifest.txt", help="manifest name inside --dir")
     arguments = parser.parse_args()
 
@@ -117,8 +126,12 @@ def main():
     # ---- every expected file, non-empty and of its kind ----------------------
     problems = []
     files = []
+    for table in arguments.table:
+        if table.split("/")[0] not in runs:
+            problems.append(f"table {table} lies in no level folder")
+
     for level in runs:
-        expected = expected_files(level)
+        expected = expected_files(level, arguments.table)
         for relative in expected:
             path = os.path.join(arguments.dir, relative)
             if not os.path.isfile(path):
@@ -154,14 +167,6 @@ def main():
         return 1
     tree = f"dirty, {len(changed)} tracked file(s) differ from the commit" if changed else "clean"
 
-    # The mode constraints name files of the sign-off install, which are not
-    # part of the hand-off and are listed instead.
-    external = {}
-    for relative in files:
-        if relative.endswith(".sdc"):
-            for sourced in re.findall(r"^\s*source\s+(\S+)", text(os.path.join(arguments.dir, relative)), re.M):
-                external.setdefault(sourced, []).append(relative)
-
     # ---- manifest ------------------------------------------------------------------
     rows = []
     for relative in files:
@@ -180,11 +185,6 @@ def main():
     ]
     lines += [f"{level:<10} {run}" for level, run in runs.items()]
     lines.append("")
-    if external:
-        lines.append("Not included, sourced by the constraints from the sign-off install:")
-        for sourced, users in sorted(external.items()):
-            lines.append(f"  {sourced}  ({', '.join(users)})")
-        lines.append("")
     # One extraction corner stands in for all three, which an integrator
     # must know before reading the SPEF set as a corner spread.
     for level in runs:

@@ -60,7 +60,8 @@ def read_listing(path):
 MODULE = re.compile(r"^\s*module\s+(\S+)\s*\(")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
-PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[\w$\[\]]+)\s*\)")
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[\w$\[\]]+|\d+'[bdh][\dA-Fa-fXxZz]+)\s*\)")
+BUS = re.compile(r"\.(\w+)\(\s*\{([^}]*)\}\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w$\[\]]+)\s*=\s*(\\\S+|[\w$\[\]]+)\s*;")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
 
@@ -76,7 +77,8 @@ def read_netlists(paths):
             for line in netlist:
                 found = MODULE.match(line)
                 if found:
-                    current = {"ports": [], "instances": {}, "pins": {}, "assigns": {}, "file": path}
+                    current = {"ports": [], "ranges": {}, "instances": {}, "pins": {}, "buses": {},
+                               "assigns": {}, "file": path}
                     modules[found.group(1)] = current
                     continue
                 if current is None:
@@ -86,6 +88,8 @@ def read_netlists(paths):
                     direction, msb, lsb, name = port.groups()
                     width = abs(int(msb) - int(lsb)) + 1 if msb is not None else 1
                     current["ports"].append((direction, name, width))
+                    if msb is not None:
+                        current["ranges"][name] = (int(msb), int(lsb))
                     continue
                 assign = ASSIGN.match(line)
                 if assign:
@@ -96,10 +100,18 @@ def read_netlists(paths):
                     name = instance.group(2).lstrip("\\")
                     current["instances"][name] = instance.group(1)
                     pins = current["pins"][name] = {}
+                    statement = []
                 if pins is not None:
                     for pin, net in PIN.findall(line):
                         pins[pin] = net.lstrip("\\")
+                    statement.append(line)
                     if line.rstrip().endswith(";"):
+                        # Bus pins of a block come as concatenations, most
+                        # significant bit first.
+                        if "{" in "".join(statement):
+                            buses = current["buses"][name] = {}
+                            for pin, nets in BUS.findall(" ".join(statement)):
+                                buses[pin] = [net.strip().lstrip("\\") for net in nets.split(",")]
                         pins = None
     return modules
 
@@ -169,6 +181,33 @@ def write_models(kit_dir, path):
             for threshold in ("R", "L", "SL"):
                 models.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", text))
                 models.write("\n")
+
+
+KIT_MODULE = re.compile(r"^module\s+(\w+)_ASAP7_75t_R\s*\((.*?)\);(.*?)^endmodule", re.M | re.S)
+KIT_PINS = re.compile(r"^\s*(input|output)\s+([^;]+);", re.M)
+THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+
+
+def kit_cells(kit_dir):
+    # Pin directions of every kit cell, keyed by the name without its
+    # threshold suffix. The cells of the sequential file are the registers.
+    cells = {}
+    names = sorted(f for f in os.listdir(kit_dir) if f.endswith(".v") and f != "dff.v") \
+        if os.path.isdir(kit_dir) else []
+    for name in names:
+        with open(os.path.join(kit_dir, name)) as source:
+            for cell, ports, body in KIT_MODULE.findall(source.read()):
+                pins = {"input": [], "output": []}
+                for direction, listed in KIT_PINS.findall(body):
+                    pins[direction] += re.findall(r"\w+", listed)
+                cells[cell] = {"inputs": pins["input"], "outputs": pins["output"], "sequential": "SEQ" in name}
+    if not any(cell["sequential"] for cell in cells.values()):
+        raise CheckError(f"{kit_dir}: no sequential cell models")
+    return cells
+
+
+def kit_cell(cells, master):
+    return cells.get(THRESHOLD.sub("", master)) if THRESHOLD.search(master) else None
 
 
 # ============================================================================
@@ -455,33 +494,144 @@ def bind_chains(args, modules, design):
     return bound
 
 
-def coverage(bound, modules):
-    # Every scan flop of a module is on exactly one chain of that module. A
-    # partition placed several times is counted once.
+# ============================================================================
+# Flops off the chains
+# ============================================================================
+
+CHECKS = ("none", "tied")
+
+
+def read_exceptions(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"{path}: no such exception list")
+    reasons, entries = {}, []
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "reason" and len(words) >= 4 and words[2] in CHECKS:
+                if words[1] in reasons:
+                    raise CheckError(f"{path}:{number}: reason {words[1]} given twice")
+                reasons[words[1]] = {"check": words[2], "text": " ".join(words[3:])}
+            elif words[0] == "exception" and len(words) == 4:
+                if words[2] not in reasons:
+                    raise CheckError(f"{path}:{number}: reason {words[2]} is not defined above")
+                entries.append({"level": words[1], "reason": words[2], "pattern": words[3],
+                                "match": pattern_expression(words[3])})
+            else:
+                raise CheckError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+    if not entries:
+        raise CheckError(f"{path}: no exceptions listed")
+    return reasons, entries
+
+
+def pattern_expression(pattern):
+    # Only "*" and "?" are wild, so the brackets of bus bits match as written.
+    parts = [".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern]
+    return re.compile("".join(parts) + r"\Z")
+
+
+def tied_faults(module, flop, cell, loads):
+    faults = []
+    pins = module["pins"][flop]
+    for pin in cell["inputs"]:
+        net = pins.get(pin)
+        if net is None:
+            faults.append(f"input {pin} is open")
+        elif not re.match(r"^\d+'[bdh]", net) and not loads.get(net, {}).get("tie"):
+            faults.append(f"input {pin} is on {net}, which no tie cell drives")
+    for pin in cell["outputs"]:
+        net = pins.get(pin)
+        if net is not None and loads.get(net, {}).get("count", 0) > 1:
+            faults.append(f"output {pin} drives {net}")
+    return faults
+
+
+def net_loads(module):
+    loads = {}
+    for name, pins in module["pins"].items():
+        tie = module["instances"][name].startswith("TIE")
+        for net in pins.values():
+            entry = loads.setdefault(net, {"count": 0, "tie": False})
+            entry["count"] += 1
+            entry["tie"] = entry["tie"] or tie
+    for buses in module["buses"].values():
+        for nets in buses.values():
+            for net in nets:
+                loads.setdefault(net, {"count": 0, "tie": False})["count"] += 1
+    for target, source in module["assigns"].items():
+        for net in (target, source):
+            loads.setdefault(net, {"count": 0, "tie": False})["count"] += 1
+    for direction, name, width in module["ports"]:
+        msb, lsb = module["ranges"].get(name, (None, None))
+        bits = [name] if msb is None else [f"{name}[{bit}]" for bit in range(min(msb, lsb), max(msb, lsb) + 1)]
+        for net in bits:
+            loads.setdefault(net, {"count": 0, "tie": False})["count"] += 1
+    return loads
+
+
+def coverage(bound, modules, cells, reasons, entries):
+    # Every flop and latch of a module is on exactly one chain or matches an
+    # exception. Clock gates are counted only, because a gate that held its
+    # clock in shift would already break the flush. A partition placed
+    # several times is counted once.
     notes, faults = [], []
     first_instance = {}
     for chain in bound:
         first_instance.setdefault(chain["module"], chain["instance"])
     for name, instance in first_instance.items():
-        instances = modules[name]["instances"]
+        module = modules[name]
+        instances = module["instances"]
         listed = {}
         for chain in bound:
             if chain["module"] == name and chain["instance"] == instance:
                 for flop in chain["flops"]:
                     listed[flop] = listed.get(flop, 0) + 1
-        scan = {inst for inst, master in instances.items() if master.startswith("SDF")}
         twice = sorted(flop for flop, count in listed.items() if count > 1)
-        unlisted = sorted(scan - set(listed))
         if twice:
             faults.append(f"{name}: {len(twice)} flops on two chains, first {twice[0]}")
-        if unlisted:
-            faults.append(f"{name}: {len(unlisted)} scan flops on no chain, first {unlisted[0]}")
-        kept = {}
-        for master in instances.values():
-            if re.match(r"^(DFF|DHL|DLL)", master):
-                kept[master] = kept.get(master, 0) + 1
-        held = ", ".join(f"{count} {master}" for master, count in sorted(kept.items())) or "none"
-        notes.append(f"{name}: {len(scan)} scan flops, {len(listed)} listed; kept off the chains: {held}")
+
+        registers, gates, unknown = {}, 0, set()
+        for inst, master in instances.items():
+            cell = kit_cell(cells, master)
+            if cell is None:
+                if re.match(r"^(DFF|SDF|DLL|DHL|ICG)", master):
+                    unknown.add(master)
+            elif master.startswith("ICG"):
+                gates += 1
+            elif cell["sequential"]:
+                registers[inst] = master
+        for master in sorted(unknown):
+            faults.append(f"{name}: {master} is not a cell of the kit's models")
+        chained = {flop for flop in listed if registers.get(flop, "").startswith("SDF")}
+
+        loads = None
+        excepted = {}
+        for entry in entries:
+            if entry["level"] != name:
+                continue
+            matched = sorted(flop for flop in registers if entry["match"].match(flop))
+            entry["matched"] = len(matched)
+            if not matched:
+                faults.append(f"{name}: exception {entry['pattern']} ({entry['reason']}) matches no flop")
+            for flop in matched:
+                if flop in chained:
+                    faults.append(f"{name}: {flop} is on a chain but matches exception {entry['pattern']}")
+                    continue
+                excepted.setdefault(flop, entry["reason"])
+                if reasons[entry["reason"]]["check"] == "tied":
+                    if loads is None:
+                        loads = net_loads(module)
+                    for fault in tied_faults(module, flop, kit_cell(cells, registers[flop]), loads):
+                        faults.append(f"{name}: {flop} ({entry['reason']}): {fault}")
+        neither = sorted(flop for flop in registers if flop not in chained and flop not in excepted)
+        for flop in neither:
+            faults.append(f"{name}: {flop} ({registers[flop]}) is on no chain and has no exception")
+
+        counts = ", ".join(f"{sum(1 for r in excepted.values() if r == reason)} {reason}" for reason in reasons)
+        notes.append(f"{name}: {len(registers)} flops and latches, {len(chained)} on chains, excepted "
+                     f"{counts}, {len(neither)} neither; {gates} clock gates not judged")
     return notes, faults
 
 
@@ -496,6 +646,7 @@ def main():
     parser.add_argument("--kit-models", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                              "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--testbench", default="tb/scan/scan_flush_tb.sv")
+    parser.add_argument("--exceptions", default="tb/scan/scan_exceptions.txt")
     parser.add_argument("--out", required=True)
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--snapshots", type=int, default=4)
@@ -525,6 +676,7 @@ def main():
                 args.netlist[index] = netlist
         inputs = [("netlist", path) for path in args.netlist]
         inputs += [("listing", path) for path in [args.chains, args.partition_chains] if path]
+        inputs += [("exceptions", args.exceptions)]
         prints = {path: fingerprint(path) for kind, path in inputs if os.path.isfile(path)}
         modules = read_netlists(args.netlist + args.model)
         if args.design not in modules:
@@ -542,7 +694,8 @@ def main():
         if bits != list(range(chains)):
             raise CheckError(f"the listings cover scan bits {bits}, the design has {chains}")
         bound.sort(key=lambda chain: chain["bit"])
-        notes, coverage_faults = coverage(bound, modules)
+        reasons, entries = read_exceptions(args.exceptions)
+        notes, coverage_faults = coverage(bound, modules, kit_cells(args.kit_models), reasons, entries)
 
         longest = max(chain["count"] for chain in bound)
         cycles = 2 * longest + args.margin
@@ -590,6 +743,11 @@ def main():
         say(f"snapshots  cycles {', '.join(str(cycle) for cycle in snapshots)}")
         for note in notes:
             say(f"flops      {note}")
+        for key, reason in reasons.items():
+            say(f"reason     {key:<11} {reason['check']:<5} {reason['text']}")
+        for entry in entries:
+            found = f"{entry['matched']} flops" if "matched" in entry else "not in this run"
+            say(f"exception  {entry['level']:<9} {entry['reason']:<11} {entry['pattern']:<28} {found}")
         say()
         rows = [("chain", "level", "listed on", "moves on", "listed", "measured", "polarity", "in place", "result")]
         failed = 0
@@ -623,7 +781,8 @@ def main():
         for path in changed:
             say(f"FAIL {path} changed during the run")
         verdict = failed == 0 and not coverage_faults and not changed
-        say(f"{'PASS' if verdict else 'FAIL'}: {chains - failed} of {chains} chains flush as listed")
+        say(f"{'PASS' if verdict else 'FAIL'}: {chains - failed} of {chains} chains flush as listed, "
+            f"{len(coverage_faults)} faults in the flops off the chains")
     except CheckError as error:
         say(f"FAIL: {error}")
         verdict = False

@@ -8,10 +8,12 @@
 #      (the top's levels check reads the partition's run under build/signoff);
 #   3. the top's sign-off, with the scan flush of both final netlists beside it;
 #   4. the project's own checks on the signed-off outputs, the four-state run,
-#      the latency read-out and the integration views.
+#      the latency read-out, the floorplan check of each level on its placed
+#      database, the scan-chain and spare-cell tables and the integration views.
 # Each level gets a plain run (build/signoff_plain/NAME) and a release run
 # (--release, build/signoff/NAME, the one later steps read). A step's verdict
-# goes to build/runs/summary.txt; any FAIL there fails the whole target.
+# goes to build/runs/summary.txt. Any FAIL there, or a step with no verdict,
+# fails the whole target.
 #
 # RUN_NAME names the run in the integration views' manifest. Cores: the
 # partition's two sign-off runs take 3 each beside the top's 8-thread build;
@@ -42,13 +44,16 @@ step() {
   echo "$name $verdict $(( end - start ))" >> "$LOGS/summary.txt"
 }
 
+# Plain run and release run of one level, side by side. Only these two jobs
+# are waited for, because the top's runs share the shell with the scan flush.
 signoff_level() {
-  # plain run and release run of one level, side by side
   local level=$1 jobs=$2
   step "signoff_$level" signoff run "signoff/$level.toml" -j "$jobs" \
        --out "build/signoff_plain/$level" &
+  local plain=$!
   step "release_$level" signoff run "signoff/$level.toml" -j "$jobs" --release &
-  wait
+  local release=$!
+  wait "$plain" "$release"
   tail -n 1 "$LOGS/signoff_$level.log" "$LOGS/release_$level.log"
 }
 
@@ -75,11 +80,18 @@ wait "$scan_job"
 step project_checks make --no-print-directory -k -j 4 CHECK_SOURCE=signoff project-checks
 step four_state make --no-print-directory four-state
 step latency make --no-print-directory latency LATENCY_BENCH=build/signoff/rdi_top/bench
-step floorplan make --no-print-directory lane-floorplan-check
-step handoff make --no-print-directory handoff \
+step floorplan_rdi_lane make --no-print-directory lane-floorplan-check
+step floorplan_rdi_top make --no-print-directory top-floorplan-check
+step tables make --no-print-directory scan-chain-table lane-spare-table top-spare-table
+step handoff make --no-print-directory -j 3 handoff \
   HANDOFF_RUN_LANE="$RUN_NAME" HANDOFF_RUN_TOP="$RUN_NAME"
 
+# ---- summary ---------------------------------------------------------------------
+for name in build_rdi_lane signoff_rdi_lane release_rdi_lane build_rdi_top signoff_rdi_top release_rdi_top \
+            scan_flush project_checks four_state latency floorplan_rdi_lane floorplan_rdi_top tables handoff; do
+  grep -q "^$name " "$LOGS/summary.txt" || echo "$name MISSING 0" >> "$LOGS/summary.txt"
+done
 echo "== summary"
 cat "$LOGS/summary.txt"
-if grep -q ' FAIL ' "$LOGS/summary.txt"; then exit 1; fi
+if grep -Eq ' (FAIL|MISSING) ' "$LOGS/summary.txt"; then exit 1; fi
 exit 0
