@@ -176,3 +176,35 @@ Related pairs are found through the timer's fan-in at each capture's data
 pins, and paths under false-path or maximum-delay exceptions were not
 removed. Sign-off's own skew figure was taken from its report and not
 recomputed here.
+
+7. Skew with variation
+======================
+
+With the derates and common-path credit the core reads 137.7 ps at SS,
+above the 100 ps that the tree target sets at nominal delays. The paths
+that this spread touches are timed with the same derates in flat timing,
+which passed on release 1.0 (setup +30.8 ps at SS, hold +3.3 ps at FF), so
+no path fails because of it. Three causes add up. The two trunks share only
+the port, so about 57 ps of variation on some 400 ps of insertion gets no
+credit. The partition sinks sit at the late edge (465.5 to 477.9 ps late)
+against 397.2 to 463.4 ps for the top's taps, because the top's tap balance
+pads at placement estimates and the routed top tree came out faster. The
+top's own late spread is 66 ps, from the ``lane2_west`` tap (397.2 ps, no
+pad) to the banks (463.4 ps at ``u_lines1.u_bank1``).
+
+The following table gives changes of ``flow/top/cts.tcl`` that would lower
+the credited figure, modelled linearly from the routed SS arrivals (a pad
+taken as 22.1 ps late and 19.7 ps early, a bank leaf driver as 15 ps). They
+are estimates, not rebuilt trees, FF was not modelled, and none is in the
+flow.
+
+===================================================================  ==============
+Change                                                               Modelled, SS
+===================================================================  ==============
+As built                                                             137.7 ps
+(a) Two of the four pads before each partition pin removed           101.5 ps
+(a) and (b) a leaf driver of its own for each bank                   93.7 ps
+(a) and (c) the core clock mux at the die centre on one shared       96.7 ps
+trunk, with ``clk_scan`` taken from the end of its trunk there
+(a), (b) and (c)                                                     88.9 ps
+===================================================================  ==============

@@ -58,10 +58,10 @@ timing figure is an estimate.
 |---|---|---|---|
 | Bench output throughput | at least 850 Gb/s | 850.16 Gb/s | [lane-4](runs/lane_4.rst), sign-off bench, 6884625 |
 | Bench runs | every run passes, under 40 s | 12 of 12 top runs, 6 of 6 partition runs | [lane-4](runs/lane_4.rst), 6884625 |
-| Mutants, partition | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | [lane-5](runs/lane_5.rst), 6884625 RTL |
-| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff rdi_top --only mutants`, 1a9d33c |
-| Coverage, partition | 90% lines and branches | 100%, 100% | [lane-5](runs/lane_5.rst), 6884625 RTL |
-| Coverage, top | 90% lines and branches | 100%, 99.2% | `signoff rdi_top --only coverage`, e451eb3 |
+| Mutants, partition | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | `signoff rdi_lane --only mutants` ([tb/runs.rst](tb/runs.rst) section 8), 16b1894 RTL |
+| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff rdi_top --only mutants` ([tb/runs.rst](tb/runs.rst) section 8), 16b1894 RTL |
+| Coverage, partition | 90% lines and branches | 100%, 100% | `signoff rdi_lane --only coverage` ([tb/runs.rst](tb/runs.rst) section 8), 16b1894 RTL |
+| Coverage, top | 90% lines and branches | 100%, 99.3% | `signoff rdi_top --only coverage` ([tb/runs.rst](tb/runs.rst) section 8), 16b1894 RTL |
 | Partition sign-off | SIGNOFF PASS | PASS, 26 checks | [lane-5](runs/lane_5.rst), f524c93 |
 | Partition setup, func, SS | no negative slack | +7.3 ps (west input against the pin) | [lane-5](runs/lane_5.rst), f524c93 |
 | Partition hold, func and shift, FF | no negative slack | +6.5 ps, +6.3 ps | [lane-5](runs/lane_5.rst), f524c93 |
@@ -74,7 +74,8 @@ timing figure is an estimate.
 | Lane clock arrival inside the partition | part of 350 ps from the top port | 192 ps SS, 120 ps FF (mean) | [lane-5](runs/lane_5.rst), f524c93 |
 | Port registers off their mean, partition | 47 ps (5% of the period) | 22.0 ps | [lane-5](runs/lane_5.rst), f524c93 |
 | Core insertion, flat | at most 595 ps | 477.9 ps SS, 330.2 ps FF (clock report, routed) | [top-9](runs/top_9.rst), 3571a39 |
-| Core skew, partitions and top | at most 100 ps | 80.7 ps SS, 51.4 ps FF (clock report, routed) | [top-9](runs/top_9.rst), 3571a39 |
+| Core skew, partitions and top | at most 100 ps at nominal delays | 76.9 ps SS, 49.0 ps FF (clock report, routed); 137.7 ps SS, 90.1 ps FF with derates and common-path credit, not judged | [core skew](runs/core_skew.rst), top-9 layout, d7fd739 script |
+| Lane clock skew | at most 80 ps at nominal delays | 19.0 ps SS, 16.2 ps FF (clock report, routed) | [core skew](runs/core_skew.rst), top-9 layout, d7fd739 script |
 | East output registers off their mean | at most 40 ps | 27.3 ps SS, 21.5 ps FF (clock report, routed) | [top-9](runs/top_9.rst), 3571a39 |
 | Top global route | no overflow | 9.77% usage, 0 overflow | [top-6](runs/top_6.rst), c2e0dcf |
 | Top sign-off | SIGNOFF PASS | PASS, 29 checks | [top-9](runs/top_9.rst), 3571a39 |
@@ -84,7 +85,7 @@ timing figure is an estimate.
 | Top die area (goal) | at most 109,000 um2 | 108,985 um2 | [top-9](runs/top_9.rst), 3571a39 |
 | Top channels | at most 12 um | 9.852, 10.044, 10.044 um | [top-6](runs/top_6.rst), c2e0dcf |
 | `EB_DEPTH` | 4 to 6, derived safe | 6 (only safe depth) | [synthesis](runs/synthesis.rst) |
-| Gray-bus skew and delay | 150 ps, 250 ps pointer bound | 50.4 ps skew, -18.9 to -21.4 ps delay SS; 21.7 ps, -66.4 to -68.3 ps FF (4 write-pointer buses) | [gray-bus](runs/gray_bus.rst) section 3, top-9, 3571a39 |
+| Gray-bus delay and skew | delay 250 ps on the write pointers (700 ps otherwise), skew 150 ps | 163.7 ps delay, 50.5 ps skew SS; 75.0 ps, 21.9 ps FF (4 write-pointer buses, source clock pin to first stage) | [gray-bus](runs/gray_bus.rst) section 2, top-9 layout, d7fd739 script |
 | SLVT share | at most 28% of cells | 8.8% (11,581 of 131,001) | [top-9](runs/top_9.rst), 3571a39 |
 | Top hold, func (sign-off) | no negative slack | +9.7 ps FF, +42.8 ps SS | [top-9](runs/top_9.rst), 3571a39 |
 | Top setup and hold in `shift` (sign-off) | no negative slack | setup +581.7 ps SS (recovery +432.8 ps); hold +8.0 ps FF | [top-9](runs/top_9.rst), 3571a39 |
@@ -111,33 +112,39 @@ its sign-off uses, so that flat timing reads them from the same point.
 
 Open:
 
-- Flat hold at FF is met (+3.3 ps `func`, +6.9 ps `shift`) because the ECO
-  rounds repair with 15 ps more hold uncertainty at the partitions' clock
-  pins in `shift` and a 10 ps margin in `func`. The cause stays: the
-  partition's views hold scalar constraint arcs written at zero input slew,
-  while the top's tree brings `clk_scan` to the partition pin with 83.5 ps
-  of slew at FF, so the views read paths at the partition pins kinder than
-  the flat netlists do (`runs/top_8.rst`, section 3).
+- Release 1.1 writes both levels' views at the input transitions that their
+  user presents and drops the 23 ps of extra hold uncertainty at the
+  partitions' clock pins from the top's ECO rounds (review row H1). Whether
+  hold through the views and flat hold then agree within 3 ps at the
+  partition pins is measured on the release 1.1 build. The transitions in
+  the views' constraints were measured on top-9.
 - Flat timing counts the top's output delays from the references that the
   top's sign-off resolved (its `effective.sdc`), since flat `at_mean_arrival`
   averages over the partitions' registers as well. Input delays keep the
   flat references, because the SDC helper refuses to replace an input delay
   that has a reference pin.
-- The flow's extraction and sign-off's differ by 33 ps on `scan_out[13]`'s
-  400 um run (+5.8 against +39.1 ps on top-9; 47 ps on top-8).
-- The partition's stages before its clock tree run with `CLOCK_TREE_BUILT=1`
-  set by `flow/lane/lane.mk`. The partition signs off as built, and this
-  was left as is.
+- The closing ECO round times its repairs on the shift round's extraction,
+  before it reroutes the nets that it touched, so its own setup figure can
+  err either way. On top-9 it read `scan_out[13]` at +5.8 ps against
+  sign-off's +39.1 ps, because `net9702` left an M3 track beside the
+  `scan_out[12]` chain. The flow's final extraction equals sign-off's
+  (`runs/scan_out_rc.rst`).
+- Core skew with the derates and common-path credit is 137.7 ps at SS on
+  top-9 (not judged; the target is 100 ps at nominal delays, 76.9 ps). The
+  two trunks share only the clock port. Tree changes that would lower it
+  are modelled, not built (`runs/core_skew.rst`, section 7).
 - Sign-off's IR solver takes each partition's current into one node at the
   centre of its M6 pin straps, so the top's figure at the partitions depends
   on where that node lies against the feed points
-  (`runs/top_ir_study.rst`).
-- The scan chains leave out every `rdi_sync` flop, where the plan leaves out
-  only the reset synchronisers. `pack_valid` of each partition is read by
-  nothing at the top. The bank read check counts two loads on banks A and B,
-  which feed two lines by design.
-- The specification gives no rule for a `LOCK_GOOD` or `LOCK_BAD` count
-  lowered below a count in progress (review row R15).
+  (`runs/top_ir_study.rst`). Release 1.1 centres a fed M7 pair on that node.
+- The bank read check counts two loads on banks A and B, which feed two
+  lines by design. The top's stage check (`make top-check`) reads the
+  partitions' inputs as unconstrained through their views, so CI runs only
+  the top's floorplan check. The scan flush's clock-swap failing case needs
+  a placed partition netlist.
+- No ATPG tool is installed, so neither level has a fault-coverage figure,
+  and the scan flush shows only that every chain shifts at its listed
+  length and that every flop off the chains is a listed exception.
 
 ## Test command
 
@@ -151,8 +158,12 @@ model's self-test, the four-state simulation and the latency check with their
 failing cases, the partition flow through global placement with its checks
 (which fail on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an open supply pin), the floorplan check and its failing
-bad-input case, top-level synthesis, and `signoff run --early` on the
-partition's placed database and the top's netlist.
+bad-input case, the spare-cell table's failing case, top-level synthesis, and
+`signoff run --early` on the partition's placed database and the top's
+netlist. Once the partition is globally placed, `make top-early-check` writes
+the partition's abstract and slow and fast views from that database, takes
+the top through global placement in `build/rdi_top_early`, and runs the
+top's floorplan and scan check with its two failing cases.
 
 ## Tools
 
@@ -169,11 +180,13 @@ ASAP7 kit of OpenROAD-flow-scripts.
 | `make lane-gds` | partition from synthesis to `build/rdi_lane/final/rdi_lane.gds` |
 | `make lane-views` | partition abstract and Liberty views (slow, typical, fast) from the routed database |
 | `make top-gds` | top from synthesis to `build/rdi_top/final/rdi_top.gds`, on the partition views |
-| `make signoff` | both levels to GDS, `signoff run` and `signoff run --release` on each, the scan flush of both final netlists, the project's own checks, the four-state run, the latency read-out, the floorplan check and `make handoff`; each step's verdict in `build/runs/summary.txt` |
+| `make signoff` | both levels to GDS, `signoff run` and `signoff run --release` on each, the scan flush of both final netlists, the project's own checks, the four-state run, the latency read-out, the floorplan check of each level on its placed database, the chain and spare-cell tables and `make handoff`; each step's verdict in `build/runs/summary.txt`, where a step with no verdict also fails |
+| `make lane-floorplan-check`, `make top-floorplan-check`, `make top-early-check` | floorplan and scan targets on each level's placed database; the top on views from the globally placed partition |
+| `make scan-chain-table`, `make lane-spare-table`, `make top-spare-table` | chain table of both levels traced from the sign-off netlists, and the spare-cell table of each level |
 | `make project-checks` | clock report, Gray-bus report, flat timing, cell mix, bank read check |
 | `make scan-flush-lane`, `make scan-flush-top` | scan shift simulation through every chain |
 | `make four-state`, `make latency` | four-state Icarus run, latency check |
-| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, one SDC a mode and corner with every port reference written out and read back in a clean OpenSTA session, the chain and spare-cell tables of both levels, with a manifest, in `build/handoff/` |
 | `make model` | reference model self-test, depth study, vector check |
 | `make test` | the checks of continuous integration |
 
