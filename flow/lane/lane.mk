@@ -65,7 +65,7 @@ $(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/3_1_gpl.odb $(LANE_FLOW)/place.tcl $(LA
 
 # After the tree every stage reads the constraints against the built tree.
 $(LANE_BUILD)/5_1_grt.odb $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/5_4_eco_shift.odb \
-  $(LANE_BUILD)/6_final.odb: \
+  $(LANE_BUILD)/5_5_drc.odb $(LANE_BUILD)/6_final.odb: \
   private STAGE_ENV = CLOCK_TREE_BUILT=1 LEVEL_RESULTS=$(LANE_RESULTS)
 
 $(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/3_place.odb $(LANE_FLOW)/cts.tcl $(LANE_COMMON)
@@ -94,7 +94,12 @@ $(LANE_BUILD)/5_4_eco_shift.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/5_3_eco
                                  constraints/rdi_lane_shift.sdc $(LANE_COMMON)
 	$(LANE_OPENROAD) flow/common/eco.tcl > $(LANE_LOGS)/5_4_eco_shift.log 2>&1
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_4_eco_shift.odb flow/common/finish.tcl $(LANE_COMMON)
+# Nets that the shift round left with routing violations are routed again.
+$(LANE_BUILD)/5_5_drc.odb: private STAGE_ENV += DRC_REPORT=$(LANE_REPORTS)/5_4_eco_shift_drc.rpt
+$(LANE_BUILD)/5_5_drc.odb: $(LANE_BUILD)/5_4_eco_shift.odb flow/common/drc_repair.tcl $(LANE_COMMON)
+	$(LANE_OPENROAD) flow/common/drc_repair.tcl > $(LANE_LOGS)/5_5_drc.log 2>&1
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_5_drc.odb flow/common/finish.tcl $(LANE_COMMON)
 	mkdir -p $(LANE_RESULTS)
 	$(LANE_OPENROAD) flow/common/finish.tcl > $(LANE_LOGS)/6_final.log 2>&1
 

@@ -175,7 +175,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 
 # ---- routing and outputs -------------------------------------------------------
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_4_eco_shift.odb \
-  $(TOP_BUILD)/5_5_eco_close.odb $(TOP_BUILD)/6_final.odb: \
+  $(TOP_BUILD)/5_5_eco_close.odb $(TOP_BUILD)/5_6_drc.odb $(TOP_BUILD)/6_final.odb: \
   private STAGE_ENV = CLOCK_TREE_BUILT=1 LEVEL_RESULTS=$(TOP_RESULTS)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl $(TOP_COMMON)
@@ -228,7 +228,12 @@ $(TOP_BUILD)/5_5_eco_close.odb: $(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/5_4_
                                 constraints/rdi_top_func.sdc $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_5_eco_close.log 2>&1
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_eco_close.odb flow/common/finish.tcl $(TOP_COMMON)
+# Nets that the closing round left with routing violations are routed again.
+$(TOP_BUILD)/5_6_drc.odb: private STAGE_ENV += DRC_REPORT=$(TOP_REPORTS)/5_5_eco_close_drc.rpt
+$(TOP_BUILD)/5_6_drc.odb: $(TOP_BUILD)/5_5_eco_close.odb flow/common/drc_repair.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) flow/common/drc_repair.tcl > $(TOP_LOGS)/5_6_drc.log 2>&1
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_6_drc.odb flow/common/finish.tcl $(TOP_COMMON)
 	mkdir -p $(TOP_RESULTS)
 	$(TOP_OPENROAD) flow/common/finish.tcl > $(TOP_LOGS)/6_final.log 2>&1
 
