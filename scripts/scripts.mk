@@ -239,3 +239,48 @@ bank-read-check-fails: scripts/bank_read_check.tcl tests/cases/bank_read_tap.awk
 	awk -f tests/cases/bank_read_tap.awk $(CHECK_TOP_NETLIST) > $(CHECKS_DIR)/cases/rdi_top_bank_tap.v
 	$(call expect_fail,bank_read_check_fails,$(CHECK_ENV) CHECK_TOP_NETLIST=$(CHECKS_DIR)/cases/rdi_top_bank_tap.v \
 	  CHECK_REPORT_DIR=$(CHECKS_DIR)/cases $(CHECK_STA) scripts/bank_read_check.tcl,^FAIL bank_read_check: 12 banks$(comma) 1 of 2592)
+
+# ============================================================================
+# Partition pin hold, views against flat
+# ============================================================================
+
+# The view session is built from the top's sign-off script of each mode and
+# corner, and the flat session counts the ports from the registers that
+# sign-off chose, so both always read a sign-off run. VIEW_FLAT_LANE_VIEWS
+# names another view folder when the one that sign-off read has moved.
+VIEW_FLAT_SIGNOFF    ?= build/signoff
+VIEW_FLAT_LANE_VIEWS ?=
+VIEW_FLAT_DIR        := $(CHECKS_DIR)/view_flat_hold
+
+view_flat_mode   = $(word 1,$(subst -, ,$(1)))
+view_flat_corner = $(word 2,$(subst -, ,$(1)))
+view_flat_timing = $(VIEW_FLAT_SIGNOFF)/rdi_top/timing/$(call view_flat_mode,$(1))/$(SIGNOFF_CORNER_$(call view_flat_corner,$(1)))
+
+# Settings of one mode and corner, for both sessions
+view_flat_env = CHECK_MODE=$(call view_flat_mode,$(1)) CHECK_CORNER=$(call view_flat_corner,$(1)) \
+  CHECK_SIGNOFF_TIMING=$(call view_flat_timing,$(1)) CHECK_REPORT_DIR=$(2) \
+  CHECK_SDC='$(FLAT_SDC_$(call view_flat_mode,$(1)))' \
+  CHECK_LANE_VIEW=$(if $(VIEW_FLAT_LANE_VIEWS),$(VIEW_FLAT_LANE_VIEWS)/rdi_lane_$(call view_flat_corner,$(1)).lib) \
+  CHECK_ORFS_VARS=$(CHECK_ORFS_VARS) CHECK_MACRO_LIBS='$(CHECK_MACRO_LIBS)' CHECK_CLOCKS=propagated \
+  CHECK_TOP_NETLIST=$(VIEW_FLAT_SIGNOFF)/rdi_top/layout/final.v \
+  CHECK_LANE_NETLIST=$(VIEW_FLAT_SIGNOFF)/rdi_lane/layout/final.v \
+  CHECK_TOP_SPEF=$(VIEW_FLAT_SIGNOFF)/rdi_top/parasitics/$(SIGNOFF_CORNER_$(call view_flat_corner,$(1))).spef \
+  CHECK_LANE_SPEF=$(VIEW_FLAT_SIGNOFF)/rdi_lane/parasitics/$(SIGNOFF_CORNER_$(call view_flat_corner,$(1))).spef
+
+VIEW_FLAT_SESSION = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/view_flat_hold.view.tcl
+
+.PHONY: view-flat-hold view-flat-hold-fails $(addprefix view-flat-hold-,$(FLAT_RUNS))
+view-flat-hold: $(addprefix view-flat-hold-,$(FLAT_RUNS))
+
+$(addprefix view-flat-hold-,$(FLAT_RUNS)): view-flat-hold-%: scripts/view_flat_hold.tcl scripts/view_flat_hold.view.tcl \
+                                                              scripts/flat_timing.session.tcl scripts/flat_timing.func.sdc
+	$(call run_check,view_flat_hold_view_$*,$(call view_flat_env,$*,$(VIEW_FLAT_DIR)) $(VIEW_FLAT_SESSION))
+	$(call run_check,view_flat_hold_$*,$(call view_flat_env,$*,$(VIEW_FLAT_DIR)) $(CHECK_STA) scripts/view_flat_hold.tcl)
+
+# The view session alone with 10 ps more hold uncertainty at the scan clock
+# pin of u_lane1
+view-flat-hold-fails: scripts/view_flat_hold.tcl scripts/view_flat_hold.view.tcl tests/cases/view_flat_hold_pin_uncertainty.sdc
+	$(call run_check,view_flat_hold_fails_view,$(call view_flat_env,shift-slow,$(CHECKS_DIR)/cases/view_flat_hold) \
+	  CHECK_EXTRA_SDC=tests/cases/view_flat_hold_pin_uncertainty.sdc $(VIEW_FLAT_SESSION))
+	$(call expect_fail,view_flat_hold_fails,$(call view_flat_env,shift-slow,$(CHECKS_DIR)/cases/view_flat_hold) \
+	  $(CHECK_STA) scripts/view_flat_hold.tcl,^FAIL view_flat_hold shift slow: .*beyond 3.0 ps)
