@@ -370,3 +370,11 @@ that shows it.
 |      | latency figure's source, mutant and coverage   |          | coverage rows cite runs on the released    |                      |
 |      | rows of old commits, the banks' abstract).     |          | RTL.                                       |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+
+With the partition's tree-built settings private (H8), the placement of
+lane-7 began at +40.5 ps of setup slack where lane-5's had begun at
+-2,304 ps against a tree that did not exist yet, and the partition came out
+with 4.8% less cell area (``runs/lane_7.rst``). The partition's shift round
+of lane-7 also left 83 routing violations that its later iterations never
+cleared, so both levels now end their ECO rounds with a repair stage that
+routes the nets of any violation again (``flow/common/drc_repair.tcl``).

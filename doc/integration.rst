@@ -156,6 +156,46 @@ the logic region otherwise. Every input is tied, and the cells are fixed from
 legalization on. The spare-cell table of each level lists every cell with its
 master, location and orientation.
 
+1.5 Input transitions of the views
+----------------------------------
+
+The arcs of each Liberty view are scalar, taken at one transition for each
+input, so the views hold only where the user presents about the same
+transitions. Release 1.1 writes them at the following transitions, in ps,
+the median of each input bus. The partition's are what the routed top
+delivers at the partition pins, and the top's are those of the
+BUFx2_ASAP7_75t_R driver that the limits name. Both were measured on the
+routed release 1.0 top (top-9) with sign-off's extraction by
+``scripts/view_slews.tcl``. Release 1.0's views were written at zero
+transition.
+
+======================  =====  =====  ==================  =====  =====
+Partition input         SS     FF     Top input           SS     FF
+======================  =====  =====  ==================  =====  =====
+``clk_core``            68.3   62.8   ``clk_core``        38.3   18.8
+``clk_lane``            62.8   27.8   ``clk_lane<l>``     62.7   27.6
+``clk_scan``            91.0   83.5   ``clk_scan``        47.9   23.2
+``lane_hard``           17.5   9.0    ``clk_mgmt``        31.8   14.6
+``lane_mdiff``          17.9   9.3    ``lane<l>_hard``    20.0   9.3
+``lane_valid``          16.6   8.5    ``lane<l>_mdiff``   20.7   9.5
+``rst_lane_n``          64.6   30.8   ``lane<l>_valid``   20.2   9.4
+``rst_core_n``          179.6  131.0  ``rst_lane<l>_n``   20.2   9.4
+``config_*``            98.5   45.8   ``rst_core_n``      11.8   5.7
+                        to     to
+                        146.8  78.8
+``frame_phase``         20.3   9.2    ``rst_mgmt_n``      43.9   19.9
+``test_mode``           30.8   18.8   ``test_mode``       60.8   28.3
+``scan_en``             49.3   37.4   ``scan_en``         10.9   5.3
+``scan_in``             129.5  84.4   ``scan_in``         12.4   6.0
+--                      --     --     ``reg_*``           11.6   5.6
+                                                          to     to
+                                                          28.1   12.7
+======================  =====  =====  ==================  =====  =====
+
+The typical views take the TT figures of the same run, which lie between
+these. ``constraints/rdi_lane_views.sdc`` and ``rdi_top_views.sdc`` hold
+every bus.
+
 2. Pin map
 ==========
 
