@@ -378,3 +378,9 @@ with 4.8% less cell area (``runs/lane_7.rst``). The partition's shift round
 of lane-7 also left 83 routing violations that its later iterations never
 cleared, so both levels now end their ECO rounds with a repair stage that
 routes the nets of any violation again (``flow/common/drc_repair.tcl``).
+
+Row H1 is not met yet. On top-10 the views still read hold at the
+partition outputs into the banks up to 9.4 ps kinder than flat timing at FF
+and 19.9 ps at SS, and at ``scan_en`` 22.5 ps kinder at SS
+(``runs/top_10.rst``, section 3). Row H7 is met: the top's static drop fell
+from 1.98% to 1.17%.

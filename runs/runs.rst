@@ -49,12 +49,15 @@ top-9    3571a39     ECO on top-6,    +39.1 ps   0       +8.0 ps   0         0  
                      flat met
 lane-7   eca703a     GDS, sign-off    +8.6 ps    0       +7.4 ps   0         0      4,066.4
                      (PASS)
+top-10   eca703a     GDS, sign-off    +36.2 ps   0       +9.4 ps   0         0      4,441.9
+                     (FAIL, one
+                     clock slew)
 =======  ==========  ===============  =========  ======  ========  ========  =====  ===========
 
 Area is the placed cell area without taps, of the partition or of the top's
 own cells, and sign-off's cell area for routed runs. top-3 timing is on
 routed estimates after global routing. The records are ``lane_1.rst`` to
-``lane_5.rst`` and ``lane_7.rst``, ``top_1.rst`` to ``top_9.rst``, the two trials of the
+``lane_5.rst`` and ``lane_7.rst``, ``top_1.rst`` to ``top_10.rst``, the two trials of the
 partition's west-input reference ``lane_6.rst``, the partition's hold study
 is ``r29_study.rst``, the top's grid study ``top_ir_study.rst``, the comparison of the flow's and
 sign-off's timing at ``scan_out[13]`` ``scan_out_rc.rst``, the core skew

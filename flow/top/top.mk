@@ -201,6 +201,8 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
 
 # The shift round also moves the clk_mgmt reset synchroniser beside the
 # other sinks of its clock leaf (top-6: 109 ps of clock slew at TT there),
+# and lane 3's bank A chip-enable register, which sat 9 um past its leaf's
+# bank clock pin (top-10: 61.9 ps at TT against 60),
 # and holds the scan inputs with 20 ps more margin (top-6: scan_in[0] was
 # 4.6 ps short at sign-off after a 5 ps margin on the flow's extraction).
 # Its margin is 10 ps, since the closing round's routing moved a repaired
@@ -208,7 +210,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
 $(TOP_BUILD)/5_4_eco_shift.odb: private STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_top_shift.sdc \
                                             STAGE_SPEF=$(TOP_BUILD)/5_3_eco.spef ECO_MAX_SLEW=320 \
                                             ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) \
-                                            ECO_NEAR_CLOCK_SINKS='u_reset_sync_mgmt.meta_reg u_reset_sync_mgmt.hold_reg' \
+                                            ECO_NEAR_CLOCK_SINKS='u_reset_sync_mgmt.meta_reg u_reset_sync_mgmt.hold_reg u_lines3.u_ctrl0.ce_reg' \
                                             ECO_INPUT_HOLD_MARGIN='clk_scan 20 scan_in*' ECO_HOLD_MARGIN=10
 $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl \
                                 constraints/rdi_top_shift.sdc $(TOP_COMMON)

@@ -1,0 +1,111 @@
+.. ==========================================================================
+.. top_10.rst : top for release 1.1
+.. ==========================================================================
+
+==============================================
+top-10: rdi_top for release 1.1, first pass
+==============================================
+
+The top was rebuilt from synthesis with ``make top-gds`` on 8 threads, on
+lane-7's views, with the RTL of 16b1894 and the flow of eca703a, in an empty
+build folder. The flow changes are those of review rows H1, H5, H6 and H7:
+every ``rdi_sync`` flop on the chains, 22 spare clusters, the ECO rounds
+without the 23 ps of hold uncertainty at the partitions' clock pins, and the
+M7 pair centred on the partitions' pin straps with the feed points moved.
+The stages from synthesis to detailed routing read lane-7's views as they
+were written before the partition's routing repair stage, and the ECO
+rounds and sign-off read the views after it, which differ by at most 1.9
+ps in any arc (``runs/lane_7.rst``, section 2).
+
+1. Sign-off
+===========
+
+``signoff run signoff/rdi_top.toml -j 13 --record`` (35 minutes) passed
+every check but one::
+
+    FAIL  clocks       11 of 13 items passed, 1997 s
+            fail slew/func/TT: 61.948 ps (at most 60), u_lines3.u_ctrl0.ce_reg/CLK; 1 of 6539 pins over
+            fail slew/shift/TT: 61.948 ps (at most 60), u_lines3.u_ctrl0.ce_reg/CLK; 1 of 6539 pins over
+    SIGNOFF FAIL rdi_top (not signed off): 28 passed; failed: clocks; ...
+
+The chip-enable register of lane 3's bank A sits at y = 472.8 um, beside the
+bank's chip-enable pin, 9 um past the leaf's bank clock pin (25 fF), while
+the leaf's other 21 sinks lie between y = 459 and 465 um. The shift round now
+moves that register beside the other sinks of its leaf, as it moves the
+``clk_mgmt`` reset synchroniser (``ECO_NEAR_CLOCK_SINKS`` in
+``flow/top/top.mk``). The rebuild from the shift round on is the second pass
+of this run.
+
+The following table compares the sign-off figures of top-9 (release 1.0)
+with this pass. Top figures rest on the typical-only bank model and are
+estimates.
+
+===========================  ==============  ==============
+Figure                       top-9           top-10, first
+===========================  ==============  ==============
+Placed cells                 26,981          26,703
+Cell area                    4,447.9 um2     4,441.9 um2
+Wire length                  545,370 um      532,367 um
+Power (TT, bench activity)   213.2 mW        208.4 mW
+Static IR drop               1.98%           1.17%
+Setup, func, SS              +39.1 ps        +36.2 ps
+Hold, func, FF               +9.7 ps         +9.4 ps
+Hold, shift, FF              +8.0 ps         +9.4 ps
+Clock slew, TT               56.6 ps         61.9 ps (fail)
+DRC, routing violations      0, 0            0, 0
+===========================  ==============  ==============
+
+The static drop fell from 1.98% to 1.17% with the centred M7 pair (review
+row H7), near the 1.13% that the grid study read (``runs/top_ir_study.rst``,
+section 6). The scan flush of the final netlists passed 20 of 20 chains and
+found every flop off the chains listed (8 reset synchroniser flops and 22
+spare flops in the top, 16 and 22 in each partition). The top's chains hold
+2,138, 2,138, 2,138 and 117 flops.
+
+2. Project checks
+=================
+
+The project's checks ran on this pass's sign-off outputs.
+
+======================  ==================================================
+Check                   Result
+======================  ==================================================
+Flat timing, func       setup +14.7 ps SS, hold +0.3 ps FF, no
+                        unconstrained endpoint
+Flat timing, shift      hold +38.8 ps SS, +1.9 ps FF
+Clock report            core insertion 485.2 ps SS, 338.5 ps FF; core
+                        skew 72.9 ps SS, 45.6 ps FF (nominal); lane skew
+                        15.6 ps, 10.8 ps
+Gray buses              112.2 ps delay, 3.4 ps skew SS; 52.1 ps, 1.4 ps FF
+Cell mix                SLVT 8.9% (10,755 of 121,235)
+Bank read check         12 banks, 0 of 2,592 read bits wrong
+Floorplan, both levels  pass on the placed databases
+Four-state, latency     pass
+======================  ==================================================
+
+The core skew with derates and common-path credit is 131.6 ps at SS and
+87.2 ps at FF (not judged).
+
+3. Views against flat timing
+============================
+
+``make view-flat-hold`` compares hold at the partition pins through the
+views with flat timing. It failed in every mode and corner it finished::
+
+    FAIL view_flat_hold func slow: 60 pins compared, largest difference 19.9 ps at u_lane1/pack_word[381] (view 88.0 ps, flat 68.0 ps, view kinder)
+    FAIL view_flat_hold func fast: 1017 pins compared, largest difference 9.4 ps at u_lane1/pack_word[402] (view 16.7 ps, flat 7.3 ps, view kinder)
+    FAIL view_flat_hold shift slow: 21 pins compared, largest difference 22.5 ps at u_lane0/scan_en (view 98.3 ps, flat 75.8 ps, view kinder)
+
+The west inputs, which read up to 40.6 ps kinder through release 1.0's
+views, are no longer the worst pins. The partition's outputs into the banks
+still read up to 9.4 ps kinder at FF and 19.9 ps at SS, and ``scan_en``
+reads 22.5 ps kinder at SS. The views are written with a 10 fF load on every
+output, and the bus median of 49.3 ps stands in for ``scan_en``
+transitions of up to 130 ps. These are the likely causes. The loads at the
+top's partition outputs were not measured in this run. Flat hold stays
+positive (+0.3 ps in ``func`` and +1.9 ps in ``shift`` at FF) because the
+top's closing rounds repair with a 10 ps margin. Review row H1 is therefore
+not met: the next step is to write the views with the loads that the top
+presents at each output and with per-pin transitions where a bus spreads
+widely. The shift fast comparison had not finished when this record was
+written.

@@ -42,6 +42,21 @@ the latency read-out, the floorplan check and `make handoff` (22 files). An
 earlier run of fe28d35 passed every step in two parts
 (`runs/release_1_0.rst`).
 
+**Release 1.1** is under way and not yet released. It takes up the hand-off
+review of release 1.0 (review rows H1 to H12 in `doc/design_review.rst`).
+The partition rebuilt for it, lane-7, gave SIGNOFF PASS under `--record`
+(`runs/lane_7.rst`). The first pass of the top, top-10, passed every
+sign-off check but one clock pin's slew at TT (61.9 ps against 60), and the
+project's checks and the scan flush (20 of 20 chains, no flop off the
+chains unlisted) passed on it (`runs/top_10.rst`). The hand-off was not run
+on it. The
+flow now moves that register beside its clock leaf, and the top is being
+rebuilt from its shift round. Hold through the views and flat hold still
+differ by up to 19.9 ps at the partition outputs (review row H1, open).
+Release 1.1 itself is `make signoff` from a clean checkout, not yet run.
+The table below gives release 1.0's figures, except where a row names a
+later run.
+
 **RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
 reason from a report, a review or a failing test, and rerun the bench, the
 mutants and coverage. The frozen outline is a die of 191.484 x 569.160 um
@@ -92,6 +107,9 @@ timing figure is an estimate.
 | Top clock slew at TT | at most 60 ps | 56.6 ps at `u_lines3.u_line0.slice[17]_reg/CLK` | [top-9](runs/top_9.rst), 3571a39 |
 | Flat timing, both levels linked | no negative slack | func: setup +30.8 ps SS, hold +3.3 ps FF; shift: hold +38.3 ps SS, +6.9 ps FF | [top-9](runs/top_9.rst), 3571a39 |
 | Latency, routed netlists | fixed part at most 14 cycles | 12 on every lane, branch and event, RTL and both routed netlists | [latency](runs/latency.rst), top-9, 3571a39 |
+| Partition sign-off, release 1.1 | SIGNOFF PASS | PASS, 26 checks; setup +8.6 ps, hold +7.4 ps, 23,633 cells, 4,066.4 um2, IR 0.45% | [lane-7](runs/lane_7.rst), eca703a |
+| Top sign-off, release 1.1 first pass | SIGNOFF PASS | FAIL on one clock pin's slew at TT (61.9 ps); setup +36.2 ps, hold +9.4 ps, IR 1.17% | [top-10](runs/top_10.rst), eca703a |
+| Views against flat hold at the partition pins | within 3 ps | up to 19.9 ps apart (views kinder) on top-10, up to 40.6 ps on top-9 | [top-10](runs/top_10.rst) section 3, fd0beac script |
 | Release 1.0, clean rebuild | `make signoff` passes every step | 12 of 12 steps pass in one invocation; both levels SIGNOFF PASS plain and `--release` | [release 1.0](runs/release_1_0.rst), 127fc4e |
 
 ## What is closed and what is open
@@ -114,10 +132,13 @@ Open:
 
 - Release 1.1 writes both levels' views at the input transitions that their
   user presents and drops the 23 ps of extra hold uncertainty at the
-  partitions' clock pins from the top's ECO rounds (review row H1). Whether
-  hold through the views and flat hold then agree within 3 ps at the
-  partition pins is measured on the release 1.1 build. The transitions in
-  the views' constraints were measured on top-9.
+  partitions' clock pins from the top's ECO rounds (review row H1). Hold
+  through the views and flat hold still differ by up to 9.4 ps at FF and
+  19.9 ps at SS at the partition outputs into the banks, and by 22.5 ps at
+  `scan_en` at SS, views kinder (`make view-flat-hold` on top-10). The views
+  carry a 10 fF load on every output and bus-median input transitions
+  measured on top-9. Flat hold stays positive (+0.3 ps `func`, +1.9 ps
+  `shift` at FF) through the top's 10 ps ECO hold margin.
 - Flat timing counts the top's output delays from the references that the
   top's sign-off resolved (its `effective.sdc`), since flat `at_mean_arrival`
   averages over the partitions' registers as well. Input delays keep the
