@@ -52,6 +52,9 @@ lane-7   eca703a     GDS, sign-off    +8.6 ps    0       +7.4 ps   0         0  
 top-10   eca703a     GDS, sign-off    +36.2 ps   0       +9.4 ps   0         0      4,441.9
                      (FAIL, one
                      clock slew)
+top-10   5f8ac45     from the shift   +36.3 ps   0       +9.3 ps   0         0      4,442.8
+                     round, sign-off
+                     (PASS)
 =======  ==========  ===============  =========  ======  ========  ========  =====  ===========
 
 Area is the placed cell area without taps, of the partition or of the top's

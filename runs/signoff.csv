@@ -22,16 +22,16 @@ rdi_top,bench_fixed_latency_cycles,16.6
 rdi_top,bench_output_gbps,850.16
 rdi_top,bench_steady_end_ns,3905.62
 rdi_top,bench_steady_start_ns,2023.62
-rdi_top,cell_area_um2,4441.88
+rdi_top,cell_area_um2,4442.76
 rdi_top,core_area_um2,107347
 rdi_top,die_area_um2,108985
 rdi_top,excepted_endpoints,134
 rdi_top,exceptions,13
-rdi_top,hold_slack_ns,0.00935
+rdi_top,hold_slack_ns,0.009342
 rdi_top,max_delays_ns,0.7
 rdi_top,period_ns,0.941
-rdi_top,power_mw,208.442
-rdi_top,setup_slack_ns,0.036244
+rdi_top,power_mw,208.452
+rdi_top,setup_slack_ns,0.036283
 rdi_top,synth_cells,17083
 rdi_top,timed_endpoints,46916
-rdi_top,wire_length_um,532367
+rdi_top,wire_length_um,532506

@@ -44,18 +44,13 @@ earlier run of fe28d35 passed every step in two parts
 
 **Release 1.1** is under way and not yet released. It takes up the hand-off
 review of release 1.0 (review rows H1 to H12 in `doc/design_review.rst`).
-The partition rebuilt for it, lane-7, gave SIGNOFF PASS under `--record`
-(`runs/lane_7.rst`). The first pass of the top, top-10, passed every
-sign-off check but one clock pin's slew at TT (61.9 ps against 60), and the
-project's checks and the scan flush (20 of 20 chains, no flop off the
-chains unlisted) passed on it (`runs/top_10.rst`). The hand-off was not run
-on it. The
-flow now moves that register beside its clock leaf, and the top is being
-rebuilt from its shift round. Hold through the views and flat hold still
-differ by up to 19.9 ps at the partition outputs (review row H1, open).
-Release 1.1 itself is `make signoff` from a clean checkout, not yet run.
-The table below gives release 1.0's figures, except where a row names a
-later run.
+Rebuilt for it in the working build folder, the partition lane-7 and the
+top top-10 both gave SIGNOFF PASS under `--record` (`runs/lane_7.rst`,
+`runs/top_10.rst`), and the project's checks passed on them. Hold through
+the views and flat hold still differ by up to 19.9 ps at the partition
+outputs (review row H1, open). Release 1.1 itself is `make signoff` from a
+clean checkout, not yet run. The table below gives release 1.0's figures,
+except where a row names a later run.
 
 **RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
 reason from a report, a review or a failing test, and rerun the bench, the
@@ -108,7 +103,7 @@ timing figure is an estimate.
 | Flat timing, both levels linked | no negative slack | func: setup +30.8 ps SS, hold +3.3 ps FF; shift: hold +38.3 ps SS, +6.9 ps FF | [top-9](runs/top_9.rst), 3571a39 |
 | Latency, routed netlists | fixed part at most 14 cycles | 12 on every lane, branch and event, RTL and both routed netlists | [latency](runs/latency.rst), top-9, 3571a39 |
 | Partition sign-off, release 1.1 | SIGNOFF PASS | PASS, 26 checks; setup +8.6 ps, hold +7.4 ps, 23,633 cells, 4,066.4 um2, IR 0.45% | [lane-7](runs/lane_7.rst), eca703a |
-| Top sign-off, release 1.1 first pass | SIGNOFF PASS | FAIL on one clock pin's slew at TT (61.9 ps); setup +36.2 ps, hold +9.4 ps, IR 1.17% | [top-10](runs/top_10.rst), eca703a |
+| Top sign-off, release 1.1 | SIGNOFF PASS | PASS, 29 checks; setup +36.3 ps, hold +9.5 ps func and +9.3 ps shift, clock slew 55.0 ps, IR 1.17%, 26,715 cells | [top-10](runs/top_10.rst) section 4, 5f8ac45 |
 | Views against flat hold at the partition pins | within 3 ps | up to 19.9 ps apart (views kinder) on top-10, up to 40.6 ps on top-9 | [top-10](runs/top_10.rst) section 3, fd0beac script |
 | Release 1.0, clean rebuild | `make signoff` passes every step | 12 of 12 steps pass in one invocation; both levels SIGNOFF PASS plain and `--release` | [release 1.0](runs/release_1_0.rst), 127fc4e |
 
