@@ -46,7 +46,10 @@ earlier run of fe28d35 passed every step in two parts
 review of release 1.0 (review rows H1 to H12 in `doc/design_review.rst`).
 Rebuilt for it in the working build folder, the partition lane-7 and the
 top top-10 both gave SIGNOFF PASS under `--record` (`runs/lane_7.rst`,
-`runs/top_10.rst`), and the project's checks passed on them. Hold through
+`runs/top_10.rst`), and the project's checks passed on them. `make
+handoff` wrote 33 files there, and each of the 12 hand-off SDCs read back in
+a clean OpenSTA session within 1 ps of sign-off at every port-path endpoint.
+Hold through
 the views and flat hold still differ by up to 19.9 ps at the partition
 outputs (review row H1, open). Release 1.1 itself is `make signoff` from a
 clean checkout, not yet run. The table below gives release 1.0's figures,
