@@ -148,7 +148,7 @@ read each of the 12 generated SDCs back in a clean OpenSTA session::
     PASS handoff_sdc_check rdi_top func slow: 8827 port-path endpoints within 1.0 ps of sign-off
     PASS handoff_sdc_check rdi_top shift fast: 21904 port-path endpoints within 1.0 ps of sign-off
     PASS handoff: 33 files in build/handoff/manifest.txt
- Its
-log of the shift round is incomplete, because a second make of the same
+
+The log of the shift round is incomplete, because a second make of the same
 stage was started and stopped during the round, and only one of them wrote
 the database.
