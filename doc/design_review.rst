@@ -381,6 +381,7 @@ routes the nets of any violation again (``flow/common/drc_repair.tcl``).
 
 Row H1 is not met yet. On top-10 the views still read hold at the
 partition outputs into the banks up to 9.4 ps kinder than flat timing at FF
-and 19.9 ps at SS, and at ``scan_en`` 22.5 ps kinder at SS
-(``runs/top_10.rst``, section 3). Row H7 is met: the top's static drop fell
+and 19.9 ps at SS, at ``scan_en`` 22.5 ps kinder at SS and at
+``scan_in[2]`` 32.4 ps kinder at FF (``runs/top_10.rst``, sections 3
+and 4). Row H7 is met: the top's static drop fell
 from 1.98% to 1.17%.

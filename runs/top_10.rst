@@ -149,6 +149,16 @@ read each of the 12 generated SDCs back in a clean OpenSTA session::
     PASS handoff_sdc_check rdi_top shift fast: 21904 port-path endpoints within 1.0 ps of sign-off
     PASS handoff: 33 files in build/handoff/manifest.txt
 
+The scan flush of the second pass's netlists passed 20 of 20 chains again.
+``make view-flat-hold`` on the second pass finished all four runs. The
+three of section 3 gave the same figures, and the fourth read::
+
+    FAIL view_flat_hold shift fast: 302 pins compared, largest difference 32.4 ps at u_lane0/scan_in[2] (view 42.0 ps, flat 9.7 ps, view kinder)
+
+The partition's ``scan_in`` pins see transitions of 11 to 130 ps at FF
+behind a bus median of 84.4 ps, so row H1 stays open on the inputs with a
+wide spread as well as on the outputs.
+
 The log of the shift round is incomplete, because a second make of the same
 stage was started and stopped during the round, and only one of them wrote
 the database.

@@ -132,8 +132,9 @@ Open:
   user presents and drops the 23 ps of extra hold uncertainty at the
   partitions' clock pins from the top's ECO rounds (review row H1). Hold
   through the views and flat hold still differ by up to 9.4 ps at FF and
-  19.9 ps at SS at the partition outputs into the banks, and by 22.5 ps at
-  `scan_en` at SS, views kinder (`make view-flat-hold` on top-10). The views
+  19.9 ps at SS at the partition outputs into the banks, by 22.5 ps at
+  `scan_en` at SS and by 32.4 ps at `scan_in[2]` at FF, views kinder (`make
+  view-flat-hold` on top-10). The views
   carry a 10 fF load on every output and bus-median input transitions
   measured on top-9. Flat hold stays positive (+0.3 ps `func`, +1.9 ps
   `shift` at FF) through the top's 10 ps ECO hold margin.
