@@ -20,44 +20,14 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Input transitions
 # ============================================================================
 
-# Each view is written at the transitions that its user presents, because its
-# arcs are scalar. The partition's are those that the routed top delivers at
-# the partition pins, as the median of each input bus over the four
-# partitions in ps at the slow, typical and fast corners, measured by
-# scripts/view_slews.tcl on the routed release 1.0 top (top-9) with
-# sign-off's extraction. A bus without an entry stops the view.
-set transition_table {
-  clk_core              68.3   64.5   62.8
-  clk_lane              62.8   39.8   27.8
-  clk_scan              91.0   86.0   83.5
-  config_aligned       102.1   64.3   45.8
-  config_lock_bad      143.7  117.6   78.8
-  config_lock_good      98.5   73.4   54.5
-  config_marker_period 102.5   69.6   52.7
-  config_remainder     109.8   82.8   69.9
-  config_valid         146.8   96.1   68.8
-  frame_phase           20.3   12.9    9.2
-  lane_hard             17.5   11.8    9.0
-  lane_mdiff            17.9   12.1    9.3
-  lane_valid            16.6   11.2    8.5
-  rst_core_n           179.6  146.7  131.0
-  rst_lane_n            64.6   42.5   30.8
-  scan_en               49.3   37.6   37.4
-  scan_in              129.5   99.0   84.4
-  test_mode             30.8   22.6   18.8
-}
-set corner_column [lsearch -exact {slow typical fast} $::env(VIEW_CORNER)]
-set input_transitions [dict create]
-foreach {bus slow typical fast} $transition_table {
-  dict set input_transitions $bus [lindex [list $slow $typical $fast] $corner_column]
-}
-foreach port [all_inputs] {
-  regsub {\[\d+\]$} [get_full_name $port] {} bus
-  if { ![dict exists $input_transitions $bus] } {
-    error "No input transition for [get_full_name $port]."
-  }
-  set_input_transition [dict get $input_transitions $bus] $port
-}
+# Each view is written at the transitions that its user presents, because
+# its arcs are scalar in the input transition. The partition's are those that
+# the routed top delivers at each partition pin's loads, rise and fall, as the
+# mean over the four partitions, per corner. They are set by
+# flow/common/view_arcs.tcl from constraints/rdi_view_transitions.tsv, which
+# scripts/view_slews.tcl writes flat from the routed top (make view-slews),
+# such that the pin's own loads see them. A pin without an entry stops the
+# view.
 
 # ============================================================================
 # Loads and derates

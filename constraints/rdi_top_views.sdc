@@ -24,44 +24,14 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Input transitions
 # ============================================================================
 
-# Each view is written at the transitions that its user presents, because its
-# arcs are scalar. The top's are those of the port driver that the limits
-# name (BUFx2_ASAP7_75t_R), as the median of each input bus in ps at the
-# slow, typical and fast corners, measured by scripts/view_slews.tcl on the
-# routed release 1.0 top (top-9) with sign-off's extraction. A bus without
-# an entry stops the view.
-set transition_table {
-  clk_core              38.3   25.3   18.8
-  clk_lane              62.7   39.7   27.6
-  clk_mgmt              31.8   20.3   14.6
-  clk_scan              47.9   31.5   23.2
-  lane_hard             20.0   13.0    9.3
-  lane_mdiff            20.7   13.4    9.5
-  lane_valid            20.2   13.2    9.4
-  reg_addr              14.8    9.7    7.0
-  reg_req               28.1   17.9   12.7
-  reg_wdata             11.6    7.7    5.6
-  reg_write             27.8   17.8   12.6
-  rst_core_n            11.8    7.8    5.7
-  rst_lane_n            20.2   13.1    9.4
-  rst_mgmt_n            43.9   28.1   19.9
-  scan_en               10.9    7.2    5.3
-  scan_in               12.4    8.1    6.0
-  test_mode             60.8   39.6   28.3
-}
-set corner_column [lsearch -exact {slow typical fast} $::env(VIEW_CORNER)]
-set input_transitions [dict create]
-foreach {bus slow typical fast} $transition_table {
-  dict set input_transitions $bus [lindex [list $slow $typical $fast] $corner_column]
-}
-foreach port [all_inputs] {
-  regsub {\[\d+\]$} [get_full_name $port] {} bus
-  regsub {^(lane|rst_lane|clk_lane)\d} $bus {\1} bus
-  if { ![dict exists $input_transitions $bus] } {
-    error "No input transition for [get_full_name $port]."
-  }
-  set_input_transition [dict get $input_transitions $bus] $port
-}
+# Each view is written at the transitions that its user presents, because
+# its arcs are scalar in the input transition. The top's are those that the
+# port driver of the limits (BUFx2_ASAP7_75t_R, the driving cell of the
+# sign-off constraints) gives at each port's loads, rise and fall, per
+# corner. They are set by flow/common/view_arcs.tcl from
+# constraints/rdi_view_transitions.tsv, which scripts/view_slews.tcl writes
+# flat from the routed top (make view-slews), such that the port's own loads
+# see them. A port without an entry stops the view.
 
 # ============================================================================
 # Loads and derates

@@ -63,9 +63,11 @@ if { $clocks ni {propagated ideal} } {
 
 # ---- libraries -------------------------------------------------------------
 # The slow corner is SS with the WC list of the platform, the fast corner FF
-# with the BC list. Exactly one corner is loaded in a session.
+# with the BC list, the typical corner TT with the TC list. Exactly one
+# corner is loaded in a session.
 switch -- $corner {
   slow    { set library_list WC_NLDM_LIB_FILES }
+  typical { set library_list TC_NLDM_LIB_FILES }
   fast    { set library_list BC_NLDM_LIB_FILES }
   default { check_fail "unknown corner $corner" }
 }

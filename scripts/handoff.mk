@@ -102,7 +102,8 @@ HANDOFF_VIEW_INPUTS := $(abspath $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_VARS) $(HANDOF
                          $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/rdi_lane_$(corner).lib) \
                          $(foreach rc,SS TT FF,$(HANDOFF_TOP_SPEF)/$(rc).spef))
 
-$(HANDOFF_DIR)/rdi_top/rdi_top_%.lib: $(HANDOFF_VIEW_INPUTS) flow/top/views.tcl $(HANDOFF_VIEW_SDC) | $(HANDOFF_MATCH)
+$(HANDOFF_DIR)/rdi_top/rdi_top_%.lib: $(HANDOFF_VIEW_INPUTS) flow/top/views.tcl flow/common/view_arcs.tcl \
+                                      constraints/rdi_view_transitions.tsv $(HANDOFF_VIEW_SDC) | $(HANDOFF_MATCH)
 	@mkdir -p $(HANDOFF_LOGS) $(@D)
 	rm -rf $(HANDOFF_WORK)/$* && mkdir -p $(HANDOFF_WORK)/$*
 	ORFS_VARS=$(abspath $(HANDOFF_TOP_VARS)) STAGE_INPUT=$(abspath $(HANDOFF_TOP_ODB)) \

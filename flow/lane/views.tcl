@@ -30,7 +30,15 @@ if { [info exists ::env(VIEW_SPEF)] } {
 # ---- views -----------------------------------------------------------------
 set views $::env(VIEW_DIR)
 file mkdir $views
-write_timing_model -library_name rdi_lane_$corner -cell_name rdi_lane $views/rdi_lane_$corner.lib
+source [file join [file dirname [info script]] .. common view_arcs.tcl]
+set transitions [expr {[info exists ::env(VIEW_TRANSITIONS)] ? $::env(VIEW_TRANSITIONS) : "constraints/rdi_view_transitions.tsv"}]
+view_set_transitions [view_read_transitions $transitions rdi_lane $corner]
+# The partition's input transition budget at its data pins, which the top
+# meets: above the routed top's worst west-input transition (lane_mdiff, 38,
+# 26 and 20 ps), below the scan and configuration pins' (up to 300 ps), whose
+# spread over the four partitions no single view can follow.
+set view_input_budget [dict get {slow 40.0 typical 32.0 fast 28.0} $corner]
+view_write_model rdi_lane_$corner rdi_lane $views/rdi_lane_$corner.lib
 
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/rdi_lane.lef

@@ -32,7 +32,10 @@ report_parasitic_annotation
 # ---- views -------------------------------------------------------------------
 set views $::env(VIEW_DIR)
 file mkdir $views
-write_timing_model -library_name rdi_top_$corner -cell_name rdi_top $views/rdi_top_$corner.lib
+source [file join [file dirname [info script]] .. common view_arcs.tcl]
+set transitions [expr {[info exists ::env(VIEW_TRANSITIONS)] ? $::env(VIEW_TRANSITIONS) : "constraints/rdi_view_transitions.tsv"}]
+view_set_transitions [view_read_transitions $transitions rdi_top $corner]
+view_write_model rdi_top_$corner rdi_top $views/rdi_top_$corner.lib
 
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/rdi_top.lef
