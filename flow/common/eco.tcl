@@ -231,13 +231,37 @@ if { $access_file ne "" && [file exists $access_file] } {
 utl::info FLW 122 "ECO rewires $touched nets."
 global_route -end_incremental
 
+# ECO_ROUTE_END_ITERATION caps the router's iterations in a round that a
+# routing repair stage follows. At the partition the router stopped at 51 and
+# 83 violations after its first ten iterations and spent forty more on them
+# (lane-7, 40 and 50 minutes a round), while the repair stage cleared them in
+# two iterations.
+set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
+if { [info exists ::env(ECO_ROUTE_END_ITERATION)] } {
+  set end_iteration $::env(ECO_ROUTE_END_ITERATION)
+}
 set route_args [list -output_drc $reports/${stage}_drc.rpt -or_seed 42 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  -droute_end_iter $end_iteration -verbose 1]
 
 # A new cell can take the last access point of an untouched neighbour's pin,
 # and the router then stops (DRT-1231). That pin's net is unrouted and the
 # route repeated.
-for {set attempt 1} {1} {incr attempt} {
+# A round that changed no net keeps the routed wiring as it is: the router
+# would only repeat its work, and on the partition it rerouted the whole
+# design from the guides after a pin access failure (lane-7, 40 minutes).
+# The round's violation report is then the one of the stage before
+# (ECO_INPUT_DRC), which a later routing repair stage reads.
+if { $touched == 0 } {
+  utl::info FLW 134 "No net changed; the routing is kept."
+  if { ![info exists ::env(ECO_INPUT_DRC)] || ![file readable $::env(ECO_INPUT_DRC)] } {
+    utl::error FLW 135 "A round that keeps the routing needs the violation report of its input (ECO_INPUT_DRC)."
+  }
+  file copy -force $::env(ECO_INPUT_DRC) $reports/${stage}_drc.rpt
+  set skip_route 1
+} else {
+  set skip_route 0
+}
+for {set attempt 1} {!$skip_route} {incr attempt} {
   set failed [catch {tee -variable route_log [list detailed_route {*}$route_args]} message]
   if { !$failed } {
     break

@@ -83,13 +83,21 @@ $(LANE_BUILD)/%.spef: $(LANE_BUILD)/%.odb flow/common/extract.tcl
 	ORFS_VARS=$(LANE_VARS) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
 	  openroad -no_init -no_splash -threads $(LANE_THREADS) -exit flow/common/extract.tcl > $(LANE_LOGS)/$*_extract.log 2>&1
 
+# The ECO rounds stop routing after 12 iterations, because the routing repair
+# stage after the shift round reroutes each net that is left with a violation
+# (flow/common/eco.tcl, ECO_ROUTE_END_ITERATION).
+LANE_ECO_ROUTE_END_ITERATION := 12
+
 $(LANE_BUILD)/5_3_eco.odb: private STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(LANE_BUILD)/5_2_route.spef \
-                           ECO_DELAY_CELLS='$(LANE_DELAY_CELLS)'
+                           ECO_DELAY_CELLS='$(LANE_DELAY_CELLS)' ECO_INPUT_DRC=$(LANE_REPORTS)/5_2_route_drc.rpt \
+                           ECO_ROUTE_END_ITERATION=$(LANE_ECO_ROUTE_END_ITERATION)
 $(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_2_route.spef flow/common/eco.tcl $(LANE_COMMON)
 	$(LANE_OPENROAD) flow/common/eco.tcl > $(LANE_LOGS)/5_3_eco.log 2>&1
 
 $(LANE_BUILD)/5_4_eco_shift.odb: private STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_lane_shift.sdc \
-                                             STAGE_SPEF=$(LANE_BUILD)/5_3_eco.spef ECO_DELAY_CELLS='$(LANE_DELAY_CELLS)'
+                                             STAGE_SPEF=$(LANE_BUILD)/5_3_eco.spef ECO_DELAY_CELLS='$(LANE_DELAY_CELLS)' \
+                                             ECO_INPUT_DRC=$(LANE_REPORTS)/5_3_eco_drc.rpt \
+                                             ECO_ROUTE_END_ITERATION=$(LANE_ECO_ROUTE_END_ITERATION)
 $(LANE_BUILD)/5_4_eco_shift.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/5_3_eco.spef flow/common/eco.tcl \
                                  constraints/rdi_lane_shift.sdc $(LANE_COMMON)
 	$(LANE_OPENROAD) flow/common/eco.tcl > $(LANE_LOGS)/5_4_eco_shift.log 2>&1
@@ -169,7 +177,9 @@ lane-floorplan-check-fails: $(LANE_BUILD)/3_1_gpl.odb scripts/check_floorplan.tc
 LANE_VIEW_DIR := $(LANE_BUILD)/views
 LANE_VIEW_SDC := constraints/rdi_lane_views.sdc
 
-$(LANE_VIEW_DIR)/rdi_lane_%.lib: $(LANE_BUILD)/6_final.odb $(LANE_FLOW)/views.tcl $(LANE_VIEW_SDC)
+LANE_VIEW_INPUTS := $(LANE_FLOW)/views.tcl flow/common/view_arcs.tcl $(LANE_VIEW_SDC) constraints/rdi_view_transitions.tsv
+
+$(LANE_VIEW_DIR)/rdi_lane_%.lib: $(LANE_BUILD)/6_final.odb $(LANE_VIEW_INPUTS)
 	mkdir -p $(LANE_LOGS)
 	ORFS_VARS=$(LANE_VARS) STAGE_INPUT=$< VIEW_SDC=$(LANE_VIEW_SDC) VIEW_DIR=$(LANE_VIEW_DIR) VIEW_CORNER=$* \
 	  VIEW_SPEF=$(LANE_RESULTS)/6_final.spef \

@@ -153,7 +153,7 @@ top-floorplan-check-fails: $(TOP_BUILD)/3_1_gpl.odb scripts/check_floorplan.tcl 
 TOP_EARLY_BUILD := build/rdi_top_early
 TOP_EARLY_VIEWS := $(TOP_EARLY_BUILD)/lane_views
 
-$(TOP_EARLY_VIEWS)/rdi_lane_%.lib: $(LANE_BUILD)/3_1_gpl.odb $(LANE_FLOW)/views.tcl $(LANE_VIEW_SDC)
+$(TOP_EARLY_VIEWS)/rdi_lane_%.lib: $(LANE_BUILD)/3_1_gpl.odb $(LANE_VIEW_INPUTS)
 	mkdir -p $(TOP_EARLY_BUILD)/logs
 	ORFS_VARS=$(LANE_VARS) STAGE_INPUT=$< VIEW_SDC=$(LANE_VIEW_SDC) VIEW_DIR=$(TOP_EARLY_VIEWS) VIEW_CORNER=$* \
 	  /usr/bin/time -f '%e s elapsed' openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(LANE_FLOW)/views.tcl \
@@ -194,7 +194,7 @@ $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/common/extract.tcl
 TOP_ACCESS_PINS := $(TOP_BUILD)/eco_access_pins.txt
 
 $(TOP_BUILD)/5_3_eco.odb: private STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(TOP_BUILD)/5_2_route.spef \
-                                       ECO_ACCESS_PINS=$(TOP_ACCESS_PINS)
+                                       ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) ECO_INPUT_DRC=$(TOP_REPORTS)/5_2_route_drc.rpt
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl $(TOP_COMMON)
 	rm -f $(TOP_ACCESS_PINS)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1
@@ -209,7 +209,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef
 # shift path by 5.3 ps, to -0.3 ps at u_lane1/frame_phase[1] (top-7).
 $(TOP_BUILD)/5_4_eco_shift.odb: private STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_top_shift.sdc \
                                             STAGE_SPEF=$(TOP_BUILD)/5_3_eco.spef ECO_MAX_SLEW=320 \
-                                            ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) \
+                                            ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) ECO_INPUT_DRC=$(TOP_REPORTS)/5_3_eco_drc.rpt \
                                             ECO_NEAR_CLOCK_SINKS='u_reset_sync_mgmt.meta_reg u_reset_sync_mgmt.hold_reg u_lines3.u_ctrl0.ce_reg' \
                                             ECO_INPUT_HOLD_MARGIN='clk_scan 20 scan_in*' ECO_HOLD_MARGIN=10
 $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl \
@@ -225,7 +225,8 @@ $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.sp
 # 6.6 ps worse than sign-off through the view (top-8: -0.9 ps flat).
 $(TOP_BUILD)/5_5_eco_close.odb: private STAGE_ENV += ECO_MODE=func FLOW_SDC=constraints/rdi_top_func.sdc \
                                             STAGE_SPEF=$(TOP_BUILD)/5_4_eco_shift.spef \
-                                            ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) ECO_HOLD_MARGIN=10
+                                            ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) ECO_HOLD_MARGIN=10 \
+                                            ECO_INPUT_DRC=$(TOP_REPORTS)/5_4_eco_shift_drc.rpt
 $(TOP_BUILD)/5_5_eco_close.odb: $(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/5_4_eco_shift.spef flow/common/eco.tcl \
                                 constraints/rdi_top_func.sdc $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_5_eco_close.log 2>&1
