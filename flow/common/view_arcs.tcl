@@ -19,7 +19,8 @@
 #    derates of the view constraints, from the same path ends that the model
 #    reads: margin = target clock delay - data arrival + check (hold),
 #    data arrival - target clock delay + check (setup), the worst over the
-#    endpoints of each clock, per input edge.
+#    endpoints of each clock, per input edge. Computed the same way without
+#    the derates, every margin must equal the model's own.
 # 3. Early clock-to-output arcs. The model holds the latest arrival at each
 #    output (the maximum pin capacitances of the kit's ranges), and the user
 #    reads the same arc for hold. Each arc is therefore written twice, late
@@ -35,8 +36,9 @@
 #    instances see transitions close to the ones that the view is written at.
 #
 # view_write_model NAME CELL FILE writes the view; it fails on a pin with no
-# transition target, a margin it cannot trace, or a sampled margin without derates
-# that differs from the model's own by more than 0.5 ps.
+# transition target, a margin it cannot trace, a traced margin that differs
+# from the clock-wide one, or a margin without derates that differs from the
+# model's own, by more than 0.5 ps.
 
 proc view_fail { message } {
   puts "Error: view_arcs: $message"
@@ -208,23 +210,6 @@ proc view_check_margin { port edge clock role } {
   return $worst
 }
 
-# Earliest and latest arrival of one output edge launched by one clock
-proc view_output_arrivals { port edge clock } {
-  set ends [find_timing_paths -from $clock -${edge}_to $port -path_delay min_max \
-              -group_path_count 1 -endpoint_path_count 1]
-  set early ""
-  set late ""
-  foreach path_end $ends {
-    set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
-    if { [$path_end min_max] eq "min" } {
-      set early $arrival
-    } else {
-      set late $arrival
-    }
-  }
-  return [list $early $late]
-}
-
 # Model figure of one check group, rise and fall, from the base model text
 proc view_base_values { file } {
   set stream [open $file]
@@ -253,11 +238,92 @@ proc view_base_values { file } {
   return $values
 }
 
+# Setup and hold margins of every check arc of the model, as
+# {margins traced error worst}: margins keyed {pin clock type edge}, and for
+# the traced inputs (the exact ports and every 25th arc) the count and the
+# largest difference between the traced and the clock-wide figure. Exact
+# ports take the traced figure.
+proc view_margins { arcs base_values data_inputs exact_ports } {
+  set margins [dict create]
+  set traced 0
+  set error 0.0
+  set worst ""
+  set index 0
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set checks [lsearch -all -inline -index 1 $arcs $name]
+    set checks [lsearch -all -inline -regexp -index 2 $checks {^(setup|hold)_rising$}]
+    if { [llength $checks] == 0 } {
+      continue
+    }
+    set others [lsearch -all -inline -not -exact [lmap other [all_clocks] { get_name $other }] $name]
+    set_input_delay 0 -clock $clock $data_inputs
+    if { [llength $others] > 0 } {
+      set_false_path -from $data_inputs -to [get_clocks $others]
+    }
+    set period [get_property $clock period]
+    set to_trace {}
+    foreach arc $checks {
+      lassign $arc pin related type
+      set role [expr {$type eq "hold_rising" ? "hold" : "setup"}]
+      set port [get_ports $pin]
+      set exact [expr {[lsearch -exact $exact_ports $pin] >= 0}]
+      incr index
+      foreach edge {rise fall} {
+        set key [list $pin $related $type $edge]
+        if { ![dict exists $base_values $key] } {
+          continue
+        }
+        set slack [get_property $port [expr {$role eq "hold" ? "slack_min_$edge" : "slack_max_$edge"}]]
+        set wide ""
+        if { !$exact && [string is double -strict $slack] && abs($slack) < 1e6 } {
+          set wide [expr {$role eq "hold" ? -$slack : $period - $slack}]
+          dict set margins $key $wide
+        }
+        if { $exact || $index % 25 == 1 || $wide eq "" } {
+          lappend to_trace [list $key $port $edge $role $wide]
+        }
+      }
+    }
+    # Traced with only this clock launching and capturing, as the model
+    # reads the endpoints of one clock edge
+    if { [llength $others] > 0 } {
+      unset_path_exceptions -from $data_inputs -to [get_clocks $others]
+    }
+    foreach item $to_trace {
+      lassign $item key port edge role wide
+      set margin [view_check_margin $port $edge $clock $role]
+      if { $margin eq "" } {
+        view_fail "no $role path from [lindex $key 0] ($edge) to the endpoints of $name"
+      }
+      if { $wide ne "" } {
+        incr traced
+        set difference [expr {abs($margin - $wide)}]
+        if { $difference > $error } {
+          set error $difference
+          set worst [join $key " "]
+        }
+      } else {
+        dict set margins $key $margin
+      }
+    }
+  }
+  return [list $margins $traced $error $worst]
+}
+
 # ---- the view ------------------------------------------------------------------
 
 proc view_write_model { library cell file } {
   set base $file.base
   write_timing_model -library_name $library -cell_name $cell $base
+
+  # VIEW_ARCS=model keeps the model's own margins and arcs, for views that
+  # serve a floorplan check only (the top's early build)
+  if { [info exists ::env(VIEW_ARCS)] && $::env(VIEW_ARCS) eq "model" } {
+    view_note "margins and arcs as write_timing_model gives them (VIEW_ARCS=model)"
+    file rename -force $base $file
+    return
+  }
   set arcs [view_model_arcs $base]
   set base_values [view_base_values $base]
 
@@ -278,78 +344,57 @@ proc view_write_model { library cell file } {
   set_clock_uncertainty 0 [all_clocks]
 
   # ---- 2. derated check margins ----------------------------------------------
-  set margins [dict create]
-  set sampled 0
-  set sample_error 0.0
-  set sample_worst ""
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set checks [lsearch -all -inline -index 1 $arcs $name]
-    set checks [lsearch -all -inline -regexp -index 2 $checks {^(setup|hold)_rising$}]
-    if { [llength $checks] == 0 } {
-      continue
-    }
-    set_input_delay 0 -clock $clock $data_inputs
-    foreach arc $checks {
-      lassign $arc pin related type
-      set role [expr {$type eq "hold_rising" ? "hold" : "setup"}]
-      foreach edge {rise fall} {
-        if { ![dict exists $base_values [list $pin $related $type $edge]] } {
-          continue
-        }
-        set margin [view_check_margin [get_ports $pin] $edge $clock $role]
-        if { $margin eq "" } {
-          view_fail "no $role path from $pin ($edge) to the endpoints of $name"
-        }
-        dict set margins [list $pin $related $type $edge] $margin
-      }
-    }
+  # Each clock in turn launches every data input at its ideal edge, with the
+  # other clocks' endpoints cut off, and each input's worst slack gives its
+  # margin: -slack for hold, period - slack for setup. Inputs that the view
+  # constraints bound with exceptions of their own (::view_exact_ports) and a
+  # sample of the rest are traced port by port as well, and the two must
+  # agree; without the derates every margin must equal the model's own.
+  set exact_ports [expr {[info exists ::view_exact_ports] ? $::view_exact_ports : {}}]
+  set margins [view_margins $arcs $base_values $data_inputs $exact_ports]
+  lassign $margins margins traced trace_error trace_worst
+  view_note [format "%d margins derated; %d traced port by port, largest difference %.3f ps (%s)" \
+               [dict size $margins] $traced $trace_error $trace_worst]
+  if { $trace_error > 0.5 } {
+    view_fail [format "a traced margin differs from the clock-wide one by %.3f ps (%s)" $trace_error $trace_worst]
   }
 
-  # A sample of margins again without the derates, which must equal the
-  # model's own figures, so that the margins above count what the model counts
   unset_timing_derate
-  set index 0
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set checks [lsearch -all -inline -index 1 $arcs $name]
-    set checks [lsearch -all -inline -regexp -index 2 $checks {^(setup|hold)_rising$}]
-    if { [llength $checks] == 0 } {
+  lassign [view_margins $arcs $base_values $data_inputs $exact_ports] plain
+  set compared 0
+  set model_error 0.0
+  set model_worst ""
+  # An exact port's trace counts its bounding delay otherwise than the model
+  # does, so its margin is the model's own moved by the derates' share
+  set shifted 0
+  dict for {key value} $plain {
+    if { ![dict exists $base_values $key] } {
+      view_fail "the model has no value for $key"
+    }
+    if { [lsearch -exact $exact_ports [lindex $key 0]] >= 0 } {
+      dict set margins $key [expr {[dict get $base_values $key] + [dict get $margins $key] - $value}]
+      incr shifted
       continue
     }
-    set_input_delay 0 -clock $clock $data_inputs
-    foreach arc $checks {
-      incr index
-      if { $index % 25 != 1 } {
-        continue
-      }
-      lassign $arc pin related type
-      set role [expr {$type eq "hold_rising" ? "hold" : "setup"}]
-      foreach edge {rise fall} {
-        set key [list $pin $related $type $edge]
-        if { ![dict exists $base_values $key] } {
-          continue
-        }
-        set margin [view_check_margin [get_ports $pin] $edge $clock $role]
-        set error [expr {abs($margin - [dict get $base_values $key])}]
-        incr sampled
-        if { $error > $sample_error } {
-          set sample_error $error
-          set sample_worst "$pin $type $related $edge"
-        }
-      }
+    set error [expr {abs($value - [dict get $base_values $key])}]
+    incr compared
+    if { $error > $model_error } {
+      set model_error $error
+      set model_worst $key
     }
   }
-  view_note [format "%d margins derated; %d sampled without derates, largest difference from the model %.3f ps (%s)" \
-               [dict size $margins] $sampled $sample_error $sample_worst]
-  if { $sampled == 0 } {
-    view_fail "no margin was sampled against the model"
+  view_note [format "%d margins without derates against the model's, largest difference %.3f ps (%s); %d of exact ports moved by the derates' share" \
+               $compared $model_error $model_worst $shifted]
+  if { $compared + $shifted != [dict size $margins] } {
+    view_fail "[expr {$compared + $shifted}] margins without derates for [dict size $margins] derated"
   }
-  if { $sample_error > 0.5 } {
-    view_fail [format "an margin without derates differs from the model's by %.3f ps (%s)" $sample_error $sample_worst]
+  if { $model_error > 0.5 } {
+    view_fail [format "a margin without derates differs from the model's by %.3f ps (%s)" $model_error $model_worst]
   }
 
   # ---- 3. early clock-to-output arcs -----------------------------------------
+  # Without derates, from each clock: the earliest and latest path to every
+  # output, one search for each output edge.
   set offsets [dict create]
   set largest 0.0
   foreach clock [all_clocks] {
@@ -360,17 +405,24 @@ proc view_write_model { library cell file } {
       continue
     }
     set_output_delay 0 -clock $clock [all_outputs]
+    set arrivals [dict create]
+    foreach edge {rise fall} {
+      foreach path_end [find_timing_paths -from $clock -${edge}_to [all_outputs] -path_delay min_max \
+                          -group_path_count 1000000 -endpoint_path_count 1] {
+        set pin [get_full_name [$path_end pin]]
+        dict set arrivals [list $pin $edge [$path_end min_max]] [sta::time_sta_ui [$path_end data_arrival_time]]
+      }
+    }
     foreach arc $outputs {
       lassign $arc pin related type
       foreach edge {rise fall} {
         if { ![dict exists $base_values [list $pin $related $type $edge]] } {
           continue
         }
-        lassign [view_output_arrivals [get_ports $pin] $edge $clock] early late
-        if { $early eq "" || $late eq "" } {
+        if { ![dict exists $arrivals [list $pin $edge min]] || ![dict exists $arrivals [list $pin $edge max]] } {
           view_fail "no $edge arrival at $pin from $name"
         }
-        set offset [expr {$early - $late}]
+        set offset [expr {[dict get $arrivals [list $pin $edge min]] - [dict get $arrivals [list $pin $edge max]]}]
         if { $offset > 1e-6 } {
           view_fail [format "the earliest %s arrival at %s from %s is later than the latest (%.3f ps)" $edge $pin $name $offset]
         }

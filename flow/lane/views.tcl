@@ -38,6 +38,9 @@ view_set_transitions [view_read_transitions $transitions rdi_lane $corner]
 # 26 and 20 ps), below the scan and configuration pins' (up to 300 ps), whose
 # spread over the four partitions no single view can follow.
 set view_input_budget [dict get {slow 40.0 typical 32.0 fast 28.0} $corner]
+# The resets are bounded by a delay of their own, whose margins the model
+# takes from those paths, so they are traced port by port
+set view_exact_ports {rst_lane_n rst_core_n}
 view_write_model rdi_lane_$corner rdi_lane $views/rdi_lane_$corner.lib
 
 if { $corner eq "slow" } {

@@ -149,13 +149,14 @@ top-floorplan-check-fails: $(TOP_BUILD)/3_1_gpl.odb scripts/check_floorplan.tcl 
 # in a build of its own, on views written from the partition's globally
 # placed database. Their outline and pins are those of the routed partition,
 # but their arcs hold no clock tree and only estimated wiring, so this build
-# serves the floorplan check and nothing downstream.
+# serves the floorplan check and nothing downstream, and the views keep
+# write_timing_model's own margins and arcs (VIEW_ARCS=model).
 TOP_EARLY_BUILD := build/rdi_top_early
 TOP_EARLY_VIEWS := $(TOP_EARLY_BUILD)/lane_views
 
 $(TOP_EARLY_VIEWS)/rdi_lane_%.lib: $(LANE_BUILD)/3_1_gpl.odb $(LANE_VIEW_INPUTS)
 	mkdir -p $(TOP_EARLY_BUILD)/logs
-	ORFS_VARS=$(LANE_VARS) STAGE_INPUT=$< VIEW_SDC=$(LANE_VIEW_SDC) VIEW_DIR=$(TOP_EARLY_VIEWS) VIEW_CORNER=$* \
+	ORFS_VARS=$(LANE_VARS) STAGE_INPUT=$< VIEW_SDC=$(LANE_VIEW_SDC) VIEW_DIR=$(TOP_EARLY_VIEWS) VIEW_CORNER=$* VIEW_ARCS=model \
 	  /usr/bin/time -f '%e s elapsed' openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(LANE_FLOW)/views.tcl \
 	  > $(TOP_EARLY_BUILD)/logs/lane_views_$*.log 2>&1
 
@@ -221,8 +222,9 @@ $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.sp
 # from +33.2 ps to -14.5 ps of setup in func (top-6). With scan_en held by
 # case analysis as in sign-off, setup repair leaves alone the scan_en paths
 # that the flow's functional constraints time for hold repair only. Its hold
-# margin is 10 ps, since flat timing read a partition output into a bank
-# 6.6 ps worse than sign-off through the view (top-8: -0.9 ps flat).
+# margin is 10 ps, as the shift round's, since a round judges the rewired
+# nets on their global routes before they are routed (doc/constraints.rst,
+# section 7).
 $(TOP_BUILD)/5_5_eco_close.odb: private STAGE_ENV += ECO_MODE=func FLOW_SDC=constraints/rdi_top_func.sdc \
                                             STAGE_SPEF=$(TOP_BUILD)/5_4_eco_shift.spef \
                                             ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) ECO_HOLD_MARGIN=10 \

@@ -35,6 +35,9 @@ file mkdir $views
 source [file join [file dirname [info script]] .. common view_arcs.tcl]
 set transitions [expr {[info exists ::env(VIEW_TRANSITIONS)] ? $::env(VIEW_TRANSITIONS) : "constraints/rdi_view_transitions.tsv"}]
 view_set_transitions [view_read_transitions $transitions rdi_top $corner]
+# The resets are bounded by a delay of their own, whose margins the model
+# takes from those paths, so they are traced port by port
+set view_exact_ports {rst_core_n rst_mgmt_n rst_lane0_n rst_lane1_n rst_lane2_n rst_lane3_n}
 view_write_model rdi_top_$corner rdi_top $views/rdi_top_$corner.lib
 
 if { $corner eq "slow" } {
