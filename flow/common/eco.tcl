@@ -212,7 +212,8 @@ proc pin_net { block pin_name } {
   }
   return [$iterm getNet]
 }
-if { $access_file ne "" && [file exists $access_file] } {
+# A round that changed no net routes nothing, so it frees none either.
+if { $touched > 0 && $access_file ne "" && [file exists $access_file] } {
   set stream [open $access_file]
   foreach pin_name [split [string trim [read $stream]] "\n"] {
     set net [pin_net $block $pin_name]

@@ -6,7 +6,9 @@ LANE_FLOW    := flow/lane
 LANE_BUILD   := build/rdi_lane
 LANE_LOGS    := $(LANE_BUILD)/logs
 LANE_REPORTS := $(LANE_BUILD)/reports
-LANE_THREADS ?= $(or $(THREADS),4)
+# The partition's thread count is fixed, because routing repeats exactly only
+# at one count. It is built alone in make signoff, before the top.
+LANE_THREADS := 7
 
 # ---- synthesis ---------------------------------------------------------------
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so the
@@ -88,16 +90,27 @@ $(LANE_BUILD)/%.spef: $(LANE_BUILD)/%.odb flow/common/extract.tcl
 # (flow/common/eco.tcl, ECO_ROUTE_END_ITERATION).
 LANE_ECO_ROUTE_END_ITERATION := 12
 
+# Pins that lost their access points in the ECO rounds of earlier builds are
+# rerouted up front (eco.tcl, ECO_ACCESS_PINS): at lane-7 and lane-8,
+# u_aligner.previous_data[10]_reg/D stopped the router in each round that
+# routed (DRT-1231), and the retry rerouted the whole partition. The list
+# starts from flow/lane/eco_access_pins.txt, and a round appends to the
+# build's copy.
+LANE_ACCESS_PINS := $(LANE_BUILD)/eco_access_pins.txt
+
 $(LANE_BUILD)/5_3_eco.odb: private STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(LANE_BUILD)/5_2_route.spef \
                            ECO_DELAY_CELLS='$(LANE_DELAY_CELLS)' ECO_INPUT_DRC=$(LANE_REPORTS)/5_2_route_drc.rpt \
-                           ECO_ROUTE_END_ITERATION=$(LANE_ECO_ROUTE_END_ITERATION)
-$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_2_route.spef flow/common/eco.tcl $(LANE_COMMON)
+                           ECO_ROUTE_END_ITERATION=$(LANE_ECO_ROUTE_END_ITERATION) ECO_ACCESS_PINS=$(LANE_ACCESS_PINS)
+$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_2_route.spef flow/common/eco.tcl \
+                           $(LANE_FLOW)/eco_access_pins.txt $(LANE_COMMON)
+	cp $(LANE_FLOW)/eco_access_pins.txt $(LANE_ACCESS_PINS)
 	$(LANE_OPENROAD) flow/common/eco.tcl > $(LANE_LOGS)/5_3_eco.log 2>&1
 
 $(LANE_BUILD)/5_4_eco_shift.odb: private STAGE_ENV += ECO_MODE=shift FLOW_SDC=constraints/rdi_lane_shift.sdc \
                                              STAGE_SPEF=$(LANE_BUILD)/5_3_eco.spef ECO_DELAY_CELLS='$(LANE_DELAY_CELLS)' \
                                              ECO_INPUT_DRC=$(LANE_REPORTS)/5_3_eco_drc.rpt \
-                                             ECO_ROUTE_END_ITERATION=$(LANE_ECO_ROUTE_END_ITERATION)
+                                             ECO_ROUTE_END_ITERATION=$(LANE_ECO_ROUTE_END_ITERATION) \
+                                             ECO_ACCESS_PINS=$(LANE_ACCESS_PINS)
 $(LANE_BUILD)/5_4_eco_shift.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/5_3_eco.spef flow/common/eco.tcl \
                                  constraints/rdi_lane_shift.sdc $(LANE_COMMON)
 	$(LANE_OPENROAD) flow/common/eco.tcl > $(LANE_LOGS)/5_4_eco_shift.log 2>&1
