@@ -255,26 +255,54 @@ The partition's timing views are written from ``rdi_lane_views.sdc``, in one
 session for each corner. That file defines all three clocks and leaves
 ``test_mode`` and ``scan_en`` free, so that each view holds the arcs of both
 modes. It sets no driving cell, because ``write_timing_model`` would count the
-driver's delay into every arc. The arcs of a view are scalar, taken at the
-transition of each input, so each input bus is given the transition that its
-user presents, per corner. The partition's are the median transitions that
-the routed top delivers at the partition pins of each bus (for example
-``clk_core`` 68.3 ps at SS and 62.8 ps at FF, ``clk_scan`` 91.0 ps and 83.5
-ps), and the top's are those of the limits' BUFx2_ASAP7_75t_R driver at each
-port. ``scripts/view_slews.tcl`` measures both on the routed top with
-sign-off's extraction, and the tables in ``rdi_lane_views.sdc`` and
-``rdi_top_views.sdc`` hold its figures from the release 1.0 top (top-9).
-Written at zero transition, the partition's views read hold at its pins
-about 15 ps kinder than flat timing (top-8), because the partition's clock
-arrived earlier in the view than behind the real clock pin.
+driver's delay into every arc. ``write_timing_model`` alone leaves out three
+things that hold at the user's level depends on, and
+``flow/common/view_arcs.tcl`` puts each back:
 
-The top's ECO rounds keep one margin of their own. The shift and closing
-rounds repair hold with 10 ps in hand (``ECO_HOLD_MARGIN`` in
-``flow/top/top.mk``) in place of the flow's 5 ps, because the closing round's
-rerouting moved a repaired shift path by 5.3 ps (top-7) and flat timing read
-a partition output into a bank 6.6 ps worse than the view (top-8). The
-margin is a repair target of the flow only. The handed constraints carry the
-specification's 8 ps hold uncertainty and no more.
+- Input transitions. The arcs are scalar in the input transition, so each
+  input is driven such that its own loads see the transition that the routed
+  top presents at them, rise and fall apart, as the mean over the four
+  partitions. ``scripts/view_slews.tcl`` (``make view-slews``) measures these
+  flat, both levels linked with sign-off's extraction, into
+  ``constraints/rdi_view_transitions.tsv``, which gives the spread over the
+  partitions beside each figure. The wire between the port and its loads
+  slows a transition on its way, so the port's own transition is found by
+  iteration until the loads see the table's figure.
+- On-chip variation inside the partition. The model is written with the
+  constraints' derates set aside, and the top's timer derates no check
+  value, so the view's setup and hold margins carried the partition's own
+  clock and data paths without their 5% derates: hold at the west inputs
+  read up to 17.5 ps kinder through the views than flat (top-10, shift at
+  FF). Each margin is computed again from the same path ends with the view
+  constraints' derates.
+- Early clock-to-output arcs. The model holds the latest arrival at each
+  output, from the largest pin capacitances of the kit's ranges, and the top
+  read the same arc for hold: the outputs into the banks read up to 9.4 ps
+  (FF) and 19.9 ps (SS) kinder than flat (top-10). Each arc is written twice,
+  late and early, under the complementary conditions ``when : "clk"`` and
+  ``when : "!clk"`` on its own clock pin, which toggles, so that both arcs
+  stay live and a timer takes the later one for setup and the earlier for
+  hold.
+
+The partition's data inputs carry a transition budget as their
+``max_transition`` (40 ps at SS, 32 ps at TT, 28 ps at FF), which the top's
+flow repairs to and its sign-off judges. It lies above the routed top's
+worst west-input transition (``lane_mdiff``, 38 ps at SS) and below the
+transitions of the scan and configuration pins (up to 300 ps), which spread
+by up to 220 ps over the four partitions, so that no single view could
+follow them. The top's views take the transitions of the limits'
+BUFx2_ASAP7_75t_R driver at each port's loads, from the same table.
+
+The top's ECO rounds keep margins of their own, which are repair targets of
+the flow only; the handed constraints carry the specification's 8 ps hold
+uncertainty and no more. The shift and closing rounds repair hold with 10 ps
+in hand (``ECO_HOLD_MARGIN`` in ``flow/top/top.mk``) in place of the flow's
+5 ps, because a round's rerouting moves repaired paths that the flow judged
+on the global routes of the rewired nets (a shift path by 5.3 ps, top-7).
+The shift round repairs the ``scan_in`` ports with 20 ps more, because the
+flow's extraction read them about 10 ps kinder than sign-off's (top-6). The
+23 ps of hold uncertainty on the partition clock pins, which stood in for
+the views' missing margins until release 1.0, is gone.
 
 The following table gives the paths that sign-off reads.
 

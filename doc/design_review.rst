@@ -291,15 +291,23 @@ that shows it.
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
 | No.  | Finding                                        | Severity | Fix, or reason for none                    | Test or run          |
 +======+================================================+==========+============================================+======================+
-| H1   | The timing views were written with no input    | serious  | Each view is written at the transitions    | release 1.1 flat     |
-|      | transition, so their scalar arcs read hold at  |          | that its user presents, per input bus and  | timing against the   |
-|      | the partition pins about 15 ps kinder than     |          | corner (partition pins as the routed top   | top's sign-off       |
-|      | flat timing (top-8). The top's ECO rounds made |          | delivers them, top ports behind the        |                      |
-|      | up for it with 23 ps of hold uncertainty on    |          | limits' BUFx2 driver), measured by         |                      |
-|      | the partition clock pins and a 10 ps margin    |          | scripts/view_slews.tcl. The extra pin      |                      |
-|      | held only in make variables.                   |          | uncertainty is gone. The 10 ps hold margin |                      |
-|      |                                                |          | of the top's last rounds stays, with its   |                      |
-|      |                                                |          | reason in the constraints document.        |                      |
+| H1   | The timing views were written with no input    | serious  | The views are written by                   | view-flat-hold on    |
+|      | transition, so their scalar arcs read hold at  |          | flow/common/view_arcs.tcl: each input      | top-10 with the new  |
+|      | the partition pins about 15 ps kinder than     |          | driven so that its loads see the           | views; top-11        |
+|      | flat timing (top-8). The top's ECO rounds made |          | transition the routed top presents there   | (runs/top_11.rst)    |
+|      | up for it with 23 ps of hold uncertainty on    |          | (flat, per pin, make view-slews), setup    |                      |
+|      | the partition clock pins and a 10 ps margin    |          | and hold margins with the level's own      |                      |
+|      | held only in make variables.                   |          | derates, clock-to-output arcs late and     |                      |
+|      |                                                |          | early, and a transition budget on the      |                      |
+|      |                                                |          | partition's data inputs. The extra pin     |                      |
+|      |                                                |          | uncertainty is gone; the 10 ps ECO hold    |                      |
+|      |                                                |          | margin stays, with its reason in the       |                      |
+|      |                                                |          | constraints document. Open: on top-10 the  |                      |
+|      |                                                |          | new views agree with flat within 0.5 ps    |                      |
+|      |                                                |          | (func SS) and 3.7 ps (func FF) but not at  |                      |
+|      |                                                |          | u_lane0's scan_en and scan_in[2] (12.4 and |                      |
+|      |                                                |          | 22.5 ps), and top-11, built on them,       |                      |
+|      |                                                |          | stopped in its first ECO round.            |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
 | H2   | Every hand-off SDC sourced the sign-off        | serious  | scripts/handoff_sdc.tcl writes one SDC a   | make handoff and     |
 |      | command's helper for at_mean_arrival, so it    |          | level, mode and corner with each port      | handoff-fails        |
@@ -379,9 +387,15 @@ of lane-7 also left 83 routing violations that its later iterations never
 cleared, so both levels now end their ECO rounds with a repair stage that
 routes the nets of any violation again (``flow/common/drc_repair.tcl``).
 
-Row H1 is not met yet. On top-10 the views still read hold at the
-partition outputs into the banks up to 9.4 ps kinder than flat timing at FF
-and 19.9 ps at SS, at ``scan_en`` 22.5 ps kinder at SS and at
-``scan_in[2]`` 32.4 ps kinder at FF (``runs/top_10.rst``, sections 3
-and 4). Row H7 is met: the top's static drop fell
+Row H1 is not met yet. ``write_timing_model`` sets the constraints'
+derates aside and writes only the latest arrival at each output, which were
+the causes of the views' kinder hold besides the transitions. Views that put
+both back (e09773e, eaf361e) agree with flat timing on top-10 within 0.5 ps
+in ``func`` at SS and within 3.7 ps at FF, but ``u_lane0``'s ``scan_en``
+and ``scan_in[2]``, whose transitions spread by 129 and 238 ps over the four
+partitions, still read 12.4 and 22.5 ps kinder. top-11, built on those
+views with a transition budget on the partition's data inputs, stopped in
+its first ECO round: 1,352 hold endpoints, most at the banks' write-data
+pins, where the bank clock came 33.4 ps later than on top-10
+(``runs/top_11.rst``). Row H7 is met: the top's static drop fell
 from 1.98% to 1.17%.

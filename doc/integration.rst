@@ -73,7 +73,11 @@ GDS           layout of the level, the partition's included in the top's and
 LEF abstract  outline, pins and obstructions (M1 to M6 with supply pins on M6
               for the partition, M1 to M7 with supply straps on M7 for the
               top)
-Liberty       one timing model for each corner below
+Liberty       one timing model for each corner below, with setup and
+              hold margins derated, each clock-to-output arc late and early
+              under complementary conditions on its clock pin, and the
+              partition's data inputs held to a transition budget
+              (section 1.5)
 Netlist       final Verilog netlist with the scan chains stitched
 SPEF          parasitics from the single set of extraction rules of the kit,
               so the SS, TT and FF files are identical
@@ -159,42 +163,73 @@ master, location and orientation.
 1.5 Input transitions of the views
 ----------------------------------
 
-The arcs of each Liberty view are scalar, taken at one transition for each
-input, so the views hold only where the user presents about the same
-transitions. Release 1.1 writes them at the following transitions, in ps,
-the median of each input bus. The partition's are what the routed top
-delivers at the partition pins, and the top's are those of the
-BUFx2_ASAP7_75t_R driver that the limits name. Both were measured on the
-routed release 1.0 top (top-9) with sign-off's extraction by
-``scripts/view_slews.tcl``. Release 1.0's views were written at zero
-transition.
+The arcs of each Liberty view are scalar in the input transition, so a view
+holds only where its user presents the transitions it was written at. Each
+input of a view session is driven such that its own loads see the
+transition that the routed top presents at them, rise and fall apart
+(``flow/common/view_arcs.tcl``). ``make view-slews``
+(``scripts/view_slews.tcl``) measures these flat, both levels linked with
+sign-off's extraction, into ``constraints/rdi_view_transitions.tsv``. A
+partition figure is the mean over the four partitions, and the table gives
+the spread beside it. The top's figures are those of the
+BUFx2_ASAP7_75t_R driver that the limits name, at each port's own loads.
 
-======================  =====  =====  ==================  =====  =====
-Partition input         SS     FF     Top input           SS     FF
-======================  =====  =====  ==================  =====  =====
-``clk_core``            68.3   62.8   ``clk_core``        38.3   18.8
-``clk_lane``            62.8   27.8   ``clk_lane<l>``     62.7   27.6
-``clk_scan``            91.0   83.5   ``clk_scan``        47.9   23.2
-``lane_hard``           17.5   9.0    ``clk_mgmt``        31.8   14.6
-``lane_mdiff``          17.9   9.3    ``lane<l>_hard``    20.0   9.3
-``lane_valid``          16.6   8.5    ``lane<l>_mdiff``   20.7   9.5
-``rst_lane_n``          64.6   30.8   ``lane<l>_valid``   20.2   9.4
-``rst_core_n``          179.6  131.0  ``rst_lane<l>_n``   20.2   9.4
-``config_*``            98.5   45.8   ``rst_core_n``      11.8   5.7
-                        to     to
-                        146.8  78.8
-``frame_phase``         20.3   9.2    ``rst_mgmt_n``      43.9   19.9
-``test_mode``           30.8   18.8   ``test_mode``       60.8   28.3
-``scan_en``             49.3   37.4   ``scan_en``         10.9   5.3
-``scan_in``             129.5  84.4   ``scan_in``         12.4   6.0
---                      --     --     ``reg_*``           11.6   5.6
-                                                          to     to
-                                                          28.1   12.7
-======================  =====  =====  ==================  =====  =====
+The partition's data inputs carry a transition budget as their Liberty
+``max_transition``, which the top's flow repairs to and its sign-off judges:
+40 ps at SS, 32 ps at TT and 28 ps at FF. A chip that builds its own top
+must meet it, since the views hold only near the transitions they were
+written at.
 
-The typical views take the TT figures of the same run, which lie between
-these. ``constraints/rdi_lane_views.sdc`` and ``rdi_top_views.sdc`` hold
-every bus.
+The following tables give, for each input bus, the range over its pins of
+the larger of rise and fall in ps at SS and FF, and for the partition the
+largest spread over the four partitions, as ``scripts/view_slews_table.py``
+prints them from the table that the present flow writes the views at
+(measured flat on top-10 with lane-7).
+
+========================  ===========  ===========  ======
+Partition input           SS           FF           Spread
+========================  ===========  ===========  ======
+``clk_core``              68.3         63.3         18.7
+``clk_lane``              64.2         30.0         1.9
+``clk_scan``              95.1         88.9         21.4
+``config_aligned``        92.7         44.3         91.9
+``config_lock_bad``       102.9-118.3  56.8-60.5    106.3
+``config_lock_good``      152.6-208.9  104.1-158.3  298.1
+``config_marker_period``  84.0-173.1   46.2-140.5   268.1
+``config_remainder``      131.2-135.4  93.8-95.7    113.4
+``config_valid``          141.8        77.5         103.9
+``frame_phase``           23.9-33.8    11.0-15.9    38.9
+``lane_hard``             10.8-26.1    6.4-13.6     19.7
+``lane_mdiff``            9.8-31.3     5.7-16.5     27.7
+``lane_valid``            15.6         8.1          9.0
+``rst_core_n``            109.8        63.2         111.9
+``rst_lane_n``            56.9         32.4         11.4
+``scan_en``               77.2         55.8         129.4
+``scan_in``               96.1-122.7   63.6-92.4    238.0
+``test_mode``             91.9         89.2         8.1
+========================  ===========  ===========  ======
+
+=================  =========  =========  ======
+Top input          SS         FF         Spread
+=================  =========  =========  ======
+``clk_core``       35.1       17.6       --
+``clk_lane<l>``    62.6-64.6  27.9-28.7  --
+``clk_mgmt``       31.0       14.4       --
+``clk_scan``       53.5       26.2       --
+``lane<l>_hard``   11.0-35.0  5.4-15.8   --
+``lane<l>_mdiff``  11.0-39.2  5.4-18.4   --
+``lane<l>_valid``  11.1-24.9  5.4-11.5   --
+``reg_addr``       11.0-19.8  5.4-9.3    --
+``reg_req``        16.1       7.6        --
+``reg_wdata``      10.9-14.0  5.3-6.7    --
+``reg_write``      21.5       10.1       --
+``rst_core_n``     41.8       20.1       --
+``rst_lane<l>_n``  11.2-20.9  5.4-9.7    --
+``rst_mgmt_n``     44.2       21.1       --
+``scan_en``        11.7       5.7        --
+``scan_in``        10.8-57.9  5.3-27.5   --
+``test_mode``      58.7       30.9       --
+=================  =========  =========  ======
 
 2. Pin map
 ==========
@@ -851,8 +886,9 @@ In release 1.0 the partition's views hold scalar arcs written at zero input
 slew, and read the paths at the partition pins about 15 ps kinder than flat
 timing. The top's ECO rounds cover this with more hold uncertainty at the
 partitions' clock pins and a 10 ps hold margin (``runs/top_9.rst``).
-Release 1.1 writes the partition's views at the transitions that the routed
-top presents at the partition pins (``constraints/rdi_lane_views.sdc``),
+Release 1.1 writes both levels' views at the transitions that the routed
+top presents at each input's loads, with the levels' own derates in the
+margins and early clock-to-output arcs (section 1.5, ``runs/top_11.rst``),
 removes the partition's unread ``pack_valid`` output, puts the ``rdi_sync``
 flip-flops on the chains (section 6.1) and keeps the tree-built settings of
 the partition's flow to the stages after its clock tree. The specification,

@@ -44,16 +44,21 @@ earlier run of fe28d35 passed every step in two parts
 
 **Release 1.1** is under way and not yet released. It takes up the hand-off
 review of release 1.0 (review rows H1 to H12 in `doc/design_review.rst`).
-Rebuilt for it in the working build folder, the partition lane-7 and the
-top top-10 both gave SIGNOFF PASS under `--record` (`runs/lane_7.rst`,
-`runs/top_10.rst`), and the project's checks passed on them. `make
+Rebuilt for it in working build folders, the partition lane-7 and the top
+top-10 both gave SIGNOFF PASS under `--record` (`runs/lane_7.rst`,
+`runs/top_10.rst`), and the project's checks passed on them; `make
 handoff` wrote 33 files there, and each of the 12 hand-off SDCs read back in
-a clean OpenSTA session within 1 ps of sign-off at every port-path endpoint.
-Hold through
-the views and flat hold still differ by up to 19.9 ps at the partition
-outputs (review row H1, open). Release 1.1 itself is `make signoff` from a
-clean checkout, not yet run. The table below gives release 1.0's figures,
-except where a row names a later run.
+a clean OpenSTA session within 1 ps of sign-off. The views are now written
+by `flow/common/view_arcs.tcl`, which adds the levels' own derates to the
+margins, early clock-to-output arcs and per-pin transitions measured flat;
+on top-10 they agree with flat hold within 0.5 ps (`func`, SS) and 3.7 ps
+(`func`, FF), but not at two scan pins of one partition, and the top built
+on them, top-11, stopped in its first ECO round (`runs/top_11.rst`). Review
+row H1 is therefore open, and release 1.1 itself (`make signoff` from a
+clean checkout) has not been run. The partition lane-9, built with shorter
+ECO rounds at a fixed 7 threads, gave SIGNOFF PASS with every figure and
+view equal to lane-7's in 1 h 14 min of build (`runs/lane_9.rst`). The table
+below gives release 1.0's figures, except where a row names a later run.
 
 **RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
 reason from a report, a review or a failing test, and rerun the bench, the
@@ -107,7 +112,8 @@ timing figure is an estimate.
 | Latency, routed netlists | fixed part at most 14 cycles | 12 on every lane, branch and event, RTL and both routed netlists | [latency](runs/latency.rst), top-9, 3571a39 |
 | Partition sign-off, release 1.1 | SIGNOFF PASS | PASS, 26 checks; setup +8.6 ps, hold +7.4 ps, 23,633 cells, 4,066.4 um2, IR 0.45% | [lane-7](runs/lane_7.rst), eca703a |
 | Top sign-off, release 1.1 | SIGNOFF PASS | PASS, 29 checks; setup +36.3 ps, hold +9.5 ps func and +9.3 ps shift, clock slew 55.0 ps, IR 1.17%, 26,715 cells | [top-10](runs/top_10.rst) section 4, 5f8ac45 |
-| Views against flat hold at the partition pins | within 3 ps | up to 19.9 ps apart (views kinder) on top-10, up to 40.6 ps on top-9 | [top-10](runs/top_10.rst) section 3, fd0beac script |
+| Views against flat hold at the partition pins | within 3 ps | on top-10 with the views of e09773e: 0.5 ps func SS, 3.7 ps func FF, 12.4 ps shift SS and 22.5 ps shift FF at `u_lane0`'s `scan_en` and `scan_in[2]` (19.9, 9.4, 22.5 and 32.4 ps with top-10's own views) | [top-11](runs/top_11.rst) section 1, e09773e |
+| Partition rebuilt with shorter ECO rounds | sign-off unchanged | PASS, 25 checks (lock N/A in a work tree), every figure and view equal to lane-7's; build 1 h 14 min (2 h 50 min for lane-7) | [lane-9](runs/lane_9.rst), c705cad |
 | Release 1.0, clean rebuild | `make signoff` passes every step | 12 of 12 steps pass in one invocation; both levels SIGNOFF PASS plain and `--release` | [release 1.0](runs/release_1_0.rst), 127fc4e |
 
 ## What is closed and what is open
@@ -128,16 +134,20 @@ its sign-off uses, so that flat timing reads them from the same point.
 
 Open:
 
-- Release 1.1 writes both levels' views at the input transitions that their
-  user presents and drops the 23 ps of extra hold uncertainty at the
-  partitions' clock pins from the top's ECO rounds (review row H1). Hold
-  through the views and flat hold still differ by up to 9.4 ps at FF and
-  19.9 ps at SS at the partition outputs into the banks, by 22.5 ps at
-  `scan_en` at SS and by 32.4 ps at `scan_in[2]` at FF, views kinder (`make
-  view-flat-hold` on top-10). The views
-  carry a 10 fF load on every output and bus-median input transitions
-  measured on top-9. Flat hold stays positive (+0.3 ps `func`, +1.9 ps
-  `shift` at FF) through the top's 10 ps ECO hold margin.
+- Review row H1 is open. The views of eaf361e (`flow/common/view_arcs.tcl`)
+  put back what `write_timing_model` leaves out: the levels' own derates in
+  every setup and hold margin, early clock-to-output arcs, and each input's
+  transition at its own loads, measured flat per pin (`make view-slews`). On
+  top-10 they agree with flat hold within 0.5 ps in `func` at SS and 3.7 ps
+  at FF, but `u_lane0`'s `scan_en` and `scan_in[2]`, whose transitions
+  spread by up to 238 ps over the four partitions, read 12.4 and 22.5 ps
+  kinder in `shift`. The partition's data inputs now carry a transition
+  budget (40/32/28 ps) for those. top-11, the top rebuilt on these views,
+  stopped in its first ECO round at the flow's buffer limit, with 1,352
+  hold endpoints, most at the banks' write-data pins, where the bank clock
+  came 33.4 ps later than on top-10 because the register trunk's routed
+  nets grew; the cause is not yet shown (`runs/top_11.rst`, section 4 for
+  the next steps). Release 1.1 waits on a top that closes on these views.
 - Flat timing counts the top's output delays from the references that the
   top's sign-off resolved (its `effective.sdc`), since flat `at_mean_arrival`
   averages over the partitions' registers as well. Input delays keep the
@@ -204,6 +214,7 @@ ASAP7 kit of OpenROAD-flow-scripts.
 | `make lane-floorplan-check`, `make top-floorplan-check`, `make top-early-check` | floorplan and scan targets on each level's placed database; the top on views from the globally placed partition |
 | `make scan-chain-table`, `make lane-spare-table`, `make top-spare-table` | chain table of both levels traced from the sign-off netlists, and the spare-cell table of each level |
 | `make project-checks` | clock report, Gray-bus report, flat timing, cell mix, bank read check |
+| `make view-slews`, `make view-flat-hold` | the views' input transitions measured flat into `constraints/rdi_view_transitions.tsv`; hold at every partition pin through the views against flat timing, per mode and corner |
 | `make scan-flush-lane`, `make scan-flush-top` | scan shift simulation through every chain |
 | `make four-state`, `make latency` | four-state Icarus run, latency check |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, one SDC a mode and corner with every port reference written out and read back in a clean OpenSTA session, the chain and spare-cell tables of both levels, with a manifest, in `build/handoff/` |
@@ -211,8 +222,10 @@ ASAP7 kit of OpenROAD-flow-scripts.
 | `make test` | the checks of continuous integration |
 
 `build/` holds every generated file and is never committed. Partition stages
-run on 4 threads and top stages on 8, ECO rounds included. At a fixed thread
-count a rebuild repeats the layout exactly.
+run on a fixed 7 threads and top stages on 8, ECO rounds included. At a fixed
+thread count a rebuild repeats the layout exactly. `make view-slews`
+measures, flat on a sign-off run of both levels, the transitions that the
+views are written at, into the committed `constraints/rdi_view_transitions.tsv`.
 
 ## Documents
 
