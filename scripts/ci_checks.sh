@@ -66,7 +66,7 @@ top_early() {
 }
 
 lane_flow() {
-  make --no-print-directory THREADS=4 lane-gpl-check lane-gpl-check-fails lane-floorplan-check-fails \
+  make --no-print-directory THREADS=4 lane-gpl-check lane-gpl-check-fails lane-floorplan-check-fails lane-view-arcs-fails \
     lane-spare-table-fails || return 1
   top_early > "$LOGS/top_early.summary" 2>&1 &
   local top=$!

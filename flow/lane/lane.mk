@@ -233,6 +233,28 @@ $(LANE_BUILD)/spare_table_fails.log: $(LANE_BUILD)/2_3_scan.odb flow/common/spar
 	  openroad -no_init -no_splash -threads 1 -exit flow/common/spare_table.tcl > $@.tmp 2>&1
 	grep 'FLW-0156' $@.tmp && mv $@.tmp $@
 
+# ---- view writer's own checks, seen to fail -------------------------------------
+# On the globally placed partition with estimated wiring: a transitions table
+# that lacks the partition's pins, and a two-cycle setup path from one input,
+# whose margin the clock-wide slack misreads by a period, so that the
+# comparison with the model's own margins stops the view.
+LANE_VIEW_FAILS := $(LANE_BUILD)/view_arcs_fails
+
+.PHONY: lane-view-arcs-fails
+lane-view-arcs-fails: $(LANE_BUILD)/3_1_gpl.odb $(LANE_VIEW_INPUTS) tests/cases/view_transitions_partial.tsv \
+                      tests/cases/view_arcs_multicycle.sdc
+	mkdir -p $(LANE_VIEW_FAILS)
+	! ORFS_VARS=$(LANE_VARS) STAGE_INPUT=$< VIEW_SDC=$(LANE_VIEW_SDC) VIEW_DIR=$(LANE_VIEW_FAILS) VIEW_CORNER=fast \
+	  VIEW_TRANSITIONS=tests/cases/view_transitions_partial.tsv \
+	  openroad -no_init -no_splash -threads $(LANE_THREADS) -exit $(LANE_FLOW)/views.tcl > $(LANE_VIEW_FAILS)/partial.log 2>&1
+	grep -q 'Error: view_arcs: no input transition for ' $(LANE_VIEW_FAILS)/partial.log
+	grep 'Error: view_arcs' $(LANE_VIEW_FAILS)/partial.log
+	! ORFS_VARS=$(LANE_VARS) STAGE_INPUT=$< VIEW_SDC=$(LANE_VIEW_SDC) VIEW_DIR=$(LANE_VIEW_FAILS) VIEW_CORNER=fast \
+	  VIEW_EXTRA_SDC=tests/cases/view_arcs_multicycle.sdc \
+	  openroad -no_init -no_splash -threads $(LANE_THREADS) -exit $(LANE_FLOW)/views.tcl > $(LANE_VIEW_FAILS)/multicycle.log 2>&1
+	grep -q 'Error: view_arcs: a .*margin.* differs from the' $(LANE_VIEW_FAILS)/multicycle.log
+	grep 'Error: view_arcs' $(LANE_VIEW_FAILS)/multicycle.log
+
 .PHONY: lane-spare-table lane-spare-table-fails
 lane-spare-table: $(LANE_BUILD)/final/spare_cells.txt
 lane-spare-table-fails: $(LANE_BUILD)/spare_table_fails.log

@@ -16,6 +16,10 @@ foreach lib [regexp -all -inline {\S+} $::env($libraries)] {
 
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(VIEW_SDC)
+# A failing case adds constraints of its own (make lane-view-arcs-fails)
+if { [info exists ::env(VIEW_EXTRA_SDC)] } {
+  read_sdc $::env(VIEW_EXTRA_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # From the routed partition the views carry the real tree and wiring, so the

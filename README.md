@@ -188,7 +188,10 @@ model's self-test, the four-state simulation and the latency check with their
 failing cases, the partition flow through global placement with its checks
 (which fail on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an open supply pin), the floorplan check and its failing
-bad-input case, the spare-cell table's failing case, top-level synthesis, and
+bad-input case, the spare-cell table's failing case, the view writer's two
+failing cases (`make lane-view-arcs-fails`: a transitions table without the
+partition's pins, and a two-cycle path whose margin the comparison with the
+model's own margins catches), top-level synthesis, and
 `signoff run --early` on the partition's placed database and the top's
 netlist. Once the partition is globally placed, `make top-early-check` writes
 the partition's abstract and slow and fast views from that database, takes
