@@ -90,23 +90,25 @@ Slack                                          +2.3 ps     -35.3 ps
 =============================================  ==========  ==========
 
 The bank's clock comes 33.4 ps later. The register trunk's buffers stand at
-the same sites in both databases, and the increase lies on its routed nets:
-the net that ``clock_register_trunk_2`` drives carries 17.6 fF (11.3 fF on
-top-10), the one of ``clock_register_trunk_3`` 24.0 fF (19.0 fF), and the
-stages behind them take 12.3 ps and 8.6 ps longer. The likely cause, not
-yet shown, is that the 873 more hold buffers of the tree stage crowd the
-routing that the trunk shares, so that its nets detour. The run was not
-continued: repair with a larger buffer limit would put thousands of buffers
-into the strip at the bank pins, where 1,230 stalled detailed routing
-before (top-5).
+the same sites in both databases, and its nets are routed alike: on M5, 97.7
+and 142.3 um for the nets that ``clock_register_trunk_2`` and
+``clock_register_trunk_3`` drive, within 0.3 um of top-10's
+(``report_wire_length -detailed_route``). Yet in the flow's extraction those
+nets carry 17.6 fF and 24.0 fF (11.3 fF and 19.0 fF on top-10), and the
+stages behind them take 12.3 ps and 8.6 ps longer. The increase is
+therefore coupling to the wires beside the trunk. The likely source, not yet
+shown, is the 873 more hold buffers of the tree stage, whose wires fill the
+tracks along the trunk. The run was not continued: repair with a larger
+buffer limit would put thousands of buffers into the strip at the bank pins,
+where 1,230 stalled detailed routing before (top-5).
 
 4. Next steps
 =============
 
-- Route the register and partition trunks on fixed upper-layer tracks (or
-  before the rest), so that their routed delay equals the tree stage's
-  estimate, and compare the trunk's stage delays of tree stage and routing
-  again.
+- Shield the register and partition trunks from coupling: wider spacing
+  or a non-default rule on their M5 nets, or the tracks beside them kept
+  free, so that their routed delay equals the tree stage's estimate, and
+  compare the trunk's stage delays of tree stage and routing again.
 - Take the bank-pin hold need at its cause: flat on top-10 at FF, a bank's
   clock pin arrives about 42 ps after the partition register that writes it
   (326.7 ps against 284.8 ps at ``pack_word[402]``), and the banks ask 50

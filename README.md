@@ -145,8 +145,8 @@ Open:
   budget (40/32/28 ps) for those. top-11, the top rebuilt on these views,
   stopped in its first ECO round at the flow's buffer limit, with 1,352
   hold endpoints, most at the banks' write-data pins, where the bank clock
-  came 33.4 ps later than on top-10 because the register trunk's routed
-  nets grew; the cause is not yet shown (`runs/top_11.rst`, section 4 for
+  came 33.4 ps later than on top-10: the register trunk, routed alike,
+  took more coupling capacitance; its source is not yet shown (`runs/top_11.rst`, section 4 for
   the next steps). Release 1.1 waits on a top that closes on these views.
 - Flat timing counts the top's output delays from the references that the
   top's sign-off resolved (its `effective.sdc`), since flat `at_mean_arrival`
