@@ -286,7 +286,8 @@ things that hold at the user's level depends on, and
 
 The partition's data inputs carry a transition budget as their
 ``max_transition`` (40 ps at SS, 32 ps at TT, 28 ps at FF), which the top's
-flow repairs to and its sign-off judges. It lies above the routed top's
+flow repairs to, as to any pin's limit (no top has yet been signed off
+with it, ``runs/top_11.rst``). It lies above the routed top's
 worst west-input transition (``lane_mdiff``, 38 ps at SS) and below the
 transitions of the scan and configuration pins (up to 300 ps), which spread
 by up to 220 ps over the four partitions, so that no single view could

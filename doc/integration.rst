@@ -175,7 +175,7 @@ the spread beside it. The top's figures are those of the
 BUFx2_ASAP7_75t_R driver that the limits name, at each port's own loads.
 
 The partition's data inputs carry a transition budget as their Liberty
-``max_transition``, which the top's flow repairs to and its sign-off judges:
+``max_transition``, which the top's flow repairs to as to any pin's limit:
 40 ps at SS, 32 ps at TT and 28 ps at FF. A chip that builds its own top
 must meet it, since the views hold only near the transitions they were
 written at.
