@@ -396,6 +396,8 @@ and ``scan_in[2]``, whose transitions spread by 129 and 238 ps over the four
 partitions, still read 12.4 and 22.5 ps kinder. top-11, built on those
 views with a transition budget on the partition's data inputs, stopped in
 its first ECO round: 1,352 hold endpoints, most at the banks' write-data
-pins, where the bank clock came 33.4 ps later than on top-10
-(``runs/top_11.rst``). Row H7 is met: the top's static drop fell
+pins, where the bank clock came 33.4 ps later than on top-10 through coupling
+between two of the register trunk's nets. The tree stage now gives the
+trunk nets the tree's double-spacing rule, which in a trial left one hold
+miss after routing in place of 1,099 (``runs/top_11.rst``, section 4). Row H7 is met: the top's static drop fell
 from 1.98% to 1.17%.

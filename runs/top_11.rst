@@ -102,13 +102,38 @@ tracks along the trunk. The run was not continued: repair with a larger
 buffer limit would put thousands of buffers into the strip at the bank pins,
 where 1,230 stalled detailed routing before (top-5).
 
-4. Next steps
+4. Trial: the trunk nets under the tree's spacing rule
+======================================================
+
+The register and partition trunks are built by hand before the tree
+(``flow/top/clock_trunk.tcl``), and unlike the tree's own root nets they had
+no non-default rule. In a trial on a copy of top-11's tree-stage database,
+the 58 nets of the trunks' buffers took the tree's double-spacing rule
+``CTS_NDR_0``, and the stages of global and detailed routing ran as in the
+flow (12 threads in place of 8, so not the flow's exact result). Read in the
+same session setup as in section 3:
+
+=============================================  ==========  ==========
+Point (flow's extraction, FF, no derates)      top-11      trial
+=============================================  ==========  ==========
+``u_lines1.u_bank1.u_ram/clk``                 360.0 ps    321.4 ps
+``u_lines1.u_bank1.u_ram/wd_in[211]``, slack   -35.3 ps    +13.8 ps
+Endpoints with negative hold slack (func)      1,099       1
+=============================================  ==========  ==========
+
+Setup at SS stayed positive in every path group read (``clk_core`` +43.4 ps
+at ``u_lines3.u_line4.slice[32]_reg/SE``, the lane clocks +42.7 ps or more).
+The one hold miss left, ``u_lane0/scan_in[1]`` at -11.7 ps, is in both
+databases and is the shift round's to repair. The tree stage of
+``flow/top/cts.tcl`` now gives the trunk nets that rule (58 nets, checked
+in a run of the stage on top-11's placed database); no top has been built
+through its ECO rounds and sign-off with it yet.
+
+5. Next steps
 =============
 
-- Shield the register and partition trunks from coupling: wider spacing
-  or a non-default rule on their M5 nets, or the tracks beside them kept
-  free, so that their routed delay equals the tree stage's estimate, and
-  compare the trunk's stage delays of tree stage and routing again.
+- Rebuild the top with the trunk rule of section 4 through its ECO rounds
+  and sign it off.
 - Take the bank-pin hold need at its cause: flat on top-10 at FF, a bank's
   clock pin arrives about 42 ps after the partition register that writes it
   (326.7 ps against 284.8 ps at ``pack_word[402]``), and the banks ask 50

@@ -540,4 +540,31 @@ foreach scene {slow fast} {
 }
 close $clock_report
 
+# ---- trunk nets under the tree's spacing rule ------------------------------------
+# The hand-built trunks got no non-default rule, and on top-11 two of the
+# register trunk's M5 nets were routed on neighbouring tracks: 7.8 fF of
+# coupling between them brought the banks' clock 33.4 ps late and left 1,099
+# hold misses after routing. Under the tree's own double-spacing rule the
+# same database routed with one (top-11 trial, runs/top_11.rst, section 4).
+set block [ord::get_db_block]
+set trunk_rule [$block findNonDefaultRule CTS_NDR_0]
+if { $trunk_rule eq "NULL" } {
+  utl::error FLW 180 "The tree left no non-default rule CTS_NDR_0 for the trunk nets."
+}
+set trunk_nets 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^clock_(register|partition|scan|mgmt)_} [$inst getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL" } {
+      continue
+    }
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  }
+}
+utl::info FLW 181 "$trunk_nets trunk nets take the rule [$trunk_rule getName]."
+
 write_db $::env(STAGE_OUTPUT)

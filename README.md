@@ -53,7 +53,8 @@ by `flow/common/view_arcs.tcl`, which adds the levels' own derates to the
 margins, early clock-to-output arcs and per-pin transitions measured flat;
 on top-10 they agree with flat hold within 0.5 ps (`func`, SS) and 3.7 ps
 (`func`, FF), but not at two scan pins of one partition, and the top built
-on them, top-11, stopped in its first ECO round (`runs/top_11.rst`). Review
+on them, top-11, stopped in its first ECO round (`runs/top_11.rst`); a
+trial with the clock trunk nets under a spacing rule routed clean of it. Review
 row H1 is therefore open, and release 1.1 itself (`make signoff` from a
 clean checkout) has not been run. The partition lane-9, built with shorter
 ECO rounds at a fixed 7 threads, gave SIGNOFF PASS with every figure and
@@ -145,9 +146,12 @@ Open:
   budget (40/32/28 ps) for those. top-11, the top rebuilt on these views,
   stopped in its first ECO round at the flow's buffer limit, with 1,352
   hold endpoints, most at the banks' write-data pins, where the bank clock
-  came 33.4 ps later than on top-10: the register trunk, routed alike,
-  took more coupling capacitance; its source is not yet shown (`runs/top_11.rst`, section 4 for
-  the next steps). Release 1.1 waits on a top that closes on these views.
+  came 33.4 ps later than on top-10: two of the register trunk's M5 nets,
+  routed alike, ran on neighbouring tracks with 7.8 fF of coupling. In a
+  trial, the trunk nets under the tree's double-spacing rule routed with one
+  hold miss in place of 1,099, and the tree stage now gives them that rule
+  (`runs/top_11.rst`, sections 3 to 5); no top has been signed off with it
+  yet. Release 1.1 waits on a top that closes on these views.
 - Flat timing counts the top's output delays from the references that the
   top's sign-off resolved (its `effective.sdc`), since flat `at_mean_arrival`
   averages over the partitions' registers as well. Input delays keep the
