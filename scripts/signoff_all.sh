@@ -7,7 +7,8 @@
 #   2. the top to GDS, while the partition's sign-off runs beside it
 #      (the top's levels check reads the partition's run under build/signoff);
 #   3. the top's sign-off, with the scan flush of both final netlists beside it;
-#   4. the project's own checks on the signed-off outputs, the four-state run,
+#   4. the project's own checks on the signed-off outputs, hold at every
+#      partition pin through the views against flat timing, the four-state run,
 #      the latency read-out, the floorplan check of each level on its placed
 #      database, the scan-chain and spare-cell tables and the integration views.
 # Each level gets a plain run (build/signoff_plain/NAME) and a release run
@@ -78,6 +79,7 @@ wait "$scan_job"
 
 # ---- 4. own checks on the signed-off outputs ---------------------------------------
 step project_checks make --no-print-directory -k -j 4 CHECK_SOURCE=signoff project-checks
+step view_flat_hold make --no-print-directory -k -j 4 view-flat-hold
 step four_state make --no-print-directory four-state
 step latency make --no-print-directory latency LATENCY_BENCH=build/signoff/rdi_top/bench
 step floorplan_rdi_lane make --no-print-directory lane-floorplan-check
@@ -88,7 +90,7 @@ step handoff make --no-print-directory -j 3 handoff \
 
 # ---- summary ---------------------------------------------------------------------
 for name in build_rdi_lane signoff_rdi_lane release_rdi_lane build_rdi_top signoff_rdi_top release_rdi_top \
-            scan_flush project_checks four_state latency floorplan_rdi_lane floorplan_rdi_top tables handoff; do
+            scan_flush project_checks view_flat_hold four_state latency floorplan_rdi_lane floorplan_rdi_top tables handoff; do
   grep -q "^$name " "$LOGS/summary.txt" || echo "$name MISSING 0" >> "$LOGS/summary.txt"
 done
 echo "== summary"

@@ -217,7 +217,7 @@ ASAP7 kit of OpenROAD-flow-scripts.
 | `make lane-gds` | partition from synthesis to `build/rdi_lane/final/rdi_lane.gds` |
 | `make lane-views` | partition abstract and Liberty views (slow, typical, fast) from the routed database |
 | `make top-gds` | top from synthesis to `build/rdi_top/final/rdi_top.gds`, on the partition views |
-| `make signoff` | both levels to GDS, `signoff run` and `signoff run --release` on each, the scan flush of both final netlists, the project's own checks, the four-state run, the latency read-out, the floorplan check of each level on its placed database, the chain and spare-cell tables and `make handoff`; each step's verdict in `build/runs/summary.txt`, where a step with no verdict also fails |
+| `make signoff` | both levels to GDS, `signoff run` and `signoff run --release` on each, the scan flush of both final netlists, the project's own checks, `make view-flat-hold`, the four-state run, the latency read-out, the floorplan check of each level on its placed database, the chain and spare-cell tables and `make handoff`; each step's verdict in `build/runs/summary.txt`, where a step with no verdict also fails |
 | `make lane-floorplan-check`, `make top-floorplan-check`, `make top-early-check` | floorplan and scan targets on each level's placed database; the top on views from the globally placed partition |
 | `make scan-chain-table`, `make lane-spare-table`, `make top-spare-table` | chain table of both levels traced from the sign-off netlists, and the spare-cell table of each level |
 | `make project-checks` | clock report, Gray-bus report, flat timing, cell mix, bank read check |
