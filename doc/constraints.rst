@@ -286,12 +286,14 @@ things that hold at the user's level depends on, and
 
 The partition's data inputs carry a transition budget as their
 ``max_transition`` (40 ps at SS, 32 ps at TT, 28 ps at FF), which the top's
-flow repairs to, as to any pin's limit (no top has yet been signed off
-with it, ``runs/top_11.rst``). It lies above the routed top's
-worst west-input transition (``lane_mdiff``, 38 ps at SS) and below the
-transitions of the scan and configuration pins (up to 300 ps), which spread
-by up to 220 ps over the four partitions, so that no single view could
-follow them. The top's views take the transitions of the limits'
+flow repairs to, as to any pin's limit. On top-10, built before the budget,
+the scan and configuration pins of the partitions saw up to 209 ps at SS and
+spread by up to 298 ps over the four partitions, so that no single view
+could follow them; on top-12, the first top built with it, no data input of
+a partition saw more than 42.2 ps at its loads (``scan_in[1]``, SS) and no
+spread exceeded 20.1 ps (``runs/top_12.rst``). These figures are taken at
+each pin's loads inside the partition, past its own wire; ``test_mode``,
+held by case analysis in both modes, reads 88.4 ps there at SS. The top's views take the transitions of the limits'
 BUFx2_ASAP7_75t_R driver at each port's loads, from the same table.
 
 The top's ECO rounds keep margins of their own, which are repair targets of

@@ -184,52 +184,55 @@ The following tables give, for each input bus, the range over its pins of
 the larger of rise and fall in ps at SS and FF, and for the partition the
 largest spread over the four partitions, as ``scripts/view_slews_table.py``
 prints them from the table that the present flow writes the views at
-(measured flat on top-10 with lane-7).
+(measured flat on top-12 with lane-9, the first top built with the budget;
+on top-10, without it, the scan and configuration pins of the partitions
+reached 209 ps at SS and spread by up to 298 ps).
 
-========================  ===========  ===========  ======
-Partition input           SS           FF           Spread
-========================  ===========  ===========  ======
-``clk_core``              68.3         63.3         18.7
-``clk_lane``              64.2         30.0         1.9
-``clk_scan``              95.1         88.9         21.4
-``config_aligned``        92.7         44.3         91.9
-``config_lock_bad``       102.9-118.3  56.8-60.5    106.3
-``config_lock_good``      152.6-208.9  104.1-158.3  298.1
-``config_marker_period``  84.0-173.1   46.2-140.5   268.1
-``config_remainder``      131.2-135.4  93.8-95.7    113.4
-``config_valid``          141.8        77.5         103.9
-``frame_phase``           23.9-33.8    11.0-15.9    38.9
-``lane_hard``             10.8-26.1    6.4-13.6     19.7
-``lane_mdiff``            9.8-31.3     5.7-16.5     27.7
-``lane_valid``            15.6         8.1          9.0
-``rst_core_n``            109.8        63.2         111.9
-``rst_lane_n``            56.9         32.4         11.4
-``scan_en``               77.2         55.8         129.4
-``scan_in``               96.1-122.7   63.6-92.4    238.0
-``test_mode``             91.9         89.2         8.1
-========================  ===========  ===========  ======
+========================  =========  =========  ======
+Partition input           SS         FF         Spread
+========================  =========  =========  ======
+``clk_core``              65.5       60.8       2.7
+``clk_lane``              63.0       29.5       1.5
+``clk_scan``              68.2       63.5       3.2
+``config_aligned``        21.6       11.5       10.9
+``config_lock_bad``       14.9-19.6  7.9-10.6   19.7
+``config_lock_good``      15.0-16.9  7.9-8.9    5.7
+``config_marker_period``  14.5-24.8  7.6-13.1   19.7
+``config_remainder``      21.3-22.8  11.4-12.4  10.8
+``config_valid``          21.1       10.9       11.1
+``frame_phase``           17.6-27.3  9.1-12.6   18.9
+``lane_hard``             13.1-21.7  6.9-11.7   11.1
+``lane_mdiff``            9.7-25.2   5.6-13.4   16.1
+``lane_valid``            13.5       7.1        0.4
+``rst_core_n``            28.6       15.8       3.5
+``rst_lane_n``            30.9       24.9       1.1
+``scan_en``               22.1       12.4       11.0
+``scan_in``               20.5-42.2  11.1-32.1  20.1
+``test_mode``             88.4       85.9       0.9
+========================  =========  =========  ======
 
 =================  =========  =========  ======
 Top input          SS         FF         Spread
 =================  =========  =========  ======
-``clk_core``       35.1       17.6       --
-``clk_lane<l>``    62.6-64.6  27.9-28.7  --
-``clk_mgmt``       31.0       14.4       --
-``clk_scan``       53.5       26.2       --
-``lane<l>_hard``   11.0-35.0  5.4-15.8   --
-``lane<l>_mdiff``  11.0-39.2  5.4-18.4   --
-``lane<l>_valid``  11.1-24.9  5.4-11.5   --
-``reg_addr``       11.0-19.8  5.4-9.3    --
-``reg_req``        16.1       7.6        --
-``reg_wdata``      10.9-14.0  5.3-6.7    --
-``reg_write``      21.5       10.1       --
-``rst_core_n``     41.8       20.1       --
-``rst_lane<l>_n``  11.2-20.9  5.4-9.7    --
-``rst_mgmt_n``     44.2       21.1       --
-``scan_en``        11.7       5.7        --
-``scan_in``        10.8-57.9  5.3-27.5   --
-``test_mode``      58.7       30.9       --
+``clk_core``       36.3       18.2       --
+``clk_lane<l>``    61.5-63.0  27.4-28.0  --
+``clk_mgmt``       33.8       15.7       --
+``clk_scan``       47.1       23.3       --
+``lane<l>_hard``   11.0-30.6  5.4-13.8   --
+``lane<l>_mdiff``  10.9-42.0  5.3-19.4   --
+``lane<l>_valid``  18.5-20.2  8.7-9.6    --
+``reg_addr``       11.2-20.4  5.5-9.5    --
+``reg_req``        23.4       10.9       --
+``reg_wdata``      10.8-14.7  5.3-6.9    --
+``reg_write``      21.6       10.1       --
+``rst_core_n``     61.4       29.8       --
+``rst_lane<l>_n``  11.1-11.7  5.4-5.6    --
+``rst_mgmt_n``     52.3       25.6       --
+``scan_en``        43.6       23.1       --
+``scan_in``        10.8-51.7  5.3-24.7   --
+``test_mode``      60.1       31.2       --
 =================  =========  =========  ======
+
 
 2. Pin map
 ==========
