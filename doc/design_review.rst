@@ -292,22 +292,27 @@ that shows it.
 | No.  | Finding                                        | Severity | Fix, or reason for none                    | Test or run          |
 +======+================================================+==========+============================================+======================+
 | H1   | The timing views were written with no input    | serious  | The views are written by                   | view-flat-hold on    |
-|      | transition, so their scalar arcs read hold at  |          | flow/common/view_arcs.tcl: each input      | top-10 with the new  |
-|      | the partition pins about 15 ps kinder than     |          | driven so that its loads see the           | views; top-11        |
-|      | flat timing (top-8). The top's ECO rounds made |          | transition the routed top presents there   | (runs/top_11.rst)    |
-|      | up for it with 23 ps of hold uncertainty on    |          | (flat, per pin, make view-slews), setup    |                      |
+|      | transition, so their scalar arcs read hold at  |          | flow/common/view_arcs.tcl: each input      | top-10 and top-12;   |
+|      | the partition pins about 15 ps kinder than     |          | driven so that its loads see the           | runs/top_11.rst,     |
+|      | flat timing (top-8). The top's ECO rounds made |          | transition the routed top presents there   | runs/top_12.rst,     |
+|      | up for it with 23 ps of hold uncertainty on    |          | (flat, per pin, make view-slews), setup    | runs/lane_10.rst     |
 |      | the partition clock pins and a 10 ps margin    |          | and hold margins with the level's own      |                      |
 |      | held only in make variables.                   |          | derates, clock-to-output arcs late and     |                      |
 |      |                                                |          | early, and a transition budget on the      |                      |
 |      |                                                |          | partition's data inputs. The extra pin     |                      |
 |      |                                                |          | uncertainty is gone; the 10 ps ECO hold    |                      |
 |      |                                                |          | margin stays, with its reason in the       |                      |
-|      |                                                |          | constraints document. Open: on top-10 the  |                      |
-|      |                                                |          | new views agree with flat within 0.5 ps    |                      |
-|      |                                                |          | (func SS) and 3.7 ps (func FF) but not at  |                      |
-|      |                                                |          | u_lane0's scan_en and scan_in[2] (12.4 and |                      |
-|      |                                                |          | 22.5 ps), and top-11, built on them,       |                      |
-|      |                                                |          | stopped in its first ECO round.            |                      |
+|      |                                                |          | constraints document. Open: top-12, the    |                      |
+|      |                                                |          | first top built with the budget, agrees    |                      |
+|      |                                                |          | with views at its own transitions within   |                      |
+|      |                                                |          | 1.8 ps in both modes at both corners, but  |                      |
+|      |                                                |          | was built on views at top-10's transitions |                      |
+|      |                                                |          | and has a -3.8 ps hold miss at             |                      |
+|      |                                                |          | u_lane0/scan_in[0] that those hid; a top   |                      |
+|      |                                                |          | built on the new ones is next.             |                      |
+|      |                                                |          | pack_word[105] reads 3.2 to 3.7 ps more    |                      |
+|      |                                                |          | pessimistic through the views at FF        |                      |
+|      |                                                |          | (runs/lane_10.rst).                        |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
 | H2   | Every hand-off SDC sourced the sign-off        | serious  | scripts/handoff_sdc.tcl writes one SDC a   | make handoff and     |
 |      | command's helper for at_mean_arrival, so it    |          | level, mode and corner with each port      | handoff-fails        |
@@ -390,14 +395,17 @@ routes the nets of any violation again (``flow/common/drc_repair.tcl``).
 Row H1 is not met yet. ``write_timing_model`` sets the constraints'
 derates aside and writes only the latest arrival at each output, which were
 the causes of the views' kinder hold besides the transitions. Views that put
-both back (e09773e, eaf361e) agree with flat timing on top-10 within 0.5 ps
-in ``func`` at SS and within 3.7 ps at FF, but ``u_lane0``'s ``scan_en``
-and ``scan_in[2]``, whose transitions spread by 129 and 238 ps over the four
-partitions, still read 12.4 and 22.5 ps kinder. top-11, built on those
-views with a transition budget on the partition's data inputs, stopped in
-its first ECO round: 1,352 hold endpoints, most at the banks' write-data
-pins, where the bank clock came 33.4 ps later than on top-10 through coupling
-between two of the register trunk's nets. The tree stage now gives the
-trunk nets the tree's double-spacing rule, which in a trial left one hold
-miss after routing in place of 1,099 (``runs/top_11.rst``, section 4). Row H7 is met: the top's static drop fell
+both back (e09773e, eaf361e) agreed with flat timing on top-10 within 0.5 ps
+in ``func`` at SS and within 3.7 ps at FF, but not at the partitions' scan
+pins, whose transitions spread by up to 238 ps over the four partitions.
+top-11, built on those views, stopped in its first ECO round through
+coupling between two of the register trunk's nets, which the tree stage now
+keeps apart with the tree's double-spacing rule. top-12, built with it and
+with the partition's transition budget, signed off; the budget brought the
+partitions' scan and configuration pins to at most 42.2 ps at SS with a
+spread of at most 20.1 ps, and views written at top-12's own transitions
+agree with flat hold within 1.8 ps in both modes at both corners. top-12
+itself was built on views at top-10's transitions, which hid a -3.8 ps hold
+miss at ``u_lane0/scan_in[0]`` (func FF), so the row waits for a top built
+on the views of the committed transitions (``runs/top_12.rst``). Row H7 is met: the top's static drop fell
 from 1.98% to 1.17%.

@@ -60,12 +60,16 @@ lane-9   c705cad     GDS, sign-off    +8.6 ps    0       +7.4 ps   0         0  
 top-11   eaf361e     first ECO round  --         --      -35.3 ps  0         --     --
                      (stopped,
                      RSZ-0060)
+top-12   461e759     GDS, sign-off    +19.2 ps   0       +4.8 ps   0         0      4,573.8
+                     (PASS)
+lane-10  eadbf4e     routing repair   --         --      --        0         29     --
+         (trial)     (stopped)
 =======  ==========  ===============  =========  ======  ========  ========  =====  ===========
 
 Area is the placed cell area without taps, of the partition or of the top's
 own cells, and sign-off's cell area for routed runs. top-3 timing is on
 routed estimates after global routing. The records are ``lane_1.rst`` to
-``lane_5.rst``, ``lane_7.rst`` and ``lane_9.rst``, ``top_1.rst`` to ``top_11.rst``, the two trials of the
+``lane_5.rst``, ``lane_7.rst``, ``lane_9.rst`` and the trial ``lane_10.rst``, ``top_1.rst`` to ``top_12.rst``, the two trials of the
 partition's west-input reference ``lane_6.rst``, the partition's hold study
 is ``r29_study.rst``, the top's grid study ``top_ir_study.rst``, the comparison of the flow's and
 sign-off's timing at ``scan_out[13]`` ``scan_out_rc.rst``, the core skew
@@ -74,7 +78,10 @@ checks on the routed top-4 ``checks_top4.rst``, and the synthesis counts and ``E
 ``synthesis.rst``; release 1.0, the clean rebuild, is ``release_1_0.rst``. top-5's figures are routed estimates from its logs; its
 databases were lost with the machine before sign-off. top-11's hold is the
 flow's figure on its own extraction at the start of its first ECO round,
-which stopped at the flow's buffer limit; it had no sign-off run. lane-6 ran from a
+which stopped at the flow's buffer limit; it had no sign-off run. top-12 passed
+sign-off on views written at top-10's transitions; at its own, it has a hold
+miss of -3.8 ps (``runs/top_12.rst``, section 3). lane-10 ran a placement
+change that is not in the flow, and its routing repair stopped. lane-6 ran from a
 worktree of a18f92b with a constraint change that was not committed, and its
 figures are the flow's estimates at global routing. top-7 ran the flow of
 8c0be2a with the shift round's hold margin still at 5 ps, and top-8 the flow

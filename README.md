@@ -50,16 +50,20 @@ top-10 both gave SIGNOFF PASS under `--record` (`runs/lane_7.rst`,
 handoff` wrote 33 files there, and each of the 12 hand-off SDCs read back in
 a clean OpenSTA session within 1 ps of sign-off. The views are now written
 by `flow/common/view_arcs.tcl`, which adds the levels' own derates to the
-margins, early clock-to-output arcs and per-pin transitions measured flat;
-on top-10 they agree with flat hold within 0.5 ps (`func`, SS) and 3.7 ps
-(`func`, FF), but not at two scan pins of one partition, and the top built
-on them, top-11, stopped in its first ECO round (`runs/top_11.rst`); a
-trial with the clock trunk nets under a spacing rule routed clean of it. Review
-row H1 is therefore open, and release 1.1 itself (`make signoff` from a
-clean checkout) has not been run. The partition lane-9, built with shorter
-ECO rounds at a fixed 7 threads, gave SIGNOFF PASS with every figure and
-view equal to lane-7's in 1 h 14 min of build (`runs/lane_9.rst`). The table
-below gives release 1.0's figures, except where a row names a later run.
+margins, early clock-to-output arcs, per-pin transitions measured flat and
+a transition budget on the partition's data inputs. The partition lane-9,
+built with shorter ECO rounds at a fixed 7 threads, gave SIGNOFF PASS with
+every figure and view equal to lane-7's (`runs/lane_9.rst`). The top top-12,
+the first built with the budget and with the clock trunk nets under the
+tree's spacing rule, gave SIGNOFF PASS (`runs/top_12.rst`); views written at
+its own transitions agree with flat hold within 1.8 ps in both modes at both
+corners, and those transitions are now the committed ones. top-12 itself was
+built on views at top-10's transitions, which hid a -3.8 ps hold miss at one
+partition's `scan_in[0]`, so review row H1 stays open until a top built on
+the committed views passes `make view-flat-hold`, and release 1.1 itself
+(`make signoff` from a clean checkout, which now runs that check) has not
+been run. The table below gives release 1.0's figures, except where a row
+names a later run.
 
 **RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
 reason from a report, a review or a failing test, and rerun the bench, the
@@ -138,20 +142,22 @@ Open:
 - Review row H1 is open. The views of eaf361e (`flow/common/view_arcs.tcl`)
   put back what `write_timing_model` leaves out: the levels' own derates in
   every setup and hold margin, early clock-to-output arcs, and each input's
-  transition at its own loads, measured flat per pin (`make view-slews`). On
-  top-10 they agree with flat hold within 0.5 ps in `func` at SS and 3.7 ps
-  at FF, but `u_lane0`'s `scan_en` and `scan_in[2]`, whose transitions
-  spread by up to 238 ps over the four partitions, read 12.4 and 22.5 ps
-  kinder in `shift`. The partition's data inputs now carry a transition
-  budget (40/32/28 ps) for those. top-11, the top rebuilt on these views,
-  stopped in its first ECO round at the flow's buffer limit, with 1,352
-  hold endpoints, most at the banks' write-data pins, where the bank clock
-  came 33.4 ps later than on top-10: two of the register trunk's M5 nets,
-  routed alike, ran on neighbouring tracks with 7.8 fF of coupling. In a
-  trial, the trunk nets under the tree's double-spacing rule routed with one
-  hold miss in place of 1,099, and the tree stage now gives them that rule
-  (`runs/top_11.rst`, sections 3 to 5); no top has been signed off with it
-  yet. Release 1.1 waits on a top that closes on these views.
+  transition at its own loads, measured flat per pin (`make view-slews`),
+  and the partition's data inputs carry a transition budget (40/32/28 ps).
+  top-12, built with the budget and with the clock trunk nets under the
+  tree's spacing rule (which took top-11's 1,099 hold misses after routing
+  to one, `runs/top_11.rst`), signed off; the budget brought the
+  partitions' scan and configuration pins from up to 209 ps to at most
+  42.2 ps at SS, and views written at top-12's own transitions agree with
+  flat hold within 1.8 ps in both modes at both corners
+  (`runs/top_12.rst`). top-12 was built on views at top-10's transitions,
+  which read `u_lane0/scan_in[0]` at +17.2 ps where flat reads -3.8 ps at
+  FF; a top built on the committed views, signed off and passing `make
+  view-flat-hold`, is what the row still needs. The outputs with the most
+  partition wire between port buffer and pin (`pack_word[105]`, 581 ohm)
+  read 3.2 to 3.7 ps more pessimistic through the views than flat at FF;
+  a first trial of placing the port buffers at their pins left them about
+  where they were and did not route clean (`runs/lane_10.rst`).
 - Flat timing counts the top's output delays from the references that the
   top's sign-off resolved (its `effective.sdc`), since flat `at_mean_arrival`
   averages over the partitions' registers as well. Input delays keep the
