@@ -67,11 +67,10 @@ near x = 22 um, y = 48 um), which three rounds of rerouting the 26, 14 and
 14 nets named did not clear. lane-10 was not signed off, and its placement
 change is not in the flow.
 
-3. Next step
-============
+3. Second trial
+===============
 
-Fix each output buffer on the free site nearest its pin, in pin order along
-the edge, before legalization, and release it only after
-``improve_placement``, so that the rest of the partition is placed around
-it; then build and sign off the partition and a top on it, and compare the
-outputs with ``make view-flat-hold``.
+The second trial, lane-11, fixes each output buffer on the free site
+nearest its pin, in pin order along the edge, before legalization, and
+releases it only after ``improve_placement``, so that the rest of the
+partition is placed around it (``runs/lane_11.rst``).

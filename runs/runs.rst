@@ -64,12 +64,14 @@ top-12   461e759     GDS, sign-off    +19.2 ps   0       +4.8 ps   0         0  
                      (PASS)
 lane-10  eadbf4e     routing repair   --         --      --        0         29     --
          (trial)     (stopped)
+lane-11  00a9939     GDS, sign-off    +13.2 ps   0       +7.3 ps   0         0      4,066.4
+         (branch)    (PASS)
 =======  ==========  ===============  =========  ======  ========  ========  =====  ===========
 
 Area is the placed cell area without taps, of the partition or of the top's
 own cells, and sign-off's cell area for routed runs. top-3 timing is on
 routed estimates after global routing. The records are ``lane_1.rst`` to
-``lane_5.rst``, ``lane_7.rst``, ``lane_9.rst`` and the trial ``lane_10.rst``, ``top_1.rst`` to ``top_12.rst``, the two trials of the
+``lane_5.rst``, ``lane_7.rst``, ``lane_9.rst``, the trials ``lane_10.rst`` and ``lane_11.rst``, ``top_1.rst`` to ``top_12.rst``, the two trials of the
 partition's west-input reference ``lane_6.rst``, the partition's hold study
 is ``r29_study.rst``, the top's grid study ``top_ir_study.rst``, the comparison of the flow's and
 sign-off's timing at ``scan_out[13]`` ``scan_out_rc.rst``, the core skew
@@ -81,7 +83,8 @@ flow's figure on its own extraction at the start of its first ECO round,
 which stopped at the flow's buffer limit; it had no sign-off run. top-12 passed
 sign-off on views written at top-10's transitions; at its own, it has a hold
 miss of -3.8 ps (``runs/top_12.rst``, section 3). lane-10 ran a placement
-change that is not in the flow, and its routing repair stopped. lane-6 ran from a
+change that is not in the flow, and its routing repair stopped; lane-11 ran
+the flow of the branch ``output-buffers-at-pins``, not merged into main. lane-6 ran from a
 worktree of a18f92b with a constraint change that was not committed, and its
 figures are the flow's estimates at global routing. top-7 ran the flow of
 8c0be2a with the shift round's hold margin still at 5 ps, and top-8 the flow

@@ -157,7 +157,11 @@ Open:
   partition wire between port buffer and pin (`pack_word[105]`, 581 ohm)
   read 3.2 to 3.7 ps more pessimistic through the views than flat at FF;
   a first trial of placing the port buffers at their pins left them about
-  where they were and did not route clean (`runs/lane_10.rst`).
+  where they were and did not route clean (`runs/lane_10.rst`); a second,
+  lane-11 on the branch `output-buffers-at-pins` (00a9939), fixed them
+  beside their pins, took the largest buffer-to-pin resistance from 619 to
+  156 ohm and gave SIGNOFF PASS (`runs/lane_11.rst`), but no top has been
+  built on it and it is not merged.
 - Flat timing counts the top's output delays from the references that the
   top's sign-off resolved (its `effective.sdc`), since flat `at_mean_arrival`
   averages over the partitions' registers as well. Input delays keep the
