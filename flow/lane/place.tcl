@@ -31,6 +31,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 improve_placement
 optimize_mirroring
 
+# The output buffers, fixed beside their pins since global placement
+# (flow/lane/global_place.tcl), may be sized and moved again from here on;
+# released before improve_placement, they moved up to 9 um back towards
+# their drivers (lane-11, first try).
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
+    set inst [[$net getFirstOutput] getInst]
+    if { [$inst getPlacementStatus] eq "FIRM" && ![string match spare_* [$inst getName]] } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 check_placement -verbose
 
 estimate_parasitics -placement
