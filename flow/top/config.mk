@@ -69,6 +69,13 @@ export SPARE_MASTERS  = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R
                         DFFASRHQNx1_ASAP7_75t_R
 export SPARE_CLUSTERS = 4:u_regs 4:u_deskew 6:u_lines*.u_ctrl* 8:*
 
+# ---- partition pin drivers ---------------------------------------------------
+# One fixed driver beside each partition control input (flow/top/pin_drivers.tcl),
+# so that the four partitions see the same transition there as the one view.
+export TOP_PIN_DRIVER_CELL  = BUFx4_ASAP7_75t_R
+export TOP_PIN_DRIVER_PORTS = A Y
+export TOP_PIN_DRIVER_PINS  = config_* frame_phase* rst_core_n scan_en scan_in* test_mode
+
 # ---- placement -------------------------------------------------------------
 export TOP_PLACE_DENSITY     = 0.55
 export TOP_CHANNEL_BLOCKAGES = 0

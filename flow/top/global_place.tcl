@@ -129,6 +129,9 @@ for {set bit 0} {$bit < 4} {incr bit} {
   $buffer setPlacementStatus PLACED
 }
 
+# ---- partition pin drivers ---------------------------------------------------------
+source flow/top/pin_drivers.tcl
+
 # ---- spare cells -------------------------------------------------------------------
 source flow/common/spare_cells.tcl
 

@@ -77,7 +77,7 @@ $(TOP_BUILD)/2_2_scan.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/common/scan_swap.
 $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_scan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
 	$(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl > $(TOP_LOGS)/2_3_pdn.log 2>&1
 
-$(TOP_BUILD)/3_1_gpl.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_ports.tcl \
+$(TOP_BUILD)/3_1_gpl.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_ports.tcl $(TOP_FLOW)/pin_drivers.tcl \
                           flow/common/scan_stitch.tcl flow/common/spare_cells.tcl $(TOP_COMMON)
 	$(TOP_OPENROAD) $(TOP_FLOW)/global_place.tcl > $(TOP_LOGS)/3_1_gpl.log 2>&1
 
