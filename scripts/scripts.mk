@@ -274,6 +274,32 @@ view-slews: $(addprefix view-slews-,$(VIEW_SLEWS_CORNERS))
 	  for corner in $(VIEW_SLEWS_CORNERS); do grep -v '^#' $(VIEW_SLEWS_DIR)/$$corner.tsv; done; } > $(VIEW_SLEWS_TABLE)
 	@echo "PASS view_slews: $$(grep -vc '^#' $(VIEW_SLEWS_TABLE)) rows in $(VIEW_SLEWS_TABLE)"
 
+# The partition inputs that the top drives from its fixed pin drivers
+# (flow/top/pin_drivers.tcl) take their transition from the driver, not
+# from the rest of the top, so make view-slews-driven gives it from the
+# partition alone (scripts/view_slews_driven.tcl, on the partition's run
+# under VIEW_SLEWS_SIGNOFF) and writes those rows over the measured ones in
+# the table, spread 0.0. The driver's input transition changes the figures
+# by at most 0.2 ps between 10 and 40 ps (SS, lane-11), so one figure
+# serves; the load is the top's wire of about 2.5 um from driver to pin.
+pin_driver_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/top/config.mk)
+VIEW_DRIVEN_TRANSITION ?= 20
+VIEW_DRIVEN_LOAD       ?= 0.5
+
+.PHONY: view-slews-driven $(addprefix view-slews-driven-,$(VIEW_SLEWS_CORNERS))
+$(addprefix view-slews-driven-,$(VIEW_SLEWS_CORNERS)): view-slews-driven-%: scripts/view_slews_driven.tcl flow/top/config.mk
+	$(call run_check,view_slews_driven_$*,CHECK_ORFS_VARS=$(CHECK_ORFS_VARS) CHECK_CORNER=$* \
+	  CHECK_LANE_NETLIST=$(VIEW_SLEWS_SIGNOFF)/rdi_lane/layout/final.v \
+	  CHECK_LANE_SPEF=$(VIEW_SLEWS_SIGNOFF)/rdi_lane/parasitics/$(SIGNOFF_CORNER_$*).spef \
+	  CHECK_DRIVER_CELL='$(call pin_driver_setting,TOP_PIN_DRIVER_CELL)' \
+	  CHECK_DRIVER_PORTS='$(call pin_driver_setting,TOP_PIN_DRIVER_PORTS)' \
+	  CHECK_DRIVER_PINS='$(call pin_driver_setting,TOP_PIN_DRIVER_PINS)' \
+	  CHECK_DRIVER_TRANSITION=$(VIEW_DRIVEN_TRANSITION) CHECK_DRIVER_LOAD=$(VIEW_DRIVEN_LOAD) \
+	  CHECK_REPORT_DIR=$(VIEW_SLEWS_DIR) CHECK_SLEW_FILE=$(VIEW_SLEWS_DIR)/driven_$*.tsv $(CHECK_STA) scripts/view_slews_driven.tcl)
+
+view-slews-driven: $(addprefix view-slews-driven-,$(VIEW_SLEWS_CORNERS))
+	$(PYTHON) scripts/view_slews_merge.py $(VIEW_SLEWS_TABLE) $(addprefix $(VIEW_SLEWS_DIR)/driven_,$(addsuffix .tsv,$(VIEW_SLEWS_CORNERS)))
+
 # ============================================================================
 # Partition pin hold, views against flat
 # ============================================================================
