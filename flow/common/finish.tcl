@@ -26,6 +26,24 @@ read_spef -corner slow $results/6_final.spef
 read_spef -corner fast $results/6_final.spef
 
 # ---- reports ---------------------------------------------------------------
+# The top's partition pin drivers (flow/top/pin_drivers.tcl), by master: the
+# views are written at the transitions of TOP_PIN_DRIVER_CELL, and sizing
+# may have changed some.
+set pin_drivers [dict create]
+set pin_driver_lines {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match pin_driver_* [$inst getName]] } {
+    dict incr pin_drivers [[$inst getMaster] getName]
+    lappend pin_driver_lines "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+if { [dict size $pin_drivers] > 0 } {
+  set stream [open $reports/6_final_pin_drivers.rpt w]
+  puts $stream [join [lsort $pin_driver_lines] \n]
+  close $stream
+  utl::info FLW 224 "Partition pin drivers by master: $pin_drivers."
+}
+
 report_worst_slack -max -digits 1 > $reports/6_final_slack.rpt
 report_tns -digits 1 >> $reports/6_final_slack.rpt
 report_worst_slack -min -digits 1 >> $reports/6_final_slack.rpt

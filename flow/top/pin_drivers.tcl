@@ -13,18 +13,23 @@
 # its hold read 3.2 ps kinder through the view (shift, SS). Each control
 # input listed in TOP_PIN_DRIVER_PINS therefore gets a driver of its own,
 # one cell of TOP_PIN_DRIVER_CELL, on the free site nearest the pin outside
-# the partition's halo. The driver and its net to the pin are fixed and
-# dont_touch for every later stage, so repair inserts its buffers ahead of
-# the driver, and each partition sees the same cell, wire and load at the
-# pin, in every build. The lane inputs from the west ports (lane_mdiff,
-# lane_hard, lane_valid) and the clocks are not listed.
+# the partition's halo. The driver stays on that site (FIRM) and its net to
+# the pin is dont_touch for every later stage, so repair inserts its buffers
+# ahead of the driver, and each partition sees the same cell, wire and load
+# at the pin, in every build. The driver itself is not dont_touch: repair
+# that buffers the net into it stops at a dont_touch load (RSZ-3006, on
+# test_mode's net, first try of top-14), so sizing may change it, which
+# the top's final report counts (FLW 224). The views are written at the
+# transitions these drivers give (make view-slews-driven). The lane inputs
+# from the west ports (lane_mdiff, lane_hard, lane_valid, rst_lane_n) and
+# the clocks are not listed.
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
 set dbu    [$block getDbUnitsPerMicron]
 set master [$db findMaster $::env(TOP_PIN_DRIVER_CELL)]
 if { $master eq "NULL" } {
-  utl::error FLW 200 "Pin driver cell $::env(TOP_PIN_DRIVER_CELL) is not in the libraries."
+  utl::error FLW 220 "Pin driver cell $::env(TOP_PIN_DRIVER_CELL) is not in the libraries."
 }
 set in_term  [lindex $::env(TOP_PIN_DRIVER_PORTS) 0]
 set out_term [lindex $::env(TOP_PIN_DRIVER_PORTS) 1]
@@ -112,13 +117,13 @@ foreach lane $lanes {
   foreach entry $listed {
     lassign $entry pin_box name iterm
     if { 2 * [$pin_box xMin] < [$lane_box xMin] + [$lane_box xMax] } {
-      utl::error FLW 201 "[$lane getName]/$name is not on the partition's east edge."
+      utl::error FLW 221 "[$lane getName]/$name is not on the partition's east edge."
     }
     set pin_x [$pin_box xMax]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best [pin_driver_site $rows $taken [expr {[$lane_box xMax] + $halo}] $pin_x $pin_y $sites $site_width $width]
     if { $best eq "" } {
-      utl::error FLW 202 "No free site beside [$lane getName]/$name."
+      utl::error FLW 222 "No free site beside [$lane getName]/$name."
     }
     lassign $best cost x y row
     for {set k 0} {$k < $sites} {incr k} {
@@ -140,12 +145,10 @@ foreach lane $lanes {
   }
 }
 
-# Supplies first, since global_connect skips dont_touch cells
 global_connect
 foreach entry $drivers {
   lassign $entry driver pin_net
-  $driver setDoNotTouch 1
   $pin_net setDoNotTouch 1
 }
-utl::info FLW 203 [format "%d partition pin drivers (%s), the furthest %.2f um from its pin." \
+utl::info FLW 223 [format "%d partition pin drivers (%s), the furthest %.2f um from its pin." \
   [llength $drivers] $::env(TOP_PIN_DRIVER_CELL) $furthest]
