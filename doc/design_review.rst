@@ -292,27 +292,28 @@ that shows it.
 | No.  | Finding                                        | Severity | Fix, or reason for none                    | Test or run          |
 +======+================================================+==========+============================================+======================+
 | H1   | The timing views were written with no input    | serious  | The views are written by                   | view-flat-hold on    |
-|      | transition, so their scalar arcs read hold at  |          | flow/common/view_arcs.tcl: each input      | top-10 and top-12;   |
-|      | the partition pins about 15 ps kinder than     |          | driven so that its loads see the           | runs/top_11.rst,     |
-|      | flat timing (top-8). The top's ECO rounds made |          | transition the routed top presents there   | runs/top_12.rst,     |
-|      | up for it with 23 ps of hold uncertainty on    |          | (flat, per pin, make view-slews), setup    | runs/lane_10.rst     |
-|      | the partition clock pins and a 10 ps margin    |          | and hold margins with the level's own      |                      |
-|      | held only in make variables.                   |          | derates, clock-to-output arcs late and     |                      |
+|      | transition, so their scalar arcs read hold at  |          | flow/common/view_arcs.tcl: each input      | top-10, top-12 and   |
+|      | the partition pins about 15 ps kinder than     |          | driven so that its loads see the           | top-13;              |
+|      | flat timing (top-8). The top's ECO rounds made |          | transition the routed top presents there   | runs/top_11.rst,     |
+|      | up for it with 23 ps of hold uncertainty on    |          | (flat, per pin, make view-slews), setup    | runs/top_12.rst,     |
+|      | the partition clock pins and a 10 ps margin    |          | and hold margins with the level's own      | runs/top_13.rst,     |
+|      | held only in make variables.                   |          | derates, clock-to-output arcs late and     | runs/lane_11.rst     |
 |      |                                                |          | early, and a transition budget on the      |                      |
 |      |                                                |          | partition's data inputs. The extra pin     |                      |
 |      |                                                |          | uncertainty is gone; the 10 ps ECO hold    |                      |
 |      |                                                |          | margin stays, with its reason in the       |                      |
-|      |                                                |          | constraints document. Open: top-12, the    |                      |
-|      |                                                |          | first top built with the budget, agrees    |                      |
-|      |                                                |          | with views at its own transitions within   |                      |
-|      |                                                |          | 1.8 ps in both modes at both corners, but  |                      |
-|      |                                                |          | was built on views at top-10's transitions |                      |
-|      |                                                |          | and has a -3.8 ps hold miss at             |                      |
-|      |                                                |          | u_lane0/scan_in[0] that those hid; a top   |                      |
-|      |                                                |          | built on the new ones is next.             |                      |
-|      |                                                |          | pack_word[105] reads 3.2 to 3.7 ps more    |                      |
-|      |                                                |          | pessimistic through the views at FF        |                      |
-|      |                                                |          | (runs/lane_10.rst).                        |                      |
+|      |                                                |          | constraints document. Open: top-13, built  |                      |
+|      |                                                |          | on views at top-12's transitions, signs    |                      |
+|      |                                                |          | off but misses the 3 ps by 0.5 ps at       |                      |
+|      |                                                |          | u_lane0/pack_word[105] (partition wire     |                      |
+|      |                                                |          | between port buffer and pin) and by 0.2 ps |                      |
+|      |                                                |          | at u_lane0/scan_en (transition spread over |                      |
+|      |                                                |          | the four partitions). The partition's      |                      |
+|      |                                                |          | output buffers now sit beside their pins   |                      |
+|      |                                                |          | (lane-11) and each partition control input |                      |
+|      |                                                |          | has a fixed driver of its own at the top   |                      |
+|      |                                                |          | (flow/top/pin_drivers.tcl); top-14, on     |                      |
+|      |                                                |          | both, is next.                             |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
 | H2   | Every hand-off SDC sourced the sign-off        | serious  | scripts/handoff_sdc.tcl writes one SDC a   | make handoff and     |
 |      | command's helper for at_mean_arrival, so it    |          | level, mode and corner with each port      | handoff-fails        |
@@ -406,6 +407,15 @@ partitions' scan and configuration pins to at most 42.2 ps at SS with a
 spread of at most 20.1 ps, and views written at top-12's own transitions
 agree with flat hold within 1.8 ps in both modes at both corners. top-12
 itself was built on views at top-10's transitions, which hid a -3.8 ps hold
-miss at ``u_lane0/scan_in[0]`` (func FF), so the row waits for a top built
-on the views of the committed transitions (``runs/top_12.rst``). Row H7 is met: the top's static drop fell
+miss at ``u_lane0/scan_in[0]`` (func FF), so the row waited for a top built
+on the views of the committed transitions (``runs/top_12.rst``). That top,
+top-13, signs off and repairs the miss, but reads two pins beyond the 3 ps:
+``u_lane0/pack_word[105]`` by 3.5 ps at func FF, where 581 ohm of partition
+wire lies between the port buffer and the pin, and ``u_lane0/scan_en`` by
+3.2 ps at shift SS, where the four partitions' transitions spread by 15 ps
+around the mean that the one view is written at (``runs/top_13.rst``). The
+flow now fixes the partition's output buffers beside their pins (lane-11)
+and drives each partition control input from a fixed driver of its own
+(``flow/top/pin_drivers.tcl``), with the views at the transitions that
+driver gives; top-14 is the first top on both. Row H7 is met: the top's static drop fell
 from 1.98% to 1.17%.

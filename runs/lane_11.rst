@@ -65,10 +65,10 @@ Power                  21.46 mW      21.57 mW
 3. What is left
 ===============
 
-No top has been built on lane-11, so the effect on the views' agreement
-with flat hold at the outputs (``pack_word[105]``, 3.2 to 3.7 ps at FF on
-top-10 and top-12) is not measured. Main keeps lane-9's partition flow, on
-which top-13 (the top on the views at the committed transitions) was
-started and had not finished when this record was written; the branch is
-for the job after release 1.1, unless top-13's ``make view-flat-hold``
-fails at those outputs.
+No top had been built on lane-11 when this record was written, so the
+effect on the views' agreement with flat hold at the outputs
+(``pack_word[105]``, 3.2 to 3.7 ps at FF on top-10 and top-12) was not
+measured. top-13, on lane-9, then failed ``make view-flat-hold`` there by
+0.5 ps (``runs/top_13.rst``), so the branch's two flow files were taken
+into the main flow (80f846b), and top-14 is the first top built on
+lane-11.

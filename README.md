@@ -48,22 +48,27 @@ Rebuilt for it in working build folders, the partition lane-7 and the top
 top-10 both gave SIGNOFF PASS under `--record` (`runs/lane_7.rst`,
 `runs/top_10.rst`), and the project's checks passed on them; `make
 handoff` wrote 33 files there, and each of the 12 hand-off SDCs read back in
-a clean OpenSTA session within 1 ps of sign-off. The views are now written
+a clean OpenSTA session within 1 ps of sign-off. The views are written
 by `flow/common/view_arcs.tcl`, which adds the levels' own derates to the
 margins, early clock-to-output arcs, per-pin transitions measured flat and
-a transition budget on the partition's data inputs. The partition lane-9,
-built with shorter ECO rounds at a fixed 7 threads, gave SIGNOFF PASS with
-every figure and view equal to lane-7's (`runs/lane_9.rst`). The top top-12,
-the first built with the budget and with the clock trunk nets under the
-tree's spacing rule, gave SIGNOFF PASS (`runs/top_12.rst`); views written at
-its own transitions agree with flat hold within 1.8 ps in both modes at both
-corners, and those transitions are now the committed ones. top-12 itself was
-built on views at top-10's transitions, which hid a -3.8 ps hold miss at one
-partition's `scan_in[0]`, so review row H1 stays open until a top built on
-the committed views passes `make view-flat-hold`, and release 1.1 itself
-(`make signoff` from a clean checkout, which now runs that check) has not
-been run. The table below gives release 1.0's figures, except where a row
-names a later run.
+a transition budget on the partition's data inputs. top-13, the first top
+built on views at the transitions of the top before it (top-12), gave
+SIGNOFF PASS (setup +42.6 ps, hold +9.9 ps func and +5.2 ps shift) but
+failed `make view-flat-hold` by 0.5 and 0.2 ps at two pins
+(`runs/top_13.rst`): an output with much partition wire between its port
+buffer and its pin, and `scan_en`, whose transition spread by 15 ps over
+the four partitions while the single view is written at their mean. The
+flow therefore now fixes the partition's output buffers beside their pins
+(lane-11, `runs/lane_11.rst`, SIGNOFF PASS) and drives each partition
+control input from a fixed driver of its own beside the pin
+(`flow/top/pin_drivers.tcl`), with the views written at the transitions
+those drivers give (`make view-slews-driven`). top-14, the top of this
+flow, had not finished when this was written, so review row H1 stays open,
+and release 1.1 itself (`make signoff` from a clean checkout, which runs
+that check) has not been run; one started from ef8cd9c was stopped in its
+top build once top-13's results were read, since it rebuilt top-13. The
+table below gives release 1.0's figures, except where a row names a later
+run.
 
 **RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
 reason from a report, a review or a failing test, and rerun the bench, the
@@ -116,9 +121,10 @@ timing figure is an estimate.
 | Flat timing, both levels linked | no negative slack | func: setup +30.8 ps SS, hold +3.3 ps FF; shift: hold +38.3 ps SS, +6.9 ps FF | [top-9](runs/top_9.rst), 3571a39 |
 | Latency, routed netlists | fixed part at most 14 cycles | 12 on every lane, branch and event, RTL and both routed netlists | [latency](runs/latency.rst), top-9, 3571a39 |
 | Partition sign-off, release 1.1 | SIGNOFF PASS | PASS, 26 checks; setup +8.6 ps, hold +7.4 ps, 23,633 cells, 4,066.4 um2, IR 0.45% | [lane-7](runs/lane_7.rst), eca703a |
-| Top sign-off, release 1.1 | SIGNOFF PASS | PASS, 29 checks; setup +36.3 ps, hold +9.5 ps func and +9.3 ps shift, clock slew 55.0 ps, IR 1.17%, 26,715 cells | [top-10](runs/top_10.rst) section 4, 5f8ac45 |
-| Views against flat hold at the partition pins | within 3 ps | on top-10 with the views of e09773e: 0.5 ps func SS, 3.7 ps func FF, 12.4 ps shift SS and 22.5 ps shift FF at `u_lane0`'s `scan_en` and `scan_in[2]` (19.9, 9.4, 22.5 and 32.4 ps with top-10's own views) | [top-11](runs/top_11.rst) section 1, e09773e |
+| Top sign-off, release 1.1 | SIGNOFF PASS | PASS, 28 checks (lock N/A in a work tree); setup +42.6 ps, hold +9.9 ps func and +5.2 ps shift, clock slew 59.1 ps, IR 1.17%, 28,778 cells | [top-13](runs/top_13.rst) section 2, ef8cd9c flow |
+| Views against flat hold at the partition pins | within 3 ps | on top-13 with the views it was built on: 2.1 ps func SS, 3.5 ps func FF (`u_lane0/pack_word[105]`), 3.2 ps shift SS (`u_lane0/scan_en`), 2.0 ps shift FF; not met | [top-13](runs/top_13.rst) section 3, ef8cd9c flow |
 | Partition rebuilt with shorter ECO rounds | sign-off unchanged | PASS, 25 checks (lock N/A in a work tree), every figure and view equal to lane-7's; build 1 h 14 min (2 h 50 min for lane-7) | [lane-9](runs/lane_9.rst), c705cad |
+| Partition with its output buffers beside their pins | sign-off passes | PASS, 25 checks (lock N/A in a work tree); setup +13.2 ps, hold +7.3 ps, 23,622 cells, 4,066.4 um2; largest buffer-to-pin resistance 156 ohm (619 on lane-9) | [lane-11](runs/lane_11.rst), 00a9939 |
 | Release 1.0, clean rebuild | `make signoff` passes every step | 12 of 12 steps pass in one invocation; both levels SIGNOFF PASS plain and `--release` | [release 1.0](runs/release_1_0.rst), 127fc4e |
 
 ## What is closed and what is open
@@ -144,24 +150,19 @@ Open:
   every setup and hold margin, early clock-to-output arcs, and each input's
   transition at its own loads, measured flat per pin (`make view-slews`),
   and the partition's data inputs carry a transition budget (40/32/28 ps).
-  top-12, built with the budget and with the clock trunk nets under the
-  tree's spacing rule (which took top-11's 1,099 hold misses after routing
-  to one, `runs/top_11.rst`), signed off; the budget brought the
-  partitions' scan and configuration pins from up to 209 ps to at most
-  42.2 ps at SS, and views written at top-12's own transitions agree with
-  flat hold within 1.8 ps in both modes at both corners
-  (`runs/top_12.rst`). top-12 was built on views at top-10's transitions,
-  which read `u_lane0/scan_in[0]` at +17.2 ps where flat reads -3.8 ps at
-  FF; a top built on the committed views, signed off and passing `make
-  view-flat-hold`, is what the row still needs. The outputs with the most
-  partition wire between port buffer and pin (`pack_word[105]`, 581 ohm)
-  read 3.2 to 3.7 ps more pessimistic through the views than flat at FF;
-  a first trial of placing the port buffers at their pins left them about
-  where they were and did not route clean (`runs/lane_10.rst`); a second,
-  lane-11 on the branch `output-buffers-at-pins` (00a9939), fixed them
-  beside their pins, took the largest buffer-to-pin resistance from 619 to
-  156 ohm and gave SIGNOFF PASS (`runs/lane_11.rst`), but no top has been
-  built on it and it is not merged.
+  With the budget and the clock trunk nets under the tree's spacing rule,
+  top-12 signed off, and views at its own transitions agreed with flat hold
+  within 1.8 ps (`runs/top_12.rst`); top-13, built on those views, signed
+  off and agreed within 3 ps in two of the four mode and corner runs, and
+  missed in the others by 0.5 ps at `u_lane0/pack_word[105]` (func FF,
+  view pessimistic) and by 0.2 ps at `u_lane0/scan_en` (shift SS, view
+  kinder) (`runs/top_13.rst`). The flow now carries both fixes: the
+  partition's output buffers beside their pins (lane-11: largest
+  buffer-to-pin resistance 619 to 156 ohm, `runs/lane_11.rst`) and a fixed
+  BUFx4 driver beside each of the 29 control inputs of each partition, so
+  that the four partitions see one transition there (integration notes,
+  section 1.5). top-14, the first top of this flow, is what the row needs:
+  signed off and passing `make view-flat-hold` on the views it was built on.
 - Flat timing counts the top's output delays from the references that the
   top's sign-off resolved (its `effective.sdc`), since flat `at_mean_arrival`
   averages over the partitions' registers as well. Input delays keep the
