@@ -203,53 +203,54 @@ The following tables give, for each input bus, the range over its pins of
 the larger of rise and fall in ps at SS and FF, and for the partition the
 largest spread over the four partitions, as ``scripts/view_slews_table.py``
 prints them from the table that the present flow writes the views at
-(measured flat on top-12 with lane-9, the first top built with the budget;
-on top-10, without it, the scan and configuration pins of the partitions
-reached 209 ps at SS and spread by up to 298 ps).
+(measured flat on top-13 with lane-9, and the driven control inputs from
+``make view-slews-driven`` on lane-11, spread 0.0; on top-10, without the
+budget, the scan and configuration pins of the partitions reached 209 ps at
+SS and spread by up to 298 ps).
 
-========================  =========  =========  ======
-Partition input           SS         FF         Spread
-========================  =========  =========  ======
-``clk_core``              65.5       60.8       2.7
-``clk_lane``              63.0       29.5       1.5
-``clk_scan``              68.2       63.5       3.2
-``config_aligned``        21.6       11.5       10.9
-``config_lock_bad``       14.9-19.6  7.9-10.6   19.7
-``config_lock_good``      15.0-16.9  7.9-8.9    5.7
-``config_marker_period``  14.5-24.8  7.6-13.1   19.7
-``config_remainder``      21.3-22.8  11.4-12.4  10.8
-``config_valid``          21.1       10.9       11.1
-``frame_phase``           17.6-27.3  9.1-12.6   18.9
-``lane_hard``             13.1-21.7  6.9-11.7   11.1
-``lane_mdiff``            9.7-25.2   5.6-13.4   16.1
-``lane_valid``            13.5       7.1        0.4
-``rst_core_n``            28.6       15.8       3.5
-``rst_lane_n``            30.9       24.9       1.1
-``scan_en``               22.1       12.4       11.0
-``scan_in``               20.5-42.2  11.1-32.1  20.1
-``test_mode``             88.4       85.9       0.9
-========================  =========  =========  ======
+========================  =========  ========  ======
+Partition input           SS         FF        Spread
+========================  =========  ========  ======
+``clk_core``              62.5       57.7      2.5
+``clk_lane``              63.3       29.6      1.4
+``clk_scan``              69.1       64.4      6.7
+``config_aligned``        16.8       7.8       0.0
+``config_lock_bad``       16.8-16.9  7.8-7.9   0.0
+``config_lock_good``      16.8-17.1  7.8-8.0   0.0
+``config_marker_period``  16.6-16.8  7.7-7.8   0.0
+``config_remainder``      18.6-18.7  9.0-9.1   0.0
+``config_valid``          16.6       7.7       0.0
+``frame_phase``           16.5-17.9  7.6-8.6   0.0
+``lane_hard``             12.9-21.4  6.8-11.5  13.1
+``lane_mdiff``            9.6-24.1   5.6-13.4  18.2
+``lane_valid``            13.8       7.3       0.4
+``rst_core_n``            27.2       13.6      0.0
+``rst_lane_n``            31.3       25.2      2.6
+``scan_en``               18.4       9.0       0.0
+``scan_in``               16.7-26.7  7.8-13.6  0.0
+``test_mode``             97.5       67.9      0.0
+========================  =========  ========  ======
 
 =================  =========  =========  ======
 Top input          SS         FF         Spread
 =================  =========  =========  ======
-``clk_core``       36.3       18.2       --
-``clk_lane<l>``    61.5-63.0  27.4-28.0  --
-``clk_mgmt``       33.8       15.7       --
-``clk_scan``       47.1       23.3       --
-``lane<l>_hard``   11.0-30.6  5.4-13.8   --
-``lane<l>_mdiff``  10.9-42.0  5.3-19.4   --
-``lane<l>_valid``  18.5-20.2  8.7-9.6    --
-``reg_addr``       11.2-20.4  5.5-9.5    --
-``reg_req``        23.4       10.9       --
-``reg_wdata``      10.8-14.7  5.3-6.9    --
-``reg_write``      21.6       10.1       --
-``rst_core_n``     61.4       29.8       --
+``clk_core``       35.8       17.9       --
+``clk_lane<l>``    61.8-63.2  27.5-28.1  --
+``clk_mgmt``       26.9       12.6       --
+``clk_scan``       46.1       22.8       --
+``lane<l>_hard``   11.0-36.3  5.4-16.4   --
+``lane<l>_mdiff``  11.0-41.2  5.3-19.1   --
+``lane<l>_valid``  18.4-20.2  8.6-9.6    --
+``reg_addr``       11.2-21.1  5.5-9.8    --
+``reg_req``        22.6       10.6       --
+``reg_wdata``      10.8-14.8  5.3-7.0    --
+``reg_write``      21.9       10.3       --
+``rst_core_n``     61.8       30.0       --
 ``rst_lane<l>_n``  11.1-11.7  5.4-5.6    --
-``rst_mgmt_n``     52.3       25.6       --
-``scan_en``        43.6       23.1       --
-``scan_in``        10.8-51.7  5.3-24.7   --
-``test_mode``      60.1       31.2       --
+``rst_mgmt_n``     52.1       25.5       --
+``scan_en``        24.7       11.4       --
+``scan_in``        10.8-39.4  5.3-18.2   --
+``test_mode``      59.8       31.0       --
 =================  =========  =========  ======
 
 
