@@ -86,7 +86,7 @@ which stopped at the flow's buffer limit; it had no sign-off run. top-12 passed
 sign-off on views written at top-10's transitions; at its own, it has a hold
 miss of -3.8 ps (``runs/top_12.rst``, section 3). top-13 ran the flow of ef8cd9c (eadbf4e with f0be85b's transitions and a9dc2be's repair stage) and failed ``make view-flat-hold`` by 0.2 and 0.5 ps (``runs/top_13.rst``, section 3). lane-10 ran a placement
 change that is not in the flow, and its routing repair stopped; lane-11 ran
-the flow of the branch ``output-buffers-at-pins``, not merged into main. lane-6 ran from a
+the flow of the branch ``output-buffers-at-pins``, whose two partition flow files main took after top-13 (80f846b). lane-6 ran from a
 worktree of a18f92b with a constraint change that was not committed, and its
 figures are the flow's estimates at global routing. top-7 ran the flow of
 8c0be2a with the shift round's hold margin still at 5 ps, and top-8 the flow
