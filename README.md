@@ -120,7 +120,7 @@ timing figure is an estimate.
 | Top clock slew at TT | at most 60 ps | 56.6 ps at `u_lines3.u_line0.slice[17]_reg/CLK` | [top-9](runs/top_9.rst), 3571a39 |
 | Flat timing, both levels linked | no negative slack | func: setup +30.8 ps SS, hold +3.3 ps FF; shift: hold +38.3 ps SS, +6.9 ps FF | [top-9](runs/top_9.rst), 3571a39 |
 | Latency, routed netlists | fixed part at most 14 cycles | 12 on every lane, branch and event, RTL and both routed netlists | [latency](runs/latency.rst), top-9, 3571a39 |
-| Partition sign-off, release 1.1 | SIGNOFF PASS | PASS, 26 checks; setup +8.6 ps, hold +7.4 ps, 23,633 cells, 4,066.4 um2, IR 0.45% | [lane-7](runs/lane_7.rst), eca703a |
+| Partition sign-off, release 1.1 | SIGNOFF PASS | PASS, 25 checks (lock N/A in a work tree); setup +13.2 ps, hold +7.3 ps, 23,622 cells, 4,066.4 um2 | [lane-11](runs/lane_11.rst), 00a9939 (main's partition flow since 80f846b) |
 | Top sign-off, release 1.1 | SIGNOFF PASS | PASS, 28 checks (lock N/A in a work tree); setup +42.6 ps, hold +9.9 ps func and +5.2 ps shift, clock slew 59.1 ps, IR 1.17%, 28,778 cells | [top-13](runs/top_13.rst) section 2, ef8cd9c flow |
 | Views against flat hold at the partition pins | within 3 ps | on top-13 with the views it was built on: 2.1 ps func SS, 3.5 ps func FF (`u_lane0/pack_word[105]`), 3.2 ps shift SS (`u_lane0/scan_en`), 2.0 ps shift FF; not met | [top-13](runs/top_13.rst) section 3, ef8cd9c flow |
 | Partition rebuilt with shorter ECO rounds | sign-off unchanged | PASS, 25 checks (lock N/A in a work tree), every figure and view equal to lane-7's; build 1 h 14 min (2 h 50 min for lane-7) | [lane-9](runs/lane_9.rst), c705cad |
