@@ -187,7 +187,7 @@ different last drivers of the top's own repair, spread by 15.2 ps at SS,
 and read hold 3.2 ps kinder through the view at ``u_lane0``
 (``runs/top_13.rst``). The top therefore drives each partition control
 input (``config_*``, ``frame_phase``, ``rst_core_n``, ``scan_en``,
-``scan_in``, ``test_mode``; 29 a partition) from a driver of its own, one
+``scan_in``; 28 a partition) from a driver of its own, one
 BUFx4_ASAP7_75t_R on the free site nearest the pin outside the partition's
 2 um halo, at most 2.6 um from it, fixed and dont_touch with its net
 to the pin (``flow/top/pin_drivers.tcl``). The views are written at the
@@ -197,7 +197,9 @@ partition alone under that driver and writes over the measured rows of the
 table. A chip that builds its own top must drive these inputs the same way,
 or write the views again at the transitions it presents. The lane inputs
 from the west ports (``lane_mdiff``, ``lane_hard``, ``lane_valid``,
-``rst_lane_n``) and the clocks keep the top's own drivers.
+``rst_lane_n``), the clocks and ``test_mode`` keep the top's own drivers:
+``test_mode`` is held constant in both modes, and one BUFx4 gave 75 ps at
+its pin against the 40 ps budget (top-14).
 
 The following tables give, for each input bus, the range over its pins of
 the larger of rise and fall in ps at SS and FF, and for the partition the

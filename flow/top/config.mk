@@ -72,9 +72,12 @@ export SPARE_CLUSTERS = 4:u_regs 4:u_deskew 6:u_lines*.u_ctrl* 8:*
 # ---- partition pin drivers ---------------------------------------------------
 # One fixed driver beside each partition control input (flow/top/pin_drivers.tcl),
 # so that the four partitions see the same transition there as the one view.
+# test_mode is left to the top's own repair: it is held constant in both
+# modes, so it has no arc to agree on, and one BUFx4 gave 75 ps at its pin
+# against the partition's 40 ps budget (top-14, sign-off's slew check).
 export TOP_PIN_DRIVER_CELL  = BUFx4_ASAP7_75t_R
 export TOP_PIN_DRIVER_PORTS = A Y
-export TOP_PIN_DRIVER_PINS  = config_* frame_phase* rst_core_n scan_en scan_in* test_mode
+export TOP_PIN_DRIVER_PINS  = config_* frame_phase* rst_core_n scan_en scan_in*
 
 # ---- placement -------------------------------------------------------------
 export TOP_PLACE_DENSITY     = 0.55

@@ -21,8 +21,8 @@
 # test_mode's net, first try of top-14), so sizing may change it, which
 # the top's final report counts (FLW 224). The views are written at the
 # transitions these drivers give (make view-slews-driven). The lane inputs
-# from the west ports (lane_mdiff, lane_hard, lane_valid, rst_lane_n) and
-# the clocks are not listed.
+# from the west ports (lane_mdiff, lane_hard, lane_valid, rst_lane_n), the
+# clocks and test_mode (constant in both modes) are not listed.
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]

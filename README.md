@@ -159,7 +159,7 @@ Open:
   kinder) (`runs/top_13.rst`). The flow now carries both fixes: the
   partition's output buffers beside their pins (lane-11: largest
   buffer-to-pin resistance 619 to 156 ohm, `runs/lane_11.rst`) and a fixed
-  BUFx4 driver beside each of the 29 control inputs of each partition, so
+  BUFx4 driver beside each of the 28 control inputs of each partition, so
   that the four partitions see one transition there (integration notes,
   section 1.5). top-14, the first top of this flow, is what the row needs:
   signed off and passing `make view-flat-hold` on the views it was built on.
