@@ -230,7 +230,7 @@ Partition input           SS         FF        Spread
 ``rst_lane_n``            31.3       25.2      2.6
 ``scan_en``               18.4       9.0       0.0
 ``scan_in``               16.7-26.7  7.8-13.6  0.0
-``test_mode``             97.5       67.9      0.0
+``test_mode``             88.3       85.7      1.1
 ========================  =========  ========  ======
 
 =================  =========  =========  ======
