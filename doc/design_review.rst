@@ -292,28 +292,29 @@ that shows it.
 | No.  | Finding                                        | Severity | Fix, or reason for none                    | Test or run          |
 +======+================================================+==========+============================================+======================+
 | H1   | The timing views were written with no input    | serious  | The views are written by                   | view-flat-hold on    |
-|      | transition, so their scalar arcs read hold at  |          | flow/common/view_arcs.tcl: each input      | top-10, top-12 and   |
-|      | the partition pins about 15 ps kinder than     |          | driven so that its loads see the           | top-13;              |
-|      | flat timing (top-8). The top's ECO rounds made |          | transition the routed top presents there   | runs/top_11.rst,     |
-|      | up for it with 23 ps of hold uncertainty on    |          | (flat, per pin, make view-slews), setup    | runs/top_12.rst,     |
-|      | the partition clock pins and a 10 ps margin    |          | and hold margins with the level's own      | runs/top_13.rst,     |
-|      | held only in make variables.                   |          | derates, clock-to-output arcs late and     | runs/lane_11.rst     |
+|      | transition, so their scalar arcs read hold at  |          | flow/common/view_arcs.tcl: each input      | top-10, top-12,      |
+|      | the partition pins about 15 ps kinder than     |          | driven so that its loads see the           | top-13 and top-14;   |
+|      | flat timing (top-8). The top's ECO rounds made |          | transition the routed top presents there   | runs/top_11.rst to   |
+|      | up for it with 23 ps of hold uncertainty on    |          | (flat, per pin, make view-slews), setup    | runs/top_14.rst,     |
+|      | the partition clock pins and a 10 ps margin    |          | and hold margins with the level's own      | runs/lane_11.rst     |
+|      | held only in make variables.                   |          | derates, clock-to-output arcs late and     |                      |
 |      |                                                |          | early, and a transition budget on the      |                      |
 |      |                                                |          | partition's data inputs. The extra pin     |                      |
 |      |                                                |          | uncertainty is gone; the 10 ps ECO hold    |                      |
 |      |                                                |          | margin stays, with its reason in the       |                      |
-|      |                                                |          | constraints document. Open: top-13, built  |                      |
-|      |                                                |          | on views at top-12's transitions, signs    |                      |
-|      |                                                |          | off but misses the 3 ps by 0.5 ps at       |                      |
-|      |                                                |          | u_lane0/pack_word[105] (partition wire     |                      |
-|      |                                                |          | between port buffer and pin) and by 0.2 ps |                      |
-|      |                                                |          | at u_lane0/scan_en (transition spread over |                      |
-|      |                                                |          | the four partitions). The partition's      |                      |
-|      |                                                |          | output buffers now sit beside their pins   |                      |
+|      |                                                |          | constraints document. The partition's      |                      |
+|      |                                                |          | output buffers sit beside their pins       |                      |
 |      |                                                |          | (lane-11) and each partition control input |                      |
-|      |                                                |          | has a fixed driver of its own at the top   |                      |
-|      |                                                |          | (flow/top/pin_drivers.tcl); top-14, on     |                      |
-|      |                                                |          | both, is next.                             |                      |
+|      |                                                |          | but test_mode has a fixed driver of its    |                      |
+|      |                                                |          | own at the top (flow/top/pin_drivers.tcl), |                      |
+|      |                                                |          | with the views at that driver's            |                      |
+|      |                                                |          | transitions. On top-14 the views agree     |                      |
+|      |                                                |          | with flat hold within 1.6 ps in both modes |                      |
+|      |                                                |          | at both corners (top-13: 3.5 ps). Open:    |                      |
+|      |                                                |          | top-14 failed sign-off's slew check at     |                      |
+|      |                                                |          | test_mode, now left to the top's own       |                      |
+|      |                                                |          | drivers; top-15 must sign off and pass     |                      |
+|      |                                                |          | view-flat-hold.                            |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
 | H2   | Every hand-off SDC sourced the sign-off        | serious  | scripts/handoff_sdc.tcl writes one SDC a   | make handoff and     |
 |      | command's helper for at_mean_arrival, so it    |          | level, mode and corner with each port      | handoff-fails        |
@@ -417,5 +418,10 @@ around the mean that the one view is written at (``runs/top_13.rst``). The
 flow now fixes the partition's output buffers beside their pins (lane-11)
 and drives each partition control input from a fixed driver of its own
 (``flow/top/pin_drivers.tcl``), with the views at the transitions that
-driver gives; top-14 is the first top on both. Row H7 is met: the top's static drop fell
+driver gives. On top-14, the first top on both, the views agree with flat
+hold within 1.6 ps in both modes at both corners, but its sign-off failed
+the slew check at the four ``test_mode`` pins, where one BUFx4 gave 75 ps
+against the 40 ps budget (``runs/top_14.rst``); ``test_mode`` is constant
+in both modes and now keeps the top's own drivers, and top-15 is the top
+of that flow. Row H7 is met: the top's static drop fell
 from 1.98% to 1.17%.
