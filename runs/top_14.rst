@@ -82,7 +82,10 @@ FF, and ``scan_en`` left the compared pins. ``make view-slews`` on top-14
 measured the driven inputs within 0.7 ps of what ``make view-slews-driven``
 gave at SS (median 0.4 ps) and within 0.9 ps at FF (median 0.2 ps), and
 their spread over the four partitions at most 1.8 ps at SS, where top-13's
-control inputs spread by up to 20 ps.
+control inputs spread by up to 20 ps. Views written at top-14's own measured
+transitions agree as well (``make view-flat-hold`` with
+``VIEW_FLAT_LANE_VIEWS``): 1.4, 1.3, 1.9 and 0.9 ps at func SS, func FF,
+shift SS and shift FF.
 
 The driven inputs now take their transition from the driver, so the
 committed table holds for the next build at those pins, and the next top
