@@ -68,7 +68,7 @@ lane-11  00a9939     GDS, sign-off    +13.2 ps   0       +7.3 ps   0         0  
          (branch)    (PASS)
 top-13   ef8cd9c     GDS, sign-off    +42.6 ps   0       +5.2 ps   0         0      4,622.1
          (flow)      (PASS)
-top-14   1138ecc     GDS, sign-off    --         --      --        0         --     --
+top-14   1138ecc     GDS, sign-off    +21.7 ps   0       +4.1 ps   0         0      4,593.7
                      (FAIL, slew at
                      test_mode)
 =======  ==========  ===============  =========  ======  ========  ========  =====  ===========
@@ -87,7 +87,7 @@ databases were lost with the machine before sign-off. top-11's hold is the
 flow's figure on its own extraction at the start of its first ECO round,
 which stopped at the flow's buffer limit; it had no sign-off run. top-12 passed
 sign-off on views written at top-10's transitions; at its own, it has a hold
-miss of -3.8 ps (``runs/top_12.rst``, section 3). top-13 ran the flow of ef8cd9c (eadbf4e with f0be85b's transitions and a9dc2be's repair stage) and failed ``make view-flat-hold`` by 0.2 and 0.5 ps (``runs/top_13.rst``, section 3). top-14 ran the flow of 1138ecc (lane-11, fixed drivers at the partition control inputs); its views agree with flat hold within 1.6 ps, but its sign-off failed the slew check at the four ``test_mode`` pins (``runs/top_14.rst``); its other figures are left out here until that run's report is read. lane-10 ran a placement
+miss of -3.8 ps (``runs/top_12.rst``, section 3). top-13 ran the flow of ef8cd9c (eadbf4e with f0be85b's transitions and a9dc2be's repair stage) and failed ``make view-flat-hold`` by 0.2 and 0.5 ps (``runs/top_13.rst``, section 3). top-14 ran the flow of 1138ecc (lane-11, fixed drivers at the partition control inputs); its views agree with flat hold within 1.6 ps, but its sign-off failed the slew check at the four ``test_mode`` pins (``runs/top_14.rst``). lane-10 ran a placement
 change that is not in the flow, and its routing repair stopped; lane-11 ran
 the flow of the branch ``output-buffers-at-pins``, whose two partition flow files main took after top-13 (80f846b). lane-6 ran from a
 worktree of a18f92b with a constraint change that was not committed, and its

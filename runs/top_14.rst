@@ -45,7 +45,12 @@ BUFx4_ASAP7_75t_R, so no later sizing changed one.
 2. Sign-off
 ===========
 
-``signoff run signoff/rdi_top.toml -j 10 --record`` fails one check::
+``signoff run signoff/rdi_top.toml -j 10 --record`` ended ``SIGNOFF FAIL
+rdi_top (not signed off): 27 passed; failed: electrical; not applicable:
+lock, frozen, antenna, rebuilt, faults, record``, with setup +21.7 ps (func
+SS), hold +10.2 ps (func FF) and +4.1 ps (shift FF), clock slew 57.4 ps,
+28,453 placed cells, 4,593.7 um2, 541,121 um of wire, 209.97 mW and 1.17%
+static drop. Its failing check::
 
     FAIL  electrical   7 of 13 items passed
             fail slew/func/SS: 4 pins over; worst u_lane2/test_mode 0.07486 ns (at most 0.04), u_lane0/test_mode 0.07464 ns (at most 0.04)
@@ -55,9 +60,8 @@ inputs, and one BUFx4 drives it with 75 ps at SS against the partition's
 40 ps transition budget; with the driver's net dont_touch, repair could
 not mend it. ``test_mode`` is held constant in both modes, so it has no
 arc for the views to agree on, and since 94599da it keeps the top's own
-drivers (28 drivers a partition). Every other check that had ended when
-this was written passed, among them slack (42 of 42), equivalence, LVS,
-routing, IR and the gate-level benches. top-14 is therefore not a release
+drivers (28 drivers a partition). Every other check passed, among them slack
+(42 of 42), equivalence, LVS, DRC, routing, IR and the gate-level benches. top-14 is therefore not a release
 candidate.
 
 3. The views against flat timing (review row H1)
