@@ -129,6 +129,71 @@ if { [llength $near_sinks] > 0 } {
   }
   detailed_placement
 }
+
+# ---- bank clock pins on a buffer of their own ----------------------------------
+# The tree is built for the registers, and each bank's clock pin is hung on
+# the nearest register leaf afterwards (flow/top/cts.tcl), so that leaf's
+# driver was sized without the bank's 25 fF. Where the leaf's wire passes its
+# registers on the way to the bank pin, they see the bank's load through that
+# wire's resistance: on top-15, u_lines3.u_line0.slice[8]_reg/CLK lay 730 ohm
+# from its BUFx12f on the way to u_lines2.u_bank2's pin (847 ohm), and read
+# 60.3 ps at TT against sign-off's 60 ps (68.1 ps at SS). Where a register
+# sink of a leaf that drives a macro clock pin reads more than
+# ECO_MACRO_CLOCK_SLEW (ps, at the slow corner, where TT read 0.86 to 0.89
+# of SS on those pins), the pin of a macro named in ECO_MACRO_CLOCK_MASTERS
+# gets its own ECO_MACRO_CLOCK_BUFFER beside it, and the registers then see
+# only that buffer's input.
+if { [info exists ::env(ECO_MACRO_CLOCK_SLEW)] } {
+  set slew_limit $::env(ECO_MACRO_CLOCK_SLEW)
+  set macro_buffer $::env(ECO_MACRO_CLOCK_BUFFER)
+  set macro_masters [env_list ECO_MACRO_CLOCK_MASTERS]
+  set dbu [$block getDbUnitsPerMicron]
+  set isolated 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![[$inst getMaster] isBlock] || [lsearch -glob $macro_masters $master] < 0 } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+        continue
+      }
+      set worst 0.0
+      set worst_pin ""
+      foreach sink [$net getITerms] {
+        if { ![$sink isInputSignal] || [[$sink getInst] isBlock] || ![$sink isClocked] } {
+          continue
+        }
+        set pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+        set slew [expr {[get_property $pin slew_max] * 1.0}]
+        if { $slew > $worst } {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+      if { $worst <= $slew_limit } {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      # West of the pin, outside the bank, whose pins face west.
+      set location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]]
+      set name eco_macro_clock_$isolated
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $macro_buffer \
+                    -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] -location $location \
+                    -buffer_name $name -net_name ${name}_net]]
+      foreach buffer_iterm [$buffer getITerms] {
+        if { [$buffer_iterm isOutputSignal] } {
+          [$buffer_iterm getNet] setSigType CLOCK
+        }
+      }
+      utl::info FLW 136 "[$inst getName]/[[$iterm getMTerm] getName] moved from [$net getName] to its own $macro_buffer [$buffer getName] at ([join $location {, }]) um: $worst_pin read [format %.1f $worst] ps against $slew_limit."
+      incr isolated
+    }
+  }
+  utl::info FLW 137 "$isolated macro clock pins put on a buffer of their own."
+}
+
 # Sign-off holds every pin to a slew limit tighter than some Liberty pins
 # ask. At the top a scan_en leaf reached 377 ps at SE pins against 320 ps
 # (top-5), so that round states the limit and repairs slew in its own mode.

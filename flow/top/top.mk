@@ -224,11 +224,16 @@ $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.sp
 # that the flow's functional constraints time for hold repair only. Its hold
 # margin is 10 ps, as the shift round's, since a round judges the rewired
 # nets on their global routes before they are routed (doc/constraints.rst,
-# section 7).
+# section 7). It also gives a bank clock pin a buffer of its own where the
+# registers on its leaf read more than 60 ps of clock slew at SS (top-15:
+# 68.1 ps at SS, 60.3 ps at TT against sign-off's 60 ps, where a bank's
+# 25 fF loaded the far end of a register leaf; flow/common/eco.tcl).
 $(TOP_BUILD)/5_5_eco_close.odb: private STAGE_ENV += ECO_MODE=func FLOW_SDC=constraints/rdi_top_func.sdc \
                                             STAGE_SPEF=$(TOP_BUILD)/5_4_eco_shift.spef \
                                             ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) ECO_HOLD_MARGIN=10 \
-                                            ECO_INPUT_DRC=$(TOP_REPORTS)/5_4_eco_shift_drc.rpt
+                                            ECO_INPUT_DRC=$(TOP_REPORTS)/5_4_eco_shift_drc.rpt \
+                                            ECO_MACRO_CLOCK_SLEW=60 ECO_MACRO_CLOCK_BUFFER=BUFx8_ASAP7_75t_SL \
+                                            ECO_MACRO_CLOCK_MASTERS=fakeram7_64x256
 $(TOP_BUILD)/5_5_eco_close.odb: $(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/5_4_eco_shift.spef flow/common/eco.tcl \
                                 constraints/rdi_top_func.sdc $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_5_eco_close.log 2>&1
