@@ -194,8 +194,19 @@ $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/common/extract.tcl
 # the later rounds (eco.tcl).
 TOP_ACCESS_PINS := $(TOP_BUILD)/eco_access_pins.txt
 
+# The first round also gives a bank clock pin a buffer of its own where the
+# registers on its leaf read more than 60 ps of clock slew at SS (top-15:
+# 68.1 ps at SS, 60.3 ps at TT against sign-off's 60 ps, where a bank's
+# 25 fF loaded the far end of a register leaf; flow/common/eco.tcl). It does
+# so in the first round, so that the two rounds after it repair hold at the
+# bank's inputs, whose clock comes later, on routed wiring: done in the
+# closing round, the new clock nets were judged on their global routes, and
+# two of u_lines1.u_bank0's inputs missed hold by 2.5 and 2.1 ps once routed
+# (top-16, the flow's final report).
 $(TOP_BUILD)/5_3_eco.odb: private STAGE_ENV += ECO_MODE=func STAGE_SPEF=$(TOP_BUILD)/5_2_route.spef \
-                                       ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) ECO_INPUT_DRC=$(TOP_REPORTS)/5_2_route_drc.rpt
+                                       ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) ECO_INPUT_DRC=$(TOP_REPORTS)/5_2_route_drc.rpt \
+                                       ECO_MACRO_CLOCK_SLEW=60 ECO_MACRO_CLOCK_BUFFER=BUFx8_ASAP7_75t_SL \
+                                       ECO_MACRO_CLOCK_MASTERS=fakeram7_64x256
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl $(TOP_COMMON)
 	rm -f $(TOP_ACCESS_PINS)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1
@@ -224,16 +235,11 @@ $(TOP_BUILD)/5_4_eco_shift.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.sp
 # that the flow's functional constraints time for hold repair only. Its hold
 # margin is 10 ps, as the shift round's, since a round judges the rewired
 # nets on their global routes before they are routed (doc/constraints.rst,
-# section 7). It also gives a bank clock pin a buffer of its own where the
-# registers on its leaf read more than 60 ps of clock slew at SS (top-15:
-# 68.1 ps at SS, 60.3 ps at TT against sign-off's 60 ps, where a bank's
-# 25 fF loaded the far end of a register leaf; flow/common/eco.tcl).
+# section 7).
 $(TOP_BUILD)/5_5_eco_close.odb: private STAGE_ENV += ECO_MODE=func FLOW_SDC=constraints/rdi_top_func.sdc \
                                             STAGE_SPEF=$(TOP_BUILD)/5_4_eco_shift.spef \
                                             ECO_ACCESS_PINS=$(TOP_ACCESS_PINS) ECO_HOLD_MARGIN=10 \
-                                            ECO_INPUT_DRC=$(TOP_REPORTS)/5_4_eco_shift_drc.rpt \
-                                            ECO_MACRO_CLOCK_SLEW=60 ECO_MACRO_CLOCK_BUFFER=BUFx8_ASAP7_75t_SL \
-                                            ECO_MACRO_CLOCK_MASTERS=fakeram7_64x256
+                                            ECO_INPUT_DRC=$(TOP_REPORTS)/5_4_eco_shift_drc.rpt
 $(TOP_BUILD)/5_5_eco_close.odb: $(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/5_4_eco_shift.spef flow/common/eco.tcl \
                                 constraints/rdi_top_func.sdc $(TOP_COMMON)
 	$(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_LOGS)/5_5_eco_close.log 2>&1
