@@ -292,10 +292,10 @@ that shows it.
 | No.  | Finding                                        | Severity | Fix, or reason for none                    | Test or run          |
 +======+================================================+==========+============================================+======================+
 | H1   | The timing views were written with no input    | serious  | The views are written by                   | view-flat-hold on    |
-|      | transition, so their scalar arcs read hold at  |          | flow/common/view_arcs.tcl: each input      | top-10, top-12,      |
-|      | the partition pins about 15 ps kinder than     |          | driven so that its loads see the           | top-13 and top-14;   |
+|      | transition, so their scalar arcs read hold at  |          | flow/common/view_arcs.tcl: each input      | top-10, top-12 to    |
+|      | the partition pins about 15 ps kinder than     |          | driven so that its loads see the           | top-15;              |
 |      | flat timing (top-8). The top's ECO rounds made |          | transition the routed top presents there   | runs/top_11.rst to   |
-|      | up for it with 23 ps of hold uncertainty on    |          | (flat, per pin, make view-slews), setup    | runs/top_14.rst,     |
+|      | up for it with 23 ps of hold uncertainty on    |          | (flat, per pin, make view-slews), setup    | runs/top_16.rst,     |
 |      | the partition clock pins and a 10 ps margin    |          | and hold margins with the level's own      | runs/lane_11.rst     |
 |      | held only in make variables.                   |          | derates, clock-to-output arcs late and     |                      |
 |      |                                                |          | early, and a transition budget on the      |                      |
@@ -308,13 +308,16 @@ that shows it.
 |      |                                                |          | but test_mode has a fixed driver of its    |                      |
 |      |                                                |          | own at the top (flow/top/pin_drivers.tcl), |                      |
 |      |                                                |          | with the views at that driver's            |                      |
-|      |                                                |          | transitions. On top-14 the views agree     |                      |
-|      |                                                |          | with flat hold within 1.6 ps in both modes |                      |
-|      |                                                |          | at both corners (top-13: 3.5 ps). Open:    |                      |
-|      |                                                |          | top-14 failed sign-off's slew check at     |                      |
-|      |                                                |          | test_mode, now left to the top's own       |                      |
-|      |                                                |          | drivers; top-15 must sign off and pass     |                      |
-|      |                                                |          | view-flat-hold.                            |                      |
+|      |                                                |          | transitions. On top-15 the views agree     |                      |
+|      |                                                |          | with flat hold within 1.3 ps in both modes |                      |
+|      |                                                |          | at both corners (top-14: 1.6 ps, top-13:   |                      |
+|      |                                                |          | 3.5 ps). Open: top-15 failed sign-off's    |                      |
+|      |                                                |          | clock slew at one pin at TT (60.3 ps),     |                      |
+|      |                                                |          | where a bank pin loads a register leaf;    |                      |
+|      |                                                |          | the first ECO round now gives such a bank  |                      |
+|      |                                                |          | pin its own clock buffer (3bc4907), and    |                      |
+|      |                                                |          | top-17 must sign off and pass view-flat-   |                      |
+|      |                                                |          | hold.                                      |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
 | H2   | Every hand-off SDC sourced the sign-off        | serious  | scripts/handoff_sdc.tcl writes one SDC a   | make handoff and     |
 |      | command's helper for at_mean_arrival, so it    |          | level, mode and corner with each port      | handoff-fails        |
@@ -422,6 +425,11 @@ driver gives. On top-14, the first top on both, the views agree with flat
 hold within 1.6 ps in both modes at both corners, but its sign-off failed
 the slew check at the four ``test_mode`` pins, where one BUFx4 gave 75 ps
 against the 40 ps budget (``runs/top_14.rst``); ``test_mode`` is constant
-in both modes and now keeps the top's own drivers, and top-15 is the top
-of that flow. Row H7 is met: the top's static drop fell
+in both modes and now keeps the top's own drivers. On top-15, the top of
+that flow, the views agree within 1.3 ps and sign-off failed only the
+clock slew at TT at one register, 60.3 ps against 60, which lies along a
+register leaf's wire to a bank's 25 fF clock pin (``runs/top_15.rst``); the
+first ECO round now gives such a bank pin a clock buffer of its own
+(3bc4907, ``runs/top_16.rst``), and top-17 is the top of that flow. Row H7
+is met: the top's static drop fell
 from 1.98% to 1.17%.

@@ -440,7 +440,17 @@ in ``shift`` at SS over the top's own registers, and ``clk_core`` reads 55.3
 ps on that basis (``runs/core_skew.rst``). The clock report has no TT corner. At TT, sign-off finds
 at most 56.6 ps of clock slew against its 60 ps limit, since the shift ECO
 round moved the ``clk_mgmt`` reset synchroniser beside the other sinks of
-its clock leaf (top-7); top-6 had read 109.0 ps there.
+its clock leaf (top-7); top-6 had read 109.0 ps there. The banks' clock pins are hung on
+the nearest register leaf after the tree is built, so that leaf's driver is
+sized without the bank's 25 fF: top-15 read 60.3 ps at TT at
+``u_lines3.u_line0.slice[8]_reg``, which lies along its leaf's wire to
+``u_lines2.u_bank2``'s pin (``runs/top_15.rst``, section 3). Since 3bc4907
+the first ECO round of ``make top-gds`` gives a bank's clock pin a
+BUFx8_ASAP7_75t_SL of its own wherever a register on its leaf reads more
+than 60 ps at SS; on top-16, which applied the rule in its closing round,
+the registers it relieved read 17.0 and 17.7 ps at TT on the flow's
+extraction (``runs/top_16.rst``). Those banks'
+clocks come one buffer later than their leaves' registers.
 
 3.3 Port-budget references
 --------------------------

@@ -67,11 +67,21 @@ of this flow, the views agree with flat hold within 1.6 ps in both modes at
 both corners, but its sign-off failed the slew check at the four
 partitions' `test_mode` pins, which one BUFx4 drove with 75 ps against the
 40 ps budget (`runs/top_14.rst`); `test_mode`, constant in both modes, now
-keeps the top's own drivers. top-15, the top of main's flow (a3ff0be), was
-started when this was written and is the candidate whose record release 1.1
+keeps the top's own drivers. On top-15 (a3ff0be), the views agree with flat
+hold within 1.3 ps and `test_mode`'s slew passes, but sign-off failed one
+clock pin's slew at TT by 0.3 ps (60.3 ps at
+`u_lines3.u_line0.slice[8]_reg/CLK`), a register along the wire of a
+clock leaf to a bank's 25 fF clock pin (`runs/top_15.rst`). The first ECO
+round now gives such a bank pin a clock buffer of its own (3bc4907); tried
+in the closing round (top-16) the buffers took those registers to 17 ps but
+left two bank inputs 2.5 ps short of hold (`runs/top_16.rst`). top-17, the
+top of main's flow at 3bc4907 built from top-15's routed database, was
+running when this was written and is the candidate whose record release 1.1
 must reproduce, so review row H1 stays open, and release 1.1 itself (`make
-signoff` from a clean checkout, which runs that check) has not been run; one started from ef8cd9c was stopped in its
-top build once top-13's results were read, since it rebuilt top-13. The
+signoff` from a clean checkout, which runs that check) has not been run; one
+started from ef8cd9c was stopped in its top build once top-13's results were
+read, since it rebuilt top-13. A clean clone of f1a552a rebuilt the
+partition equal to lane-11 and its views equal to top-15's, byte for byte. The
 table below gives release 1.0's figures, except where a row names a later
 run.
 
@@ -127,7 +137,7 @@ timing figure is an estimate.
 | Latency, routed netlists | fixed part at most 14 cycles | 12 on every lane, branch and event, RTL and both routed netlists | [latency](runs/latency.rst), top-9, 3571a39 |
 | Partition sign-off, release 1.1 | SIGNOFF PASS | PASS, 25 checks (lock N/A in a work tree); setup +13.2 ps, hold +7.3 ps, 23,622 cells, 4,066.4 um2 | [lane-11](runs/lane_11.rst), 00a9939 (main's partition flow since 80f846b) |
 | Top sign-off, release 1.1 | SIGNOFF PASS | PASS, 28 checks (lock N/A in a work tree); setup +42.6 ps, hold +9.9 ps func and +5.2 ps shift, clock slew 59.1 ps, IR 1.17%, 28,778 cells | [top-13](runs/top_13.rst) section 2, ef8cd9c flow |
-| Views against flat hold at the partition pins | within 3 ps | on top-14 with the views it was built on: 1.6 ps func SS, 1.3 ps func FF, 1.5 ps shift SS, 0.7 ps shift FF (top-13: 2.1, 3.5, 3.2, 2.0 ps); top-14 itself failed sign-off's slew check at `test_mode` | [top-14](runs/top_14.rst) section 3, 1138ecc |
+| Views against flat hold at the partition pins | within 3 ps | on top-15 with the views it was built on: 1.1 ps func SS, 1.3 ps func FF, 1.0 ps shift SS, 0.7 ps shift FF (top-14: 1.6, 1.3, 1.5, 0.7 ps; top-13: 2.1, 3.5, 3.2, 2.0 ps); top-15 itself failed sign-off's clock slew at one pin at TT (60.3 ps against 60) | [top-15](runs/top_15.rst) section 4, a3ff0be |
 | Partition rebuilt with shorter ECO rounds | sign-off unchanged | PASS, 25 checks (lock N/A in a work tree), every figure and view equal to lane-7's; build 1 h 14 min (2 h 50 min for lane-7) | [lane-9](runs/lane_9.rst), c705cad |
 | Partition with its output buffers beside their pins | sign-off passes | PASS, 25 checks (lock N/A in a work tree); setup +13.2 ps, hold +7.3 ps, 23,622 cells, 4,066.4 um2; largest buffer-to-pin resistance 156 ohm (619 on lane-9) | [lane-11](runs/lane_11.rst), 00a9939 |
 | Release 1.0, clean rebuild | `make signoff` passes every step | 12 of 12 steps pass in one invocation; both levels SIGNOFF PASS plain and `--release` | [release 1.0](runs/release_1_0.rst), 127fc4e |
@@ -170,9 +180,11 @@ Open:
   with flat hold within 1.6 ps in both modes at both corners, and the
   driven inputs' transitions spread by at most 1.8 ps over the partitions
   (`runs/top_14.rst`), but top-14 failed sign-off's slew check at
-  `test_mode`, which now keeps the top's own drivers. The row needs top-15
-  (main's flow) signed off and passing `make view-flat-hold` on the views
-  it was built on.
+  `test_mode`, which now keeps the top's own drivers. top-15 agreed within
+  1.3 ps and failed only one clock pin's slew at TT, now repaired in the
+  first ECO round (`runs/top_15.rst`, `runs/top_16.rst`). The row needs
+  top-17 (main's flow at 3bc4907) signed off and passing `make
+  view-flat-hold` on the views it was built on.
 - Flat timing counts the top's output delays from the references that the
   top's sign-off resolved (its `effective.sdc`), since flat `at_mean_arrival`
   averages over the partitions' registers as well. Input delays keep the
