@@ -54,10 +54,14 @@ package rdi_pkg;
   localparam logic [1:0]  LOCK_BAD_DEFAULT  = 2'd2;
 
   // ---- deskew ---------------------------------------------------------------
+  // SKEW_MAX is the largest lead at deskew control that lanes within 32
+  // cycles of each other at the west ports can show: one cycle of crossing
+  // quantization and one of wander since a buffer restart. DESKEW_MAX adds
+  // the two cycles that one restart of a lane can move its marker.
   localparam int DESKEW_BITS        = 6;
-  localparam int DESKEW_MAX         = 36;
-  localparam int DESKEW_LATEST      = 4;
-  localparam int SKEW_MAX           = 32;
+  localparam int DESKEW_LATEST      = 2;
+  localparam int SKEW_MAX           = 34;
+  localparam int DESKEW_MAX         = DESKEW_LATEST + SKEW_MAX + 2;
   localparam int HOLDOFF_CYCLES     = 128;
   localparam int ALIGN_DELAY        = 8;
 

@@ -81,7 +81,11 @@ module rdi_deskew
   // A marker seen in cycle t would get d = (R0 - c) mod P. The lead R0 - c
   // is taken in cycle t+1, its range and low bits in cycle t+2, and each
   // lane's marker is checked or used for relock in cycle t+3. A negative
-  // lead is within range when it is at most DESKEW_MAX - P.
+  // lead is within range when it is at most DESKEW_MAX - P. A decision
+  // loads R0 or a lane's d at the edge after its cycle f, so the markers
+  // seen in cycles f-2 to f were measured against the values before it:
+  // the decision removes them from the pipeline of every lane it sets, and
+  // they are neither checked nor used for a relock.
   logic [PERIOD_BITS-1:0]      reference;
   logic signed [PERIOD_BITS:0] fit_limit;
   logic [DESKEW_BITS-1:0]      period_low;
@@ -93,6 +97,8 @@ module rdi_deskew
   logic [LANES-1:0]            on_time;
   logic [LANES-1:0][2:0]       marker_delay;
   logic [LANES-1:0]            marker_due;
+  logic                        first_ok;
+  logic [LANES-1:0]            relock_ok;
 
   always_ff @(posedge clk) begin
     fit_limit  <= (PERIOD_BITS+1)'(DESKEW_MAX) - {1'b0, marker_period};
@@ -120,7 +126,7 @@ module rdi_deskew
 
   for (genvar l = 0; l < LANES; l++) begin : g_due
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (reset || first_ok || relock_ok[l]) begin
         marker_delay[l] <= '0;
       end else begin
         marker_delay[l] <= {marker_delay[l][1:0], pack_marker[l]};
@@ -137,7 +143,6 @@ module rdi_deskew
   // ---- running check and relock ----
   // A REALIGN in the cycle of a relock wins, and the relock is dropped.
   logic [LANES-1:0] relock;
-  logic [LANES-1:0] relock_ok;
   logic             relock_error;
 
   for (genvar l = 0; l < LANES; l++) begin : g_check
@@ -161,7 +166,6 @@ module rdi_deskew
   logic                                  search_found;
   logic [PERIOD_BITS-1:0]                search_reference;
   logic [LANES-1:0][DESKEW_BITS-1:0]     search_deskew;
-  logic                                  first_ok;
   logic                                  first_error;
 
   assign all_ready    = &ready;
@@ -204,7 +208,9 @@ module rdi_deskew
 
   // ---- reference ----
   always_ff @(posedge clk) begin
-    if (first_ok) begin
+    if (reset) begin
+      reference <= '0;
+    end else if (first_ok) begin
       reference <= search_reference;
     end
   end

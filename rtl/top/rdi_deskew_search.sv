@@ -128,10 +128,11 @@ module rdi_deskew_search
   end
 
   // ---- reference candidates ----
-  // R0 is (x_latest + 4) mod P. Each lane's candidate is prepared in two
-  // steps from its arrival, which is written at least a cycle before the
-  // search starts and holds still until it ends. When the sum wraps, the
-  // result is below 4, so only its two low bits need the subtraction.
+  // R0 is (x_latest + DESKEW_LATEST) mod P. Each lane's candidate is
+  // prepared in two steps from its arrival, which is written at least a
+  // cycle before the search starts and holds still until it ends. When the
+  // sum wraps, the result is below DESKEW_LATEST, which is at most 4, so
+  // only its two low bits need the subtraction.
   logic [PERIOD_BITS-1:0]            wrap_limit;
   logic [LANES-1:0]                  arrival_wraps;
   logic [LANES-1:0][PERIOD_BITS-1:0] arrival_ahead;
