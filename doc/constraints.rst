@@ -358,10 +358,11 @@ partitions are listed as ``other``.
 
 The top is fed from the chip grid above at the plan's pitch of about 20 um.
 Sign-off takes one feed point for each supply on every fourth M7 strap,
-21.6 um apart from x = 14.68 um (VDD) and 13.88 um (VSS), at 28 heights 20 um
+21.6 um apart from x = 8.86 um (VDD) and 8.06 um (VSS), at 28 heights 20 um
 apart from y = 14.58 um, 252 points a rail (``scripts/power_sources.py``
-writes the lists). The M7 straps lie 5.4 um apart from 2.0 um inside the core
-edge, so the points stay on them for any width of the partition.
+writes the lists). The M7 straps lie 5.4 um apart, the first centred 1.58 um
+inside the core edge (``PDN_M7_OFFSET`` in ``flow/top/config.mk``), so the
+points stay on them for any width of the partition.
 
 9. Verification
 ===============

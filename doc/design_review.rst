@@ -52,13 +52,13 @@ the crossing check of sign-off as well.
 |      | over exactly the depth, full and empty also    |          |                                            |                      |
 |      | look alike.                                    |          |                                            |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
-| R3   | Lanes skewed by 32 cycles, and the latest lane | serious  | Running lanes keep their deskew. The       | relock, offsets      |
-|      | relocks one cycle later. The earliest lane     |          | latest lane aligns at 4, so 32 cycles of   |                      |
-|      | would need 33 and a deskew error is raised     |          | skew use 4 to 36 and a relock up to 4      |                      |
-|      | although the line has not changed. At smaller  |          | cycles late still fits. Only a lane that   |                      |
-|      | skews one lane's relock moved every running    |          | cannot fit raises the error and realigns   |                      |
-|      | lane's remainder and repeated a slice          |          | all lanes.                                 |                      |
-|      | mid-stream.                                    |          |                                            |                      |
+| R3   | Lanes skewed by 32 cycles, and the latest lane | serious  | Running lanes keep their deskew. The       | relock, offsets,     |
+|      | relocks one cycle later. The earliest lane     |          | latest lane aligns at 2, a first alignment | wander               |
+|      | would need 33 and a deskew error is raised     |          | takes leads up to 34 and a relock up to    |                      |
+|      | although the line has not changed. At smaller  |          | 38, so a lane relocks after a restart of   |                      |
+|      | skews one lane's relock moved every running    |          | its buffer (row D2). Only a lane that      |                      |
+|      | lane's remainder and repeated a slice          |          | cannot fit raises the error and realigns   |                      |
+|      | mid-stream.                                    |          | all lanes.                                 |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
 | R4   | rst_lane_n alone asserted while the write      | serious  | Both partition resets are synchronised     | resets, resetsweep   |
 |      | pointer wraps. The pointer jumps two Gray bits |          | into both domains, both pointers are held  |                      |
@@ -196,9 +196,9 @@ the crossing check of sign-off as well.
 |      | one, depending on phase.                       |          |                                            |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
 | R21  | Two unaligned lanes' markers arrive in one     | minor    | Fixed in the specification (6.7): at most  | offsets              |
-|      | cycle, both needing a deskew over 36. The      |          | one deskew error is counted in a cycle.    |                      |
-|      | error is raised and counted, but DESKEW_ERRORS |          |                                            |                      |
-|      | may add 1 or 2.                                |          |                                            |                      |
+|      | cycle, both needing more deskew than a relock  |          | one deskew error is counted in a cycle.    |                      |
+|      | allows. The error is raised and counted, but   |          |                                            |                      |
+|      | DESKEW_ERRORS may add 1 or 2.                  |          |                                            |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
 | R22  | REALIGN reaches the core in the cycle in which | minor    | Fixed in the specification (6.7): REALIGN  | registers            |
 |      | a lane's marker aligns it, or while a          |          | wins over an alignment decided in its      |                      |
@@ -433,3 +433,49 @@ first ECO round now gives such a bank pin a clock buffer of its own
 (3bc4907, ``runs/top_16.rst``), and top-17 is the top of that flow. Row H7
 is met: the top's static drop fell
 from 1.98% to 1.17%.
+
+
+4. Review of deskew control
+===========================
+
+Deskew control was worked through again after release 1.0 with legal inputs
+that the documents allow but the benches did not drive: a lane that locks
+last, lanes near the skew limit with wander, and a lane reset after wander.
+Rows D1 to D3 are its findings. Each changed the RTL of deskew control, and
+the bench, the mutants, coverage, the four-state run and the latency check
+were run again on the changed RTL.
+
+The following table gives each finding with its fix and the test that
+covers it.
+
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| No.  | Failing case                                   | Severity | Fix, or reason for none                    | Test or run          |
++======+================================================+==========+============================================+======================+
+| D1   | A bring-up in which lane 1 locks last and its  | serious  | A decision drops the markers whose check   | latelock             |
+|      | next marker reaches deskew control 4 to 6      |          | would straddle it, on every lane it sets,  |                      |
+|      | cycles after the last marker of the set. The   |          | and the reference is reset (specification  |                      |
+|      | three-stage marker check judged that marker    |          | 6.7, markers across a decision).           |                      |
+|      | against the reference from before the first    |          |                                            |                      |
+|      | alignment, so lane 1 lost its alignment at     |          |                                            |                      |
+|      | once and its data stayed invalid for a marker  |          |                                            |                      |
+|      | period. After a core reset the reference had   |          |                                            |                      |
+|      | no value at all.                               |          |                                            |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| D2   | Lanes 31.7 cycles apart at the ports align     | serious  | The spread at deskew control exceeds the   | wander               |
+|      | with d of 36 and 4. Lane 3 then wanders 700 ps |          | spread at the ports by up to 2 cycles (the |                      |
+|      | earlier and lane 0 900 ps earlier, each within |          | buffer's start latency and wander since a  |                      |
+|      | one cycle of its buffer's start, and lane 0 is |          | restart), and a restart moves a lane by up |                      |
+|      | reset. It relocks needing 37, the deskew error |          | to 2. A first alignment takes leads up to  |                      |
+|      | drops every lane, and every first alignment    |          | 34 and a relock d up to 38 (specification  |                      |
+|      | after it sees 33 cycles of spread and fails    |          | 6.7).                                      |                      |
+|      | until a core reset.                            |          |                                            |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+
+| D3   | The latest lane's reserve of 4 was counted as  | serious  | The reserve is 2 and is counted in the     | latency check of     |
+|      | coarse deskew. A lane with no lead took 16     |          | fixed part, which is 14 at a first         | every run            |
+|      | cycles from the buffer read to the east port   |          | alignment and after every relock           |                      |
+|      | against 14, and a relock of branch 0 up to     |          | (specification 6.6). The coarse deskew     |                      |
+|      | 112.                                           |          | that lanes 32 x 941 ps apart at the ports  |                      |
+|      |                                                |          | need at deskew control is up to 34, and up |                      |
+|      |                                                |          | to 36 after a relock, so branch 0 can take |                      |
+|      |                                                |          | up to 114 cycles.                          |                      |
++------+------------------------------------------------+----------+--------------------------------------------+----------------------+

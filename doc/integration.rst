@@ -818,12 +818,14 @@ specification, section 7.1, and in brief they are these:
   both high. The requester holds ``reg_write``, ``reg_addr`` and
   ``reg_wdata`` from the cycle in which it raises ``reg_req`` until that cycle.
 * ``reg_ack`` is high for one cycle for each request, and ``reg_rdata`` carries
-  the read data in that cycle and zero otherwise.
+  the read data in the acknowledge cycle of a read and zero in every other
+  cycle.
 * Requests are served one at a time, in order. Holding ``reg_req`` high starts
   the next transfer in the following cycle.
-* Management-side registers acknowledge two cycles after the request is seen.
-  Core-side registers acknowledge after the crossing into the core, and not
-  while the core is in reset or waiting for its configuration.
+* A request to a management-side register first high in cycle ``n`` is
+  acknowledged in cycle ``n + 2``. Core-side registers acknowledge after the
+  crossing into the core, and not while the core is in reset or waiting for
+  its configuration.
 * An address that no register decodes, or one with ``reg_addr[1:0]`` not zero,
   is acknowledged, reads zero and ignores writes.
 
@@ -864,9 +866,9 @@ after a core reset and are cleared by a write of any value. A write of 1 to
 ``CONTROL.REALIGN`` (0x020) forces a new first alignment, for example after
 a change of ``MARKER_PERIOD``.
 
-The lanes must reach the block within 32 core cycles of each other at their
-markers. A first alignment with a wider spread raises the deskew error and
-is tried again at the next set of markers.
+The markers of the four lanes must reach the west ports within 32 x 941 ps
+of each other, measured in time. A first alignment with a wider spread
+raises the deskew error and is tried again at the next set of markers.
 
 9. Known limits and open rows
 =============================

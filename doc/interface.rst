@@ -39,7 +39,8 @@ Port                 Dir  Width  Clock            Side   Function
 ``reg_wdata``        in   32     ``clk_mgmt``     north  write data
 ``reg_ack``          out  1      ``clk_mgmt``     north  acknowledge, one cycle a request
 ``reg_rdata``        out  32     ``clk_mgmt``     north  read data while ``reg_ack`` is
-                                                         high, zero otherwise
+                                                         high, zero in the acknowledge
+                                                         cycle of a write and otherwise
 ``clk_core``         in   1      --               south  core clock
 ``clk_mgmt``         in   1      --               south  management clock
 ``clk_scan``         in   1      --               south  scan clock
@@ -107,10 +108,11 @@ Port                      Dir  Width  Clock   Side  Function
 Registers are reached through the register port (specification, section
 7.1). The side of a register decides how it is served:
 
-* ``mgmt`` registers are held in the register block and acknowledge two cycles
-  after the request is seen.
+* ``mgmt`` registers are held in the register block. A request first high in
+  ``clk_mgmt`` cycle ``n`` is acknowledged in cycle ``n + 2``.
 * ``cfg`` registers are held in the register block and copied to the core by the
-  configuration crossing (specification, section 7.3).
+  configuration crossing (specification, section 7.3). A read is acknowledged
+  as a ``mgmt`` register's.
 * ``core`` registers are held in the core and reached through the command
   crossing (specification, section 7.4).
 
@@ -147,8 +149,9 @@ Offset      Name                 Access  Side  Default     Fields
   cycles in which its read side is still running. A slip, which stops the read
   side, counts only in ``SLIP_COUNT<l>``, and a lane reset counts in neither.
 * ``STATUS`` bit 13 is high while at least one lane is aligned. ``DESKEW<l>``
-  keeps the last ``d`` of lane ``l`` after it loses its alignment. Bits that no
-  table lists read 0.
+  keeps the last ``d`` of lane ``l`` after it loses its alignment. A relock
+  that needs more than 38 leaves ``DESKEW<l>`` unchanged. Bits that no table
+  lists read 0.
 * A read of ``CONTROL`` returns 0.
 * A configuration register (side ``cfg``) reads back the management-side value
   at once. Its write is acknowledged once a transfer that started after the
@@ -169,11 +172,14 @@ reset.
 +-------------------+----------------------------------------------+----------------------------------------------+
 | Reset             | While asserted                               | After release                                |
 +===================+==============================================+==============================================+
-| ``rst_lane<l>_n`` | The inputs of lane ``l`` are ignored and     | Lane ``l`` fetches its configuration again,  |
-|                   | ``rs_valid[l]`` is low. The locked, running  | searches, locks, and is aligned at a marker  |
-|                   | and aligned bits of lane ``l`` in ``STATUS`` | once its hold-off has expired.               |
-|                   | are low. The other lanes, the banks and the  | ``rs_valid[l]`` rises when all five branches |
-|                   | register block are not disturbed.            | carry data written after the alignment.      |
+| ``rst_lane<l>_n`` | The inputs of lane ``l`` are ignored, and    | Lane ``l`` fetches its configuration again,  |
+|                   | ``rs_valid[l]`` is low from the sixth        | searches, locks, and is aligned at a marker  |
+|                   | ``clk_core`` edge after ``rst_lane<l>_n``    | once its hold-off has expired.               |
+|                   | falls (the seventh if the synchroniser       | ``rs_valid[l]`` rises when all five branches |
+|                   | resolves late). The locked, running and      | carry data written after the alignment.      |
+|                   | aligned bits of lane ``l`` in ``STATUS`` are |                                              |
+|                   | low. The other lanes, the banks and the      |                                              |
+|                   | register block are not disturbed.            |                                              |
 +-------------------+----------------------------------------------+----------------------------------------------+
 | ``rst_core_n``    | Every core register of both levels is        | Core-side registers read 0. The              |
 |                   | cleared, so every east output is zero.       | configuration is sent to the core again, and |
@@ -182,10 +188,10 @@ reset.
 |                   |                                              | alignment, after the hold-off of 128 cycles. |
 +-------------------+----------------------------------------------+----------------------------------------------+
 | ``rst_mgmt_n``    | ``reg_ack`` is low and a waiting access is   | Every management-side register holds its     |
-|                   | dropped. Traffic flows on.                   | default, and the defaults are sent to the    |
-|                   |                                              | core and on to the lanes. Traffic keeps      |
-|                   |                                              | flowing unless the defaults differ from the  |
-|                   |                                              | values in use.                               |
+|                   | dropped. Traffic flows on. An access seen    | default, and the defaults are sent to the    |
+|                   | before the reset reaches the register block  | core and on to the lanes. Traffic keeps      |
+|                   | (specification 2.2) can still be             | flowing unless the defaults differ from the  |
+|                   | acknowledged.                                | values in use.                               |
 +-------------------+----------------------------------------------+----------------------------------------------+
 
 5. Where requests meet
@@ -196,8 +202,7 @@ address or resource. Where the order is free, the testbench must accept either
 order. The Rule column gives the section that fixes each outcome, in this
 document or in the specification, and the design review row where one applies.
 The entry "stated here" marks a rule that only this table gives. Every row is
-fixed, except a lowered lock count in the row on a configuration change, for
-which the specification gives no rule yet.
+fixed.
 
 +----------------------------+----------------------------------------------------------------+--------------------+
 | Requests that meet         | Outcome                                                        | Rule               |
@@ -220,20 +225,20 @@ which the specification gives no rule yet.
 | transfer in progress       | when a transfer that started after it has delivered the new    |                    |
 |                            | value.                                                         |                    |
 +----------------------------+----------------------------------------------------------------+--------------------+
-| Configuration change and a | Each lane uses the new values within one core-to-lane transfer | specification 5.2, |
-| locked or aligned lane     | after the core has them. A new ``MARKER_PERIOD`` takes effect  | 5.3 and 6.7,       |
-|                            | in a lane at its next expected marker cycle, and the period in | review R15         |
-|                            | progress ends at its old length. The deskew counter wraps to 0 |                    |
-|                            | at the first cycle in which it is at or above the new          |                    |
-|                            | ``P - 1``. A change of period while lanes are aligned is not   |                    |
-|                            | hitless, and a lane whose markers then arrive away from their  |                    |
-|                            | expected count loses its alignment and realigns. A lowered     |                    |
-|                            | ``LOCK_GOOD`` or ``LOCK_BAD`` applies at the next expected     |                    |
-|                            | marker cycle and keeps the count in progress: a lane in        |                    |
-|                            | ``VERIFY`` that has counted at least ``LOCK_GOOD`` good        |                    |
-|                            | markers locks on the next hit, and a locked lane that has      |                    |
-|                            | counted at least ``LOCK_BAD`` misses loses lock on the next    |                    |
-|                            | miss.                                                          |                    |
+| Configuration change and a | Each lane that is out of reset has copied the new values       | specification 5.2, |
+| locked or aligned lane     | before the write is acknowledged. A new ``MARKER_PERIOD``      | 5.3 and 6.7,       |
+|                            | takes effect in a lane at its next expected marker cycle, and  | review R15         |
+|                            | the period in progress ends at its old length. The deskew      |                    |
+|                            | counter wraps to 0 at the first cycle in which it is at or     |                    |
+|                            | above the new ``P - 1``. A change of period while lanes are    |                    |
+|                            | aligned is not hitless, and a lane whose markers then arrive   |                    |
+|                            | away from their expected count loses its alignment and         |                    |
+|                            | realigns. A lowered ``LOCK_GOOD`` or ``LOCK_BAD`` applies at   |                    |
+|                            | the next expected marker cycle and keeps the count in          |                    |
+|                            | progress: a lane in ``VERIFY`` that has counted at least       |                    |
+|                            | ``LOCK_GOOD`` good markers locks on the next hit, and a locked |                    |
+|                            | lane that has counted at least ``LOCK_BAD`` misses loses lock  |                    |
+|                            | on the next miss.                                              |                    |
 +----------------------------+----------------------------------------------------------------+--------------------+
 | Core reset and a pending   | No acknowledge while the core is in reset or waiting for its   | specification 2.3  |
 | access to a core-side      | configuration. The access is then performed and acknowledged.  | and 7.4, review    |
@@ -276,10 +281,10 @@ which the specification gives no rule yet.
 +----------------------------+----------------------------------------------------------------+--------------------+
 | Markers of two lanes in    | Each marker is handled in that cycle, and the order between    | specification 6.7, |
 | one cycle at deskew        | lanes is free. At a first alignment both record the same       | review R21         |
-| control                    | count. When running, a lane needing a deskew over 36 removes   |                    |
-|                            | every lane's alignment, including one that the other marker    |                    |
-|                            | would have aligned. At most one deskew error is counted in a   |                    |
-|                            | cycle, and ``DESKEW_ERRORS`` adds 1.                           |                    |
+| control                    | count. When running, a lane needing more deskew than a relock  |                    |
+|                            | allows removes every lane's alignment, including one that the  |                    |
+|                            | other marker would have aligned. At most one deskew error is   |                    |
+|                            | counted in a cycle, and ``DESKEW_ERRORS`` adds 1.              |                    |
 +----------------------------+----------------------------------------------------------------+--------------------+
 | Lane reset and a           | The lane copy becomes invalid and the lane's acknowledge       | specification 5.3  |
 | core-to-lane transfer      | falls. The core side is not reset and carries on. The first    |                    |

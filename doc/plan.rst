@@ -390,6 +390,6 @@ Floorplan check        partition utilization 54% and aspect 1.4:1,         place
 Scan shift simulation  a pattern shifts through every chain, and every     scan-stitched netlists
                        flop is on a chain or a listed exception
 Four-state simulation  no control output unknown after reset (Icarus)      ``rdi_top``
-Latency check          fixed part of 12 core cycles after every relock,    testbench runs
+Latency check          fixed part of 14 core cycles after every relock,    testbench runs
                        at every branch and lane offset
 =====================  ==================================================  ========================

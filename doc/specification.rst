@@ -197,6 +197,10 @@ Packer            core   a 3-slice shift register per branch and two 208-bit
                          output words
 ================  =====  ==================================================
 
+The reliability and marker-lock stages run side by side, so a lane cycle is
+written into the elastic buffer on the fourth ``clk_lane`` edge, counting the
+edge that captures it as 1.
+
 5.2 Marker lock
 ---------------
 
@@ -269,8 +273,10 @@ so after a core reset the lanes keep their last valid configuration until the
 core has its own again.
 
 After a lane reset the lane-side copy is invalid, so marker search waits until
-the next completed transfer, a few cycles later. After a change of
-configuration, the lane uses the new values within one transfer.
+the lane copies the next transfer. While the core has its configuration, this
+happens by the tenth ``clk_lane`` edge after ``rst_lane<l>_n`` rises. Every
+lane that is out of reset has copied the values of a configuration write
+before the write is acknowledged.
 
 5.4 Elastic buffer
 ------------------
@@ -491,8 +497,8 @@ driven straight from a register.
 -----------
 
 The following table counts core edges for a slice of the branch with no delay
-and no deskew, from the edge that loads the elastic-buffer read register
-(counted as 1) to the edge that loads the east output register.
+from a lane with no lead, from the edge that loads the elastic-buffer read
+register (counted as 1) to the edge that loads the east output register.
 
 ============================================  ======
 Stage                                         Edges
@@ -505,13 +511,16 @@ Bank write                                    1
 Bank read, next slot                          1
 Read holding register                         1
 Slice select into the output register         1
-Total, fixed part                             12
+Deskew reserve of the latest lane (6.7)       2
+Total, fixed part                             14
 ============================================  ======
 
 Each slice's wait in the packer plus its wait in the holding register is 3
-cycles, so the fixed part is 12 for every branch, frame phase and lane offset.
-The full latency is ``12 + 16(4 - b) + d``, within the limit of 14 plus branch
-delay plus coarse deskew, and it does not change at relock.
+cycles, so the path from the read register to the east register is 12 edges
+plus ``16(4 - b) + d`` for every branch, frame phase and lane offset. With
+``d = 2 + a``, where ``a`` is the lane's coarse deskew (its lead over the
+reference, section 6.7), the full latency is ``14 + 16(4 - b) + a``. The
+fixed part is 14 at a first alignment and after every relock.
 
 6.7 Deskew control
 ------------------
@@ -522,26 +531,44 @@ high and its hold-off has expired. The hold-off is 128 cycles (32 words) from
 the core reset and from every loss of alignment, so that every word of the
 lane's lines inside any read window was written with its flags clear.
 
+**Spread at deskew control.** Lanes within 32 x 941 ps of each other at the
+west ports reach deskew control within 34 cycles of each other. The
+elastic buffer adds up to one cycle (its start latency, section 5.4, takes
+one of two values) and a lane's wander since its buffer started adds up to
+one more. One restart of a lane's buffer (a lane reset or a slip) moves its
+``pack_marker`` by at most 2 cycles.
+
 **First alignment.** With no lane aligned, deskew control waits until all four
 lanes are ready and records ``c`` at each lane's next ``pack_marker``
-(``x_l``). If any lane stops being ready before the set is complete, or
-``REALIGN`` is written, the set is discarded and recording starts again when
-all four lanes are ready. It then looks for a lane ``j`` for which every ``(x_l - x_j) mod P``
-is at most 32. If there is none, it raises the deskew error, counts it and
-records a new set. Otherwise the latest lane gets ``d = 4`` and the others 4
-plus their lead: the reference ``R0`` is ``x_j`` plus the largest lead plus
-4, modulo ``P``, and every lane gets ``d_l = (R0 - x_l) mod P``, which lies in
-4 to 36.
+(``x_l``). A ``pack_marker`` is recorded when all four lanes were ready in
+the cycle before it, so the marker that locks a lane can be its ``x_l``. If
+any lane stops being ready before the set is complete, or ``REALIGN`` is
+written, the set is discarded and recording starts again when all four
+lanes are ready. It then looks for a lane ``j`` for which every
+``(x_l - x_j) mod P`` is at most 34. If there is none, it raises the deskew
+error, counts it and records a new set. Otherwise the latest lane gets
+``d = 2`` and the others 2 plus their lead: the reference ``R0`` is ``x_j``
+plus the largest lead plus 2, modulo ``P``, and every lane gets
+``d_l = (R0 - x_l) mod P``, which lies in 2 to 36.
 
 **Running.** An aligned lane's marker must arrive at ``c = (R0 - d_l) mod P``.
 A marker elsewhere, or a lane that stops being ready, removes the lane's
 alignment and starts its hold-off. A ready lane that is not aligned gets
-``d = (R0 - x) mod P`` at its next marker ``x``. If that is at most 36 (0 to
-3 included, with ``q`` of 0) the lane is aligned with it, and the running lanes' values never change. If it is
-over 36, the deskew error is raised and counted, every lane loses its
-alignment and starts its hold-off, and the next alignment is a first
-alignment. When the last aligned lane loses its alignment, the next alignment
-is also a first alignment.
+``d = (R0 - x) mod P`` at its next marker ``x``. If that is at most 38 (0 to
+3 included, with ``q`` of 0) the lane is aligned with it, and the running
+lanes' values never change. So a lane aligned at a first alignment relocks
+after one restart of its buffer. If it is over 38, the deskew error is
+raised and counted, every lane loses its alignment and starts its hold-off,
+and the next alignment is a first alignment. When the last aligned lane
+loses its alignment, the next alignment is also a first alignment.
+
+**Markers across a decision.** A marker is checked, or used for a relock,
+3 cycles after its ``pack_marker``. A first alignment takes effect 7 cycles
+after the last marker of the set (one cycle to record it and five search
+stages), and a relock 4 cycles after the lane's marker, counting to the
+first cycle with the new ``d``. Markers whose ``pack_marker`` is high in the
+three cycles before that are neither checked nor used for a relock. A first
+alignment drops them on every lane, and a relock on its own lane.
 
 **Applying d.** ``config_remainder`` takes ``d mod 4`` and the lane's bank
 controllers ``q`` at once. ``config_aligned`` and the lane's output enable
@@ -553,16 +580,12 @@ error does, without counting, and leaves the deskew error bit as it is. It
 wins over an alignment decided in the same cycle. At most one deskew error
 is counted in a cycle. A lane counts as ready only while ``config_valid`` is
 high. ``DESKEW<l>`` keeps the last ``d`` of lane ``l`` after it loses its
-alignment.
+alignment, and a relock that needs more than 38 leaves it unchanged.
 
 A change of ``MARKER_PERIOD`` while lanes are aligned is not hitless. The
 counter ``c`` wraps to 0 at the first cycle in which it is at or above the new
 ``P - 1``, and lanes whose markers then arrive away from their expected count
 lose their alignment and realign by the rules above.
-
-First alignment decides ``d`` 7 cycles after the last marker of the set
-(one cycle to record it and five search stages), and a relock decides it 4
-cycles after the lane's marker.
 
 6.8 Top ports
 -------------
@@ -579,17 +602,23 @@ section 1.
 A transfer takes place in the cycle of ``clk_mgmt`` in which ``reg_req`` and
 ``reg_ack`` are both high. The requester holds ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable from the cycle in which it raises ``reg_req`` until that
-cycle. ``reg_ack`` is high for one cycle for each request, and ``reg_rdata``
-carries the read data in that cycle and zero otherwise. The requester may
-keep ``reg_req`` high to start the next transfer in the following cycle.
-Requests are served one at a time in order, so two requests never meet
-inside the block.
+cycle. ``reg_ack`` is high for one cycle for each request. ``reg_rdata``
+carries the read data in that cycle, is zero in the acknowledge cycle of a
+write, and is zero in every other cycle. The requester may keep ``reg_req``
+high to start the next transfer in the following cycle. Requests are served
+one at a time in order, so two requests never meet inside the block.
 
-Management-side registers acknowledge two cycles after the request is seen.
-Core-side registers acknowledge once the crossing has completed, and not
-while the core is in reset or waiting for its configuration. An address that
-no register decodes, or one with ``reg_addr[1:0]`` not zero, is acknowledged
-like a management-side register, reads zero and ignores writes.
+``reg_ack`` of a management-side register is high in the second ``clk_mgmt``
+cycle after the first cycle in which ``reg_req`` is high (request first high
+in cycle ``n``, acknowledge in cycle ``n + 2``). Core-side registers
+acknowledge once the crossing has completed, and not while the core is in
+reset or waiting for its configuration. While the core runs with its
+configuration, a core-side access is acknowledged in cycle ``n + 5``. A
+configuration write is acknowledged in cycle ``n + 5`` to ``n + 10``,
+because the configuration crossing starts a transfer every 6 ``clk_mgmt``
+cycles. An address that no register decodes, or one with ``reg_addr[1:0]``
+not zero, is acknowledged like a management-side register, reads zero and
+ignores writes.
 
 7.2 Register map
 ----------------

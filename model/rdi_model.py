@@ -44,12 +44,13 @@ PERIOD_MAXIMUM    = 4095
 LOCK_GOOD_DEFAULT = 1
 LOCK_BAD_DEFAULT  = 2
 
-DESKEW_LATEST     = 4
-SKEW_MAX          = 32
-DESKEW_MAX        = 36
+DESKEW_LATEST     = 2
+SKEW_MAX          = 34
+DESKEW_MAX        = DESKEW_LATEST + SKEW_MAX + 2
 HOLDOFF_CYCLES    = 128
 ALIGN_DELAY       = 8
-FIXED_LATENCY     = 12
+PIPELINE_EDGES    = 12
+FIXED_LATENCY     = PIPELINE_EDGES + DESKEW_LATEST
 
 COUNTER_MAX       = 0xFFFF
 
@@ -324,7 +325,7 @@ def bank_word(data, valid_flags, marker_flags):
 
 
 def east_latency(branch, deskew):
-    return FIXED_LATENCY + 16 * (BRANCHES - 1 - branch) + deskew
+    return PIPELINE_EDGES + 16 * (BRANCHES - 1 - branch) + deskew
 
 
 def slice_latency(branch, coarse):
@@ -891,7 +892,9 @@ def check_banks(checker):
     checker.expect("bank word flags", bank_word(0, 0b1010, 0b0001) >> 208, 0x1A)
 
     checker.expect("latency branch 4 no deskew", east_latency(4, 0), 12)
-    checker.expect("latency branch 0 deskew 36", east_latency(0, 36), 112)
+    checker.expect("latency branch 4 latest lane", east_latency(4, DESKEW_LATEST), 14)
+    checker.expect("fixed part", FIXED_LATENCY, 14)
+    checker.expect("latency branch 0 deskew 38", east_latency(0, 38), 114)
     checker.expect("aligner to east branch 2 q 3", slice_latency(2, 3), 52)
 
     plain = {"valid": True, "marker": False}
@@ -949,23 +952,28 @@ def check_end_to_end(checker):
 
 
 def check_deskew(checker, inject_error):
-    latest = 3 if inject_error else DESKEW_LATEST
+    latest = 1 if inject_error else DESKEW_LATEST
 
     checker.expect("first alignment in order", first_alignment([10, 20, 30, 42], 1024),
-                   (46, [36, 26, 16, latest]))
+                   (44, [34, 24, 14, latest]))
     checker.expect("first alignment across the wrap", first_alignment([1020, 5, 1000, 1010], 1024),
-                   (9, [13, 4, 33, 23]))
+                   (7, [11, 2, 31, 21]))
     checker.expect("first alignment equal arrivals", first_alignment([77, 77, 77, 77], 128),
-                   (81, [4, 4, 4, 4]))
+                   (79, [2, 2, 2, 2]))
     checker.expect("first alignment lead 32", first_alignment([100, 132, 110, 120], 1024)[1],
-                   [36, 4, 26, 16])
-    checker.expect("first alignment lead 33 fails", first_alignment([100, 133, 110, 120], 1024), None)
+                   [34, 2, 24, 14])
+    checker.expect("first alignment lead 34", first_alignment([100, 134, 110, 120], 1024),
+                   (136, [36, 2, 26, 16]))
+    checker.expect("first alignment lead 35 fails", first_alignment([100, 135, 110, 120], 1024), None)
+    checker.expect("first alignment lead 34 across the wrap", first_alignment([1000, 10, 1000, 10], 1024),
+                   (12, [36, 2, 36, 2]))
     checker.expect("first alignment spread over the period fails",
                    first_alignment([0, 300, 600, 900], 1024), None)
 
-    checker.expect("relock d 34", relock(46, 12, 1024), 34)
     checker.expect("relock d 36", relock(46, 10, 1024), 36)
-    checker.expect("relock d 37 fails", relock(46, 9, 1024), None)
+    checker.expect("relock d 38", relock(46, 8, 1024), 38)
+    checker.expect("relock d 39 fails", relock(46, 7, 1024), None)
+    checker.expect("relock d 0", relock(46, 46, 1024), 0)
     checker.expect("relock late marker fails", relock(46, 50, 1024), None)
     checker.expect("expected arrival wraps", expected_arrival(9, 13, 1024), 1020)
 
@@ -985,24 +993,44 @@ def check_deskew(checker, inject_error):
             markers[2] = (cycle - 45) % period == 0
         error = control.step([True] * LANES, [True] * LANES, markers)
         history.append((list(control.aligned), list(control.deskew), list(control.output_enable), error))
-    checker.expect("control first alignment after hold-off", history[148][:2], ([True] * 4, [21, 4, 24, 13]))
+    checker.expect("control first alignment after hold-off", history[148][:2], ([True] * 4, [19, 2, 22, 11]))
     checker.expect("control not aligned before the last marker", history[147][0], [False] * 4)
     checker.expect("control enable 8 cycles after alignment",
                    [n for n in range(len(history)) if history[n][2][0]][:1], [148 + ALIGN_DELAY])
     checker.expect("control moved marker loses lane 2",
                    (history[812][0], history[813][0]), ([True] * 4, [True, True, False, True]))
-    checker.expect("control relock over 36 is an error",
+    checker.expect("control relock over 38 is an error",
                    [n for n, h in enumerate(history) if h[3]][:1], [7 * period + 45])
     checker.expect("control error drops every lane", history[7 * period + 46][0], [False] * 4)
+    checker.expect("control failed relock keeps DESKEW", history[7 * period + 46][1], [19, 2, 22, 11])
     checker.expect("control error counted", control.error_events >= 1, True)
 
+    # a restart moves the earliest lane 2 cycles earlier and the latest 2 later
     control = DeskewControl(period)
-    arrivals = [0, 40, 10, 20]
+    lag = [0, 34, 10, 20]
+    history = []
+    for cycle in range(6 * period):
+        markers = [(cycle - lag[lane]) % period == 0 for lane in range(LANES)]
+        if cycle >= 2 * period:
+            markers[0] = (cycle + 2) % period == 0
+        if cycle >= 3 * period:
+            markers[1] = (cycle - 36) % period == 0
+        error = control.step([True] * LANES, [True] * LANES, markers)
+        history.append((list(control.aligned), list(control.deskew), error))
+    checker.expect("control first alignment at lead 34", history[162][:2], ([True] * 4, [36, 2, 26, 16]))
+    checker.expect("control earliest lane relocks at 38",
+                   (history[509][0][0], history[510][:2]), (False, ([True, False, True, True], [38, 2, 26, 16])))
+    checker.expect("control latest lane relocks at 0",
+                   (history[547][0][1], history[548][:2]), (False, ([True] * 4, [38, 0, 26, 16])))
+    checker.expect("control restarts raise no error", any(h[2] for h in history), False)
+
+    control = DeskewControl(period)
+    arrivals = [0, 35, 10, 20]
     errors = 0
     for cycle in range(3 * period):
         markers = [(cycle - arrivals[lane]) % period == 0 for lane in range(LANES)]
         errors += control.step([True] * LANES, [True] * LANES, markers)
-    checker.expect("control skew over 32 never aligns", (any(control.aligned), control.error, errors > 0),
+    checker.expect("control skew over 34 never aligns", (any(control.aligned), control.error, errors > 0),
                    (False, True, True))
 
 
