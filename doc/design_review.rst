@@ -53,7 +53,7 @@ the crossing check of sign-off as well.
 |      | look alike.                                    |          |                                            |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
 | R3   | Lanes skewed by 32 cycles, and the latest lane | serious  | Running lanes keep their deskew. The       | relock, offsets,     |
-|      | relocks one cycle later. The earliest lane     |          | latest lane aligns at 2, a first alignment | wander               |
+|      | relocks one cycle later. The earliest lane     |          | latest lane aligns at 2, a first alignment | resets               |
 |      | would need 33 and a deskew error is raised     |          | takes leads up to 34 and a relock up to    |                      |
 |      | although the line has not changed. At smaller  |          | 38, so a lane relocks after a restart of   |                      |
 |      | skews one lane's relock moved every running    |          | its buffer (row D2). Only a lane that      |                      |
@@ -451,8 +451,8 @@ covers it.
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
 | No.  | Failing case                                   | Severity | Fix, or reason for none                    | Test or run          |
 +======+================================================+==========+============================================+======================+
-| D1   | A bring-up in which lane 1 locks last and its  | serious  | A decision drops the markers whose check   | latelock             |
-|      | next marker reaches deskew control 4 to 6      |          | would straddle it, on every lane it sets,  |                      |
+| D1   | A bring-up in which lane 1 locks last and its  | serious  | A decision drops the markers whose check   | offsets, its last    |
+|      | next marker reaches deskew control 4 to 6      |          | would straddle it, on every lane it sets,  | part                 |
 |      | cycles after the last marker of the set. The   |          | and the reference is reset (specification  |                      |
 |      | three-stage marker check judged that marker    |          | 6.7, markers across a decision).           |                      |
 |      | against the reference from before the first    |          |                                            |                      |
@@ -461,8 +461,8 @@ covers it.
 |      | period. After a core reset the reference had   |          |                                            |                      |
 |      | no value at all.                               |          |                                            |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
-| D2   | Lanes 31.7 cycles apart at the ports align     | serious  | The spread at deskew control exceeds the   | wander               |
-|      | with d of 36 and 4. Lane 3 then wanders 700 ps |          | spread at the ports by up to 2 cycles (the |                      |
+| D2   | Lanes 31.7 cycles apart at the ports align     | serious  | The spread at deskew control exceeds the   | resets, its last     |
+|      | with d of 36 and 4. Lane 3 then wanders 700 ps |          | spread at the ports by up to 2 cycles (the | part                 |
 |      | earlier and lane 0 900 ps earlier, each within |          | buffer's start latency and wander since a  |                      |
 |      | one cycle of its buffer's start, and lane 0 is |          | restart), and a restart moves a lane by up |                      |
 |      | reset. It relocks needing 37, the deskew error |          | to 2. A first alignment takes leads up to  |                      |

@@ -18,8 +18,9 @@ module rdi_top_tb;
   localparam int LONGEST_LINE = 64;
   localparam int HISTORY      = 1024;
   localparam int HOLDOFF      = 128;
-  localparam int LATEST_D     = 4;
-  localparam int MAX_D        = 36;
+  localparam int LATEST_D     = 2;
+  localparam int MAX_LEAD     = 34;
+  localparam int MAX_D        = 38;
   localparam int MGMT_PS      = 10000;
   localparam int SWEPT        = 1600;
   localparam int SINGLES      = 20;
@@ -1019,7 +1020,7 @@ module rdi_top_tb;
           $display("LATENCY lane=%0d branch=%0d event=%s cycles=unknown fixed=unknown", l, b, what);
         end else begin
           $display("LATENCY lane=%0d branch=%0d event=%s cycles=%0d fixed=%0d", l, b, what, latency_cycles[l][b],
-                   latency_cycles[l][b] - BRANCH_STEP * (BRANCHES - 1 - b) - longint'(value));
+                   latency_cycles[l][b] - BRANCH_STEP * (BRANCHES - 1 - b) - (longint'(value) - LATEST_D));
         end
       end
     end
@@ -1070,9 +1071,58 @@ module rdi_top_tb;
     #0.001;
   endtask
 
+  // ---- second part of a run -------------------------------------------------
+  // Every reset goes low with the clocks running, as at power-up, so that a
+  // run can go on with a stream and configuration of its own.
+  task automatic power_down();
+    unsteady_all();
+    #(clear_of_edges($realtime + 0.3) - $realtime);
+    rst_mgmt_n = 1'b0;
+    rst_core_n = 1'b0;
+    for (int l = 0; l < LANES; l++) rst_lane_n[l] = 1'b0;
+    wait_down(4'hF, 8, "every reset low");
+    frame_known = 1'b0;
+  endtask
+
+  // Moves each running lane clock later to the phase that setup_lane gave
+  // it and starts the streams again from their line delays. Every lane is
+  // in reset meanwhile, so the move costs no slip. The wander then counts
+  // from zero, as at power-up.
+  task automatic restart_lanes();
+    int shift;
+    for (int l = 0; l < LANES; l++) begin
+      shift = int'(floor_mod(longint'(lane_phase_ps[l]) - edge_ps(l), longint'(period_ps)));
+      wander_rate_ps[l]   = 10;
+      wander_target_ps[l] = wander_ps[l] + shift;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      while (wander_ps[l] != wander_target_ps[l]) @(posedge clk_core);
+    end
+    core_wait(4);
+    for (int l = 0; l < LANES; l++) begin
+      if (floor_mod(edge_ps(l) - longint'(lane_phase_ps[l]), longint'(period_ps)) != 0) begin
+        fail($sformatf("lane %0d clock edge at %0d ps, not at phase %0d ps", l, edge_ps(l), lane_phase_ps[l]));
+      end
+      wander_ps[l]        = 0;
+      wander_target_ps[l] = 0;
+      wander_rate_ps[l]   = 0;
+      pending_shift[l]    = -longint'(SYMBOLS) * line_delay[l] - symbol_offset[l] - position[l];
+    end
+  endtask
+
+  function automatic longint edge_ps(input int l);
+    return longint'($floor(lane_edge_time[l] * 1000.0 + 0.5));
+  endfunction
+
   // Resets are low from time zero. Releases management and core, programs
   // the configuration, then releases the lanes and waits for alignment.
   task automatic bring_up(input int period_value, input logic [31:0] lock_config);
+    release_resets(period_value, lock_config);
+    wait_valid(4'hF, align_timeout(), "first alignment");
+    report_latency(4'hF, "first");
+  endtask
+
+  task automatic release_resets(input int period_value, input logic [31:0] lock_config);
     core_wait(8);
     mgmt_wait(5);
     checking = 1'b1;
@@ -1086,8 +1136,6 @@ module rdi_top_tb;
       rst_lane_n[l]   = 1'b1;
       lane_release[l] = $realtime;
     end
-    wait_valid(4'hF, align_timeout(), "first alignment");
-    report_latency(4'hF, "first");
   endtask
 
   task automatic program_config(input int period_value, input logic [31:0] lock_config);
@@ -1123,16 +1171,25 @@ module rdi_top_tb;
   // stay steady.
   task automatic relock(input logic [3:0] lanes, input int later [LANES], input int offset [LANES],
                         input string what);
-    int         gap_cycles;
+    break_lanes(lanes, later, offset, what);
+    wait_valid(lanes, align_timeout() + lock_loss_gap(), what);
+    report_latency(lanes, "relock");
+  endtask
+
+  function automatic int lock_loss_gap();
+    return (cfg_lock_bad + 1) * cfg_period + 4;
+  endfunction
+
+  task automatic break_lanes(input logic [3:0] lanes, input int later [LANES], input int offset [LANES],
+                             input string what);
     logic [3:0] waiting;
-    gap_cycles = (cfg_lock_bad + 1) * cfg_period + 4;
 
     waiting = lanes;
     while (waiting != 4'b0000) begin
       @(posedge clk_core);
       for (int l = 0; l < LANES; l++) begin
         if (waiting[l] && just_past_marker(l)) begin
-          move_line(l, later[l], offset[l], gap_cycles);
+          move_line(l, later[l], offset[l], lock_loss_gap());
           waiting[l] = 1'b0;
         end
       end
@@ -1152,8 +1209,6 @@ module rdi_top_tb;
     end
 
     wait_down(lanes, 1, what);
-    wait_valid(lanes, align_timeout() + gap_cycles, what);
-    report_latency(lanes, "relock");
   endtask
 
   // Loses lock through a gap of 14 cycles around one expected marker and
@@ -1174,7 +1229,7 @@ module rdi_top_tb;
     logic [31:0] value;
     for (int l = 0; l < LANES; l++) begin
       read_reg(ADDR_DESKEW + 12'(4 * l), value);
-      if (value > 32'd36) fail($sformatf("DESKEW%0d reads %0d", l, value));
+      if (value > MAX_D) fail($sformatf("DESKEW%0d reads %0d", l, value));
       d[l] = int'(value);
     end
   endtask
@@ -1188,7 +1243,7 @@ module rdi_top_tb;
     $display("%s: deskew %0d %0d %0d %0d", what, d[0], d[1], d[2], d[3]);
   endtask
 
-  // Lanes of different phases: the latest lane has d = 4, and the others
+  // Lanes of different phases: the latest lane has d = 2, and the others
   // differ from it by their lead to within the phase of one cycle.
   task automatic expect_deskew_near(input string what);
     int      d [LANES];
@@ -1465,8 +1520,8 @@ module rdi_top_tb;
   // Run: offsets
   // ==========================================================================
 
-  // Eleven first alignments put every deskew from 4 to 36 on some lane and
-  // every symbol offset on some lane. Two relocks then give 0 to 3.
+  // Twelve first alignments put every deskew from 2 to 36 on some lane and
+  // every symbol offset on some lane. Relocks then give 0, 1, 3, 37 and 38.
   task automatic test_offsets();
     int lead   [LANES];
     int offset [LANES];
@@ -1484,14 +1539,14 @@ module rdi_top_tb;
     start_clocks();
     bring_up(128, 32'h0000_0000);
 
-    for (int round = 0; round < 11; round++) begin
+    for (int round = 0; round < 12; round++) begin
       if (round > 0) begin
         latest = round % LANES;
         for (int l = 0; l < LANES; l++) begin
           if (l == latest) lead[l] = 0;
           else begin
             lead[l] = 3 * round + ((l - latest + LANES) % LANES);
-            if (lead[l] > 32) lead[l] = 16 + l;
+            if (lead[l] > MAX_LEAD) lead[l] = 16 + l;
           end
           later[l]  = (40 - lead[l]) - line_delay[l];
           offset[l] = (4 * round + l) % SYMBOLS;
@@ -1518,7 +1573,7 @@ module rdi_top_tb;
 
     // relock three lanes later to deskew 0, 1 and 2, keeping the latest
     // lane aligned
-    latest = 10 % LANES;
+    latest = 11 % LANES;
     for (int l = 0; l < LANES; l++) begin
       later[l]  = 0;
       offset[l] = symbol_offset[l];
@@ -1542,11 +1597,99 @@ module rdi_top_tb;
     for (int l = 0; l < LANES; l++) seen[d[l]]++;
     core_wait(200);
 
+    // the two other lanes relock earlier to the largest deskews
+    for (int l = 0; l < LANES; l++) later[l] = 0;
+    later[(latest + 2) % LANES] = d[(latest + 2) % LANES] - (MAX_D - 1);
+    later[(latest + 3) % LANES] = d[(latest + 3) % LANES] - MAX_D;
+    relock(4'(1 << ((latest + 2) % LANES)) | 4'(1 << ((latest + 3) % LANES)), later, offset, "relock to the limit");
+    d[(latest + 2) % LANES] = MAX_D - 1;
+    d[(latest + 3) % LANES] = MAX_D;
+    expect_deskew(d, "relock to the limit");
+    check_fixed_latency(d, 1'b1, "relock to the limit");
+    for (int l = 0; l < LANES; l++) seen[d[l]]++;
+    core_wait(200);
+
     for (int v = 0; v <= MAX_D; v++) begin
       if (seen[v] == 0) fail($sformatf("deskew %0d never applied", v));
     end
     expect_reg(ADDR_DESKEW_ERRORS, 32'h0, "DESKEW_ERRORS");
     expect_reg(ADDR_STATUS, STATUS_ALL_ALIGNED, "STATUS");
+
+    latelock();
+  endtask
+
+  // ---- case latelock --------------------------------------------------------
+  // Lanes 0, 2 and 3 send their markers in one lane cycle and lane 1 a few
+  // cycles later, so lane 1 locks last and the marker that locks it is the
+  // first of the set. Its next marker reaches deskew control a few cycles
+  // after the last marker of the set, next to the decision. Every lane clock
+  // runs 100 to 300 ps behind clk_core, so every lane crosses with the same
+  // delay and DESKEW<l> is exact.
+  task automatic latelock();
+    int    spacing [6] = '{5, 3, 4, 6, 7, 8};
+    int    lead    [LANES];
+    int    later   [LANES];
+    int    offset  [LANES];
+    int    count   [LANES] = '{default: 0};
+    int    zero    [LANES] = '{default: 0};
+    string what;
+
+    case_name("latelock");
+    power_down();
+    setup_stream(256);
+    for (int l = 0; l < LANES; l++) begin
+      lead[l] = (l == 1) ? 0 : spacing[0];
+      setup_lane(l, 40 - lead[l], random_range(0, SYMBOLS - 1), (period_ps - high_ps) + random_range(100, 300));
+    end
+    restart_lanes();
+    release_resets(256, LOCK_DEFAULT);
+    what = $sformatf("lane 1 %0d cycles late", spacing[0]);
+    wait_valid_together(align_timeout(), what);
+    report_latency(4'hF, "first");
+    check_late_lock(spacing[0], what);
+
+    // Every lane loses lock and locks again, lane 1 last. Lane 1 keeps its
+    // line, so the output timing holds.
+    for (int step = 1; step < 6; step++) begin
+      for (int l = 0; l < LANES; l++) begin
+        later[l]  = (l == 1) ? 0 : spacing[step - 1] - spacing[step];
+        offset[l] = symbol_offset[l];
+        count[l]++;
+      end
+      what = $sformatf("lane 1 %0d cycles late", spacing[step]);
+      break_lanes(4'hF, later, offset, what);
+      wait_valid_together(align_timeout() + lock_loss_gap(), what);
+      report_latency(4'hF, "relock");
+      check_late_lock(spacing[step], what);
+    end
+    expect_counters(ADDR_LOCK_LOSS, count, "LOCK_LOSS");
+    expect_counters(ADDR_SLIP, zero, "SLIP_COUNT");
+    expect_reg(ADDR_DESKEW_ERRORS, 32'h0, "DESKEW_ERRORS");
+  endtask
+
+  // A first alignment makes every lane valid within the spread of the
+  // deskews. A lane that drops out at the decision returns only after its
+  // hold-off, at a later marker.
+  task automatic wait_valid_together(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (rs_valid == 4'b0000) begin
+      if (waited >= limit) fail($sformatf("%s: no lane valid after %0d cycles", what, waited));
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_valid(4'hF, MAX_D + 8, $sformatf("%s, every lane after the first", what));
+  endtask
+
+  // Lane 1 is the latest lane. Its markers over two more periods must
+  // leave every lane aligned.
+  task automatic check_late_lock(input int spacing, input string what);
+    int d [LANES];
+    expect_reg(ADDR_STATUS, STATUS_ALL_ALIGNED, $sformatf("%s: STATUS", what));
+    for (int l = 0; l < LANES; l++) d[l] = (l == 1) ? LATEST_D : LATEST_D + spacing;
+    expect_deskew(d, what);
+    core_wait(2 * cfg_period);
+    expect_reg(ADDR_STATUS, STATUS_ALL_ALIGNED, $sformatf("%s: STATUS two periods later", what));
   endtask
 
   // ==========================================================================
@@ -1622,15 +1765,15 @@ module rdi_top_tb;
     later[1] = 1;
     later[2] = -1;
     relock(4'b0110, later, offset, "skew 0, lane 1 late, lane 2 early");
-    d[1] = 3;
-    d[2] = 5;
+    d[1] = LATEST_D - 1;
+    d[2] = LATEST_D + 1;
     expect_deskew(d, "skew 0 relock 1");
     check_fixed_latency(d, 1'b1, "skew 0 relock 1");
     later[1] = -1;
     later[2] = 1;
     relock(4'b0110, later, offset, "skew 0, lane 1 early, lane 2 late");
-    d[1] = 4;
-    d[2] = 4;
+    d[1] = LATEST_D;
+    d[2] = LATEST_D;
     expect_deskew(d, "skew 0 relock 2");
     check_fixed_latency(d, 1'b1, "skew 0 relock 2");
 
@@ -1640,24 +1783,33 @@ module rdi_top_tb;
     later[2] = -9;
     later[3] = 0;
     relock(4'b0111, later, offset, "skew 32");
-    d = '{36, 24, 13, 4};
+    d = '{34, 22, 11, 2};
     expect_deskew(d, "skew 32");
     check_fixed_latency(d, 1'b1, "skew 32");
 
     // latest lane late and earliest lane late, then both early
     later = '{1, 0, 0, 1};
     relock(4'b1001, later, offset, "skew 32, lanes 0 and 3 late");
-    d = '{35, 24, 13, 3};
+    d = '{33, 22, 11, 1};
     expect_deskew(d, "skew 32 relock late");
     check_fixed_latency(d, 1'b1, "skew 32 relock late");
     later = '{-1, 0, 0, -1};
     relock(4'b1001, later, offset, "skew 32, lanes 0 and 3 early");
-    d = '{36, 24, 13, 4};
+    d = '{34, 22, 11, 2};
     expect_deskew(d, "skew 32 relock early");
     check_fixed_latency(d, 1'b1, "skew 32 relock early");
     expect_reg(ADDR_DESKEW_ERRORS, 32'h0, "DESKEW_ERRORS");
 
-    // lane 0 one more cycle early needs 37: deskew error, every lane drops
+    // lane 0 four cycles early relocks at 38, the largest deskew
+    later = '{-4, 0, 0, 0};
+    relock(4'b0001, later, offset, "skew 36, lane 0 early");
+    d = '{38, 22, 11, 2};
+    expect_deskew(d, "skew 36 relock");
+    check_fixed_latency(d, 1'b1, "skew 36 relock");
+    expect_reg(ADDR_DESKEW_ERRORS, 32'h0, "DESKEW_ERRORS at skew 36");
+
+    // lane 0 one more cycle early needs 39: deskew error, every lane drops,
+    // and every first alignment at skew 37 fails
     wait_past_marker(0);
     move_line(0, -1, symbol_offset[0], cfg_period + 4);
     while (gap[0] != 0) @(posedge clk_core);
@@ -1665,22 +1817,39 @@ module rdi_top_tb;
     core_wait(HOLDOFF + 3 * cfg_period);
     if (rs_valid != 4'b0000) fail($sformatf("rs_valid %b after the deskew error", rs_valid));
     read_reg(ADDR_STATUS, value);
-    if (!value[12]) fail($sformatf("STATUS %08h without the deskew error bit at skew 33", value));
-    if (value[11:8] != 4'h0) fail($sformatf("STATUS %08h shows aligned lanes at skew 33", value));
+    if (!value[12]) fail($sformatf("STATUS %08h without the deskew error bit at skew 37", value));
+    if (value[11:8] != 4'h0) fail($sformatf("STATUS %08h shows aligned lanes at skew 37", value));
     read_reg(ADDR_DESKEW_ERRORS, value);
-    if (value == 32'h0) fail("DESKEW_ERRORS is 0 at skew 33");
-    $display("skew 33: DESKEW_ERRORS %0d", value);
+    if (value == 32'h0) fail("DESKEW_ERRORS is 0 at skew 37");
+    $display("skew 37: DESKEW_ERRORS %0d", value);
+    expect_deskew(d, "skew 37, relock refused");
+
+    // Skew 35 is one over the first-alignment limit. The count is cleared
+    // while lane 0 is out of lock, so it holds the errors of skew 35 alone.
+    wait_past_marker(0);
+    move_line(0, 2, symbol_offset[0], 2 * cfg_period + 4);
+    core_wait(cfg_period + 40);
     write_reg(ADDR_DESKEW_ERRORS, 32'h0);
-    for (int l = 0; l < LANES; l++) later[l] = 0;
-    later[0] = 1;
-    relock(4'b0001, later, offset, "skew back to 32");
-    wait_valid(4'hF, align_timeout(), "skew back to 32");
+    while (gap[0] != 0) @(posedge clk_core);
+    core_wait(HOLDOFF + 3 * cfg_period);
+    if (rs_valid != 4'b0000) fail($sformatf("rs_valid %b at skew 35", rs_valid));
+    read_reg(ADDR_STATUS, value);
+    if (!value[12] || value[11:8] != 4'h0) fail($sformatf("STATUS %08h at skew 35", value));
+    read_reg(ADDR_DESKEW_ERRORS, value);
+    if (value == 32'h0) fail("DESKEW_ERRORS is 0 at skew 35");
+    $display("skew 35: DESKEW_ERRORS %0d", value);
+    write_reg(ADDR_DESKEW_ERRORS, 32'h0);
+
+    // skew 34 aligns, lane 0 at 36
+    later = '{1, 0, 0, 0};
+    relock(4'b0001, later, offset, "skew back to 34");
+    wait_valid(4'hF, align_timeout(), "skew back to 34");
     report_latency(4'hF, "relock");
     read_reg(ADDR_STATUS, value);
-    if (value !== STATUS_ALL_ALIGNED) fail($sformatf("STATUS %08h after realignment at skew 32", value));
-    d = '{36, 24, 13, 4};
-    expect_deskew(d, "skew 32 after the error");
-    check_fixed_latency(d, 1'b1, "skew 32 after the error");
+    if (value !== STATUS_ALL_ALIGNED) fail($sformatf("STATUS %08h after realignment at skew 34", value));
+    d = '{36, 22, 11, 2};
+    expect_deskew(d, "skew 34 after the error");
+    check_fixed_latency(d, 1'b1, "skew 34 after the error");
 
     // A pause of three lane edges just before a marker slips lane 2 with
     // its lock kept. The marker then arrives three cycles later, and the lane
@@ -2186,6 +2355,78 @@ module rdi_top_tb;
     wait_valid(4'hF, align_timeout(), "traffic after every reset");
     report_latency(4'hF, "reset");
     expect_reg(ADDR_STATUS, STATUS_ALL_ALIGNED, "STATUS after every reset");
+
+    wander();
+  endtask
+
+  // ---- case wander ----------------------------------------------------------
+  // Lane 3 trails lane 0 by 32 lane cycles less 300 ps, so lane 0 leads by
+  // 32 cycles at deskew control. Lanes 3 and 0 then wander earlier, within
+  // one cycle of their phase at the buffer start, and a reset of lane 0
+  // restarts its buffer at the new phase, which brings its markers about
+  // one cycle earlier. Its relock must stay within the relock limit while
+  // the other lanes run on.
+  task automatic wander();
+    int          lead  [LANES] = '{32, 22, 12, 0};
+    int          start [LANES] = '{600, 450, 450, 300};
+    int          d     [LANES];
+    int          after [LANES];
+    int          zero  [LANES] = '{default: 0};
+    realtime     at;
+
+    case_name("wander");
+    power_down();
+    setup_stream(256);
+    for (int l = 0; l < LANES; l++) begin
+      setup_lane(l, 40 - lead[l], random_range(0, SYMBOLS - 1), (period_ps - high_ps) + start[l]);
+    end
+    restart_lanes();
+    bring_up(256, 32'h0000_0010);
+    expect_deskew_near("first alignment");
+    read_deskew(d);
+    if (d[0] != LATEST_D + 32 || d[3] != LATEST_D) begin
+      fail($sformatf("DESKEW0 is %0d and DESKEW3 %0d, expected %0d and %0d", d[0], d[3], LATEST_D + 32, LATEST_D));
+    end
+    expect_reg(ADDR_STATUS, STATUS_ALL_ALIGNED, "STATUS after the first alignment");
+
+    // lane 3 700 ps earlier, then lane 0 900 ps earlier
+    wander_rate_ps[3]   = 5;
+    wander_target_ps[3] = -700;
+    while (wander_ps[3] != wander_target_ps[3]) @(posedge clk_core);
+    wander_rate_ps[0]   = 5;
+    wander_target_ps[0] = -900;
+    while (wander_ps[0] != wander_target_ps[0]) @(posedge clk_core);
+    core_wait(2 * cfg_period);
+    expect_counters(ADDR_SLIP, zero, "SLIP_COUNT after the wander");
+    expect_counters(ADDR_LOCK_LOSS, zero, "LOCK_LOSS after the wander");
+    expect_reg(ADDR_STATUS, STATUS_ALL_ALIGNED, "STATUS after the wander");
+    expect_deskew(d, "after the wander");
+
+    // lane 0 reset for 5 cycles with every clock running
+    steady[0] = 1'b0;
+    at = clear_of_edges($realtime + 0.3);
+    fork
+      pulse_lane_reset(0, at, 5.0 * period);
+    join_none
+    #(at - $realtime + 5.0 * period);
+    hold_low(0, $realtime + 12 * period, $realtime + HOLDOFF * period);
+    wait_down(4'b0001, 12, "lane 0 after its reset");
+    wait_valid(4'b0001, align_timeout() + 4 * cfg_period, "lane 0 after its reset");
+    report_latency(4'b0001, "reset");
+    read_deskew(after);
+    $display("lane 0 relocked at deskew %0d", after[0]);
+    if (after[0] < d[0] - 2 || after[0] > d[0] + 2) fail($sformatf("DESKEW0 %0d after its reset, %0d before", after[0], d[0]));
+    for (int l = 1; l < LANES; l++) begin
+      if (after[l] != d[l]) fail($sformatf("DESKEW%0d changed by a reset of lane 0", l));
+    end
+
+    core_wait(2 * cfg_period);
+    expect_reg(ADDR_STATUS, STATUS_ALL_ALIGNED, "STATUS after the reset of lane 0");
+    expect_reg(ADDR_DESKEW_ERRORS, 32'h0, "DESKEW_ERRORS");
+    for (int l = 1; l < LANES; l++) begin
+      expect_reg(ADDR_SLIP + 12'(4 * l), 32'h0, $sformatf("SLIP_COUNT%0d", l));
+      expect_reg(ADDR_LOCK_LOSS + 12'(4 * l), 32'h0, $sformatf("LOCK_LOSS%0d", l));
+    end
   endtask
 
   // ==========================================================================
@@ -2718,12 +2959,14 @@ module rdi_top_tb;
     // The lane is ready 128 cycles after its loss of alignment. A marker
     // 95 cycles after the slip comes too early and the next one is taken,
     // while one 160 cycles after it is taken. The margins of about 30 cycles
-    // cover the lane pipeline and the slip detection.
+    // cover the lane pipeline and the slip detection. Each lane starts with
+    // a burst, because a pause of the latest lane at d = 2 would need a
+    // deskew of -1.
     for (int l = 0; l < LANES; l++) begin
-      slip_and_realign(l, 1'b0, 95, 1'b0, d);
       slip_and_realign(l, 1'b1, 160, 1'b1, d);
-      slip_and_realign(l, 1'b0, 160, 1'b1, d);
+      slip_and_realign(l, 1'b0, 95, 1'b0, d);
       slip_and_realign(l, 1'b1, 8, 1'b0, d);
+      slip_and_realign(l, 1'b0, 160, 1'b1, d);
     end
     for (int l = 0; l < LANES; l++) begin
       read_reg(ADDR_SLIP + 12'(4 * l), value);
