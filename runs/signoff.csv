@@ -1,9 +1,9 @@
 name,figure,value
-rdi_lane,bench_cycles,4899
+rdi_lane,bench_cycles,4644
 rdi_lane,bench_fixed_latency_cycles,16.6
 rdi_lane,bench_output_gbps,850.16
-rdi_lane,bench_steady_end_ns,3905.62
-rdi_lane,bench_steady_start_ns,2023.62
+rdi_lane,bench_steady_end_ns,3665.67
+rdi_lane,bench_steady_start_ns,1783.67
 rdi_lane,cell_area_um2,4066.42
 rdi_lane,core_area_um2,6660.26
 rdi_lane,die_area_um2,7022.54
@@ -12,7 +12,7 @@ rdi_lane,exceptions,12
 rdi_lane,hold_slack_ns,0.007327
 rdi_lane,max_delays_ns,0.95
 rdi_lane,period_ns,0.941
-rdi_lane,power_mw,21.5679
+rdi_lane,power_mw,21.4815
 rdi_lane,setup_slack_ns,0.013183
 rdi_lane,synth_cells,19218
 rdi_lane,timed_endpoints,34286
