@@ -20,102 +20,65 @@ along the bank pin edge; the routed partition (71.064 x 98.820 um, run lane-4).
 
 ## Status
 
-Both levels are **signed off**. The partition `rdi_lane` gave SIGNOFF PASS
-under `signoff run signoff/rdi_lane.toml --record` (run lane-5, flow f524c93,
-RTL 6884625) and again under `--release` when rebuilt from a clean checkout
-(c2e0dcf). The top `rdi_top` gave SIGNOFF PASS with 29 checks passed under
-`signoff run signoff/rdi_top.toml --record` (run top-9, flow 3571a39, on
-lane-5's views and top-6's routed database): the ECO stages of `make
-top-gds` move the `clk_mgmt` reset synchroniser beside its clock leaf,
-repair hold in `shift` with more margin at the scan inputs and at the
-partitions' clock pins, and close `func` after the `shift` round, and
-`signoff/pending` is empty. The project's own checks pass on the signed-off
-databases of both levels, flat timing with both levels linked among them
-(`runs/top_9.rst`, section 3). **Release 1.0** is commit 127fc4e: `make
-signoff RUN_NAME=release-1.0` from a clean clone with an empty `build/`, in
-one invocation (12:27 to 17:58 UTC, 26 December), rebuilt both levels (the
-partition equal to lane-5, the top to top-9 byte for byte, GDS but for its
-dates), and every step passed: SIGNOFF PASS in the plain and `--release`
-runs at both levels (27 checks for the partition, 30 for the top), the scan
-flush (4 of 4, 20 of 20 chains), the project's checks, the four-state run,
-the latency read-out, the floorplan check and `make handoff` (22 files). An
-earlier run of fe28d35 passed every step in two parts
-(`runs/release_1_0.rst`).
+The RTL of commit 4533bd5 repairs deskew control (review rows D1 to D3 in
+`doc/design_review.rst`, specification 6.6 and 6.7). A lane whose next
+marker reaches deskew control inside a first alignment's decision keeps its
+alignment, lanes up to 32 x 941 ps apart at the west ports align and relock
+after wander and a lane reset, and the latency from the elastic-buffer read
+is 14 cycles plus branch delay plus coarse deskew at every alignment and
+relock. The top testbench (63f8391) drives both faults' cases, which fail on
+the RTL before the repair and pass on it, and the bench, coverage, mutants,
+the four-state run and the latency check pass on the repaired RTL.
 
-**Release 1.1** is under way and not yet released. It takes up the hand-off
-review of release 1.0 (review rows H1 to H12 in `doc/design_review.rst`).
-Rebuilt for it in working build folders, the partition lane-7 and the top
-top-10 both gave SIGNOFF PASS under `--record` (`runs/lane_7.rst`,
-`runs/top_10.rst`), and the project's checks passed on them; `make
-handoff` wrote 33 files there, and each of the 12 hand-off SDCs read back in
-a clean OpenSTA session within 1 ps of sign-off. The views are written
-by `flow/common/view_arcs.tcl`, which adds the levels' own derates to the
-margins, early clock-to-output arcs, per-pin transitions measured flat and
-a transition budget on the partition's data inputs. top-13, the first top
-built on views at the transitions of the top before it (top-12), gave
-SIGNOFF PASS (setup +42.6 ps, hold +9.9 ps func and +5.2 ps shift) but
-failed `make view-flat-hold` by 0.5 and 0.2 ps at two pins
-(`runs/top_13.rst`): an output with much partition wire between its port
-buffer and its pin, and `scan_en`, whose transition spread by 15 ps over
-the four partitions while the single view is written at their mean. The
-flow therefore now fixes the partition's output buffers beside their pins
-(lane-11, `runs/lane_11.rst`, SIGNOFF PASS) and drives each partition
-control input from a fixed driver of its own beside the pin
-(`flow/top/pin_drivers.tcl`), with the views written at the transitions
-those drivers give (`make view-slews-driven`). On top-14, the first top
-of this flow, the views agree with flat hold within 1.6 ps in both modes at
-both corners, but its sign-off failed the slew check at the four
-partitions' `test_mode` pins, which one BUFx4 drove with 75 ps against the
-40 ps budget (`runs/top_14.rst`); `test_mode`, constant in both modes, now
-keeps the top's own drivers. On top-15 (a3ff0be), the views agree with flat
-hold within 1.3 ps and `test_mode`'s slew passes, but sign-off failed one
-clock pin's slew at TT by 0.3 ps (60.3 ps at
-`u_lines3.u_line0.slice[8]_reg/CLK`), a register along the wire of a
-clock leaf to a bank's 25 fF clock pin (`runs/top_15.rst`). The first ECO
-round now gives such a bank pin a clock buffer of its own (3bc4907); tried
-in the closing round (top-16) the buffers took those registers to 17 ps but
-left two bank inputs 2.5 ps short of hold (`runs/top_16.rst`). top-17, the
-top of main's flow at 3bc4907 built from top-15's routed database, was
-running when this was written and is the candidate whose record release 1.1
-must reproduce, so review row H1 stays open, and release 1.1 itself (`make
-signoff` from a clean checkout, which runs that check) has not been run; one
-started from ef8cd9c was stopped in its top build once top-13's results were
-read, since it rebuilt top-13. A clean clone of f1a552a rebuilt the
-partition equal to lane-11 and its views equal to top-15's, byte for byte. The
-table below gives release 1.0's figures, except where a row names a later
-run.
+The partition does not contain deskew control. Its netlist from 4533bd5 is
+byte for byte the one before, and lane-12, the partition rebuilt from
+synthesis by main's flow, has every layout figure of lane-11 and gave
+SIGNOFF PASS (25 checks) with the repaired testbench (`runs/lane_12.rst`).
+The top of 4533bd5 (top-18) is built by main's flow from synthesis on
+lane-12's views. When this was written its build was in its ECO rounds,
+and neither its sign-off nor the project's checks on it had run, so **the
+top is not signed off on the repaired RTL**. The top figures in the table
+below are of earlier tops, built from the RTL before the repair.
 
-**RTL freeze.** The RTL is frozen at commit 6884625. Later changes need a
-reason from a report, a review or a failing test, and rerun the bench, the
-mutants and coverage. The frozen outline is a die of 191.484 x 569.160 um
-(108,985 um2) for the top and 71.064 x 98.820 um for the partition, and both
-floorplan scripts take these as fixed figures.
+**Release 1.0** is commit 127fc4e, the last clean rebuild by `make signoff`
+(`runs/release_1_0.rst`). It predates the deskew repair and the hand-off
+review rows H1 to H12. No later release has been run: `make signoff` from a
+clean checkout of the repaired RTL, which takes about five hours, is the
+next step.
+
+**RTL freeze.** The RTL was frozen at commit 6884625. It has changed since
+only where a review row calls for it (H8, and D1 to D3 at 4533bd5), each
+time with the bench, the mutants and coverage run again. The frozen outline
+is a die of 191.484 x 569.160 um (108,985 um2) for the top and
+71.064 x 98.820 um for the partition, and both floorplan scripts take these
+as fixed figures.
 
 ## Targets and measured results
 
 Each figure names its run record in `runs/` and the commit of the run. The
 banks are timed through the kit's typical-only SRAM model, so every top
-timing figure is an estimate.
+timing figure is an estimate. Top figures of runs before top-18 rest on the
+RTL before the deskew repair.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench output throughput | at least 850 Gb/s | 850.16 Gb/s | [lane-4](runs/lane_4.rst), sign-off bench, 6884625 |
-| Bench runs | every run passes, under 40 s | 12 of 12 top runs, 6 of 6 partition runs | [lane-4](runs/lane_4.rst), 6884625 |
-| Mutants, partition | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | `signoff rdi_lane --only mutants` ([tb/runs.rst](tb/runs.rst) section 8), 16b1894 RTL |
-| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff rdi_top --only mutants` ([tb/runs.rst](tb/runs.rst) section 8), 16b1894 RTL |
-| Coverage, partition | 90% lines and branches | 100%, 100% | `signoff rdi_lane --only coverage` ([tb/runs.rst](tb/runs.rst) section 8), 16b1894 RTL |
-| Coverage, top | 90% lines and branches | 100%, 99.3% | `signoff rdi_top --only coverage` ([tb/runs.rst](tb/runs.rst) section 8), 16b1894 RTL |
-| Partition sign-off | SIGNOFF PASS | PASS, 26 checks | [lane-5](runs/lane_5.rst), f524c93 |
-| Partition setup, func, SS | no negative slack | +7.3 ps (west input against the pin) | [lane-5](runs/lane_5.rst), f524c93 |
-| Partition hold, func and shift, FF | no negative slack | +6.5 ps, +6.3 ps | [lane-5](runs/lane_5.rst), f524c93 |
-| Partition DRC, routing, LVS | clean | 0, 0, pass | [lane-5](runs/lane_5.rst), f524c93 |
+| Bench output throughput | at least 850 Gb/s | 850.16 Gb/s | [lane-12](runs/lane_12.rst), sign-off bench, 63f8391 bench on 4533bd5 RTL |
+| Bench runs | every run passes, under 40 s | 12 of 12 top runs in 12.8 s, 6 of 6 partition runs | [tb/runs.rst](tb/runs.rst) section 8, 63f8391 bench on 4533bd5 RTL; [lane-12](runs/lane_12.rst) |
+| Mutants, partition | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 (28 and 15 by the top bench alone) | [lane-12](runs/lane_12.rst) sign-off, 63f8391 bench on 4533bd5 RTL |
+| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff rdi_top --only mutants` ([tb/runs.rst](tb/runs.rst) section 8), 63f8391 bench on 4533bd5 RTL |
+| Coverage, partition | 90% lines and branches | 100%, 100% | [lane-12](runs/lane_12.rst) sign-off, 63f8391 bench on 4533bd5 RTL |
+| Coverage, top | 90% lines and branches | 100%, 99.3% | `signoff rdi_top --only coverage` ([tb/runs.rst](tb/runs.rst) section 8), 63f8391 bench on 4533bd5 RTL |
+| Partition sign-off | SIGNOFF PASS | PASS, 25 checks (lock N/A in a work tree); setup +13.2 ps, hold +7.3 ps, 4,066.4 um2 | [lane-12](runs/lane_12.rst), main's flow at 5e64e0b, 63f8391 bench |
+| Partition setup, func, SS | no negative slack | +13.2 ps (west input `lane_mdiff[554]` to its capture register) | [lane-12](runs/lane_12.rst), 5e64e0b flow |
+| Partition hold, func and shift, FF | no negative slack | +8.2 ps, +7.3 ps | [lane-12](runs/lane_12.rst), 5e64e0b flow |
+| Partition DRC, routing, LVS | clean | 0, 0, pass | [lane-12](runs/lane_12.rst), 5e64e0b flow |
 | Scan shift through every partition chain | every chain flushes at its listed length | 4 of 4 (1535, 1534, 1795, 1794) on the signed-off netlist | [lane-4](runs/lane_4.rst), `make scan-flush-lane`, 9891e85 |
 | Scan shift through every chain of the routed top | every chain flushes at its listed length | 20 of 20 (top chains 2137, 2137, 2136, 113) with the routed partition netlist in each copy | [top-9](runs/top_9.rst), `make scan-flush-top`, 3571a39 |
-| Partition static IR drop | at most 1% | 0.43% | [lane-5](runs/lane_5.rst), f524c93 |
-| Partition cells | 40,000 at most | 26,005 placed (3,285 HB delay cells among them) | [lane-5](runs/lane_5.rst), f524c93 |
-| Partition utilization, aspect | 54%, about 1.4:1 | 64.6% routed (54% at floorplan), 1.39 | [lane-5](runs/lane_5.rst), f524c93 |
+| Partition static IR drop | at most 1% | 0.44% VDD, 0.44% VSS | [lane-12](runs/lane_12.rst), 5e64e0b flow |
+| Partition cells | 40,000 at most | 17,881 by sign-off's count (buffers and ties aside) | [lane-12](runs/lane_12.rst), 5e64e0b flow |
+| Partition utilization, aspect | 54%, about 1.4:1 | 61.1% routed (cell area 4,066.4 of 6,660.3 um2 core; 54% at floorplan), 1.39 | [lane-12](runs/lane_12.rst), 5e64e0b flow |
 | Lane clock arrival inside the partition | part of 350 ps from the top port | 192 ps SS, 120 ps FF (mean) | [lane-5](runs/lane_5.rst), f524c93 |
-| Port registers off their mean, partition | 47 ps (5% of the period) | 22.0 ps | [lane-5](runs/lane_5.rst), f524c93 |
+| Port registers off their mean, partition | 47 ps (5% of the period) | 8.2 ps (lane clock, SS) | [lane-12](runs/lane_12.rst), 5e64e0b flow |
 | Core insertion, flat | at most 595 ps | 477.9 ps SS, 330.2 ps FF (clock report, routed) | [top-9](runs/top_9.rst), 3571a39 |
 | Core skew, partitions and top | at most 100 ps at nominal delays | 76.9 ps SS, 49.0 ps FF (clock report, routed); 137.7 ps SS, 90.1 ps FF with derates and common-path credit, not judged | [core skew](runs/core_skew.rst), top-9 layout, d7fd739 script |
 | Lane clock skew | at most 80 ps at nominal delays | 19.0 ps SS, 16.2 ps FF (clock report, routed) | [core skew](runs/core_skew.rst), top-9 layout, d7fd739 script |
@@ -134,57 +97,51 @@ timing figure is an estimate.
 | Top setup and hold in `shift` (sign-off) | no negative slack | setup +581.7 ps SS (recovery +432.8 ps); hold +8.0 ps FF | [top-9](runs/top_9.rst), 3571a39 |
 | Top clock slew at TT | at most 60 ps | 56.6 ps at `u_lines3.u_line0.slice[17]_reg/CLK` | [top-9](runs/top_9.rst), 3571a39 |
 | Flat timing, both levels linked | no negative slack | func: setup +30.8 ps SS, hold +3.3 ps FF; shift: hold +38.3 ps SS, +6.9 ps FF | [top-9](runs/top_9.rst), 3571a39 |
-| Latency, routed netlists | fixed part at most 14 cycles | 12 on every lane, branch and event, RTL and both routed netlists | [latency](runs/latency.rst), top-9, 3571a39 |
-| Partition sign-off, release 1.1 | SIGNOFF PASS | PASS, 25 checks (lock N/A in a work tree); setup +13.2 ps, hold +7.3 ps, 23,622 cells, 4,066.4 um2 | [lane-11](runs/lane_11.rst), 00a9939 (main's partition flow since 80f846b) |
-| Top sign-off, release 1.1 | SIGNOFF PASS | PASS, 28 checks (lock N/A in a work tree); setup +42.6 ps, hold +9.9 ps func and +5.2 ps shift, clock slew 59.1 ps, IR 1.17%, 28,778 cells | [top-13](runs/top_13.rst) section 2, ef8cd9c flow |
+| Latency from the elastic-buffer read | fixed part at most 14 cycles, the same after every relock | 14 on every lane, branch and event of the RTL bench; coarse deskew up to 34 at a first alignment and 36 after a relock for lanes 32 x 941 ps apart at the ports | [latency](runs/latency.rst), 63f8391 bench on 4533bd5 RTL |
 | Views against flat hold at the partition pins | within 3 ps | on top-15 with the views it was built on: 1.1 ps func SS, 1.3 ps func FF, 1.0 ps shift SS, 0.7 ps shift FF (top-14: 1.6, 1.3, 1.5, 0.7 ps; top-13: 2.1, 3.5, 3.2, 2.0 ps); top-15 itself failed sign-off's clock slew at one pin at TT (60.3 ps against 60) | [top-15](runs/top_15.rst) section 4, a3ff0be |
-| Partition rebuilt with shorter ECO rounds | sign-off unchanged | PASS, 25 checks (lock N/A in a work tree), every figure and view equal to lane-7's; build 1 h 14 min (2 h 50 min for lane-7) | [lane-9](runs/lane_9.rst), c705cad |
-| Partition with its output buffers beside their pins | sign-off passes | PASS, 25 checks (lock N/A in a work tree); setup +13.2 ps, hold +7.3 ps, 23,622 cells, 4,066.4 um2; largest buffer-to-pin resistance 156 ohm (619 on lane-9) | [lane-11](runs/lane_11.rst), 00a9939 |
 | Release 1.0, clean rebuild | `make signoff` passes every step | 12 of 12 steps pass in one invocation; both levels SIGNOFF PASS plain and `--release` | [release 1.0](runs/release_1_0.rst), 127fc4e |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model, the RTL at full size and its
-freeze, the top testbench (12 runs) and the partition's own testbench (6 runs),
-coverage and mutants at both levels, constraints for `func` and `shift`, and
-the partition from synthesis through clock trees, routing, two ECO rounds,
-fill and GDS to SIGNOFF PASS, with its views written from the routed database
-one corner per session. Review row R29 is fixed inside the partition (lane-5).
-The top is built end to end by `make top-gds`, its last violations fixed by
-ECO stages on the routed database, and signed off (top-9), with flat timing
-across both levels met. The Gray-bus
-report, clock report, cell mix, bank read check and the latency check pass on
-the routed netlists of both levels, and `make handoff` writes the integration
-views with a manifest. The port budgets of the top name the reference that
-its sign-off uses, so that flat timing reads them from the same point.
+Closed: the specification, the reference model, the RTL at full size, the
+top testbench (12 runs) and the partition's own testbench (6 runs),
+coverage and mutants at both levels, constraints for `func` and `shift`,
+and the partition from synthesis through clock trees, routing, two ECO
+rounds, fill and GDS to SIGNOFF PASS (lane-12), with its views written from
+the routed database one corner per session. The top is built end to end by
+`make top-gds`, its last violations fixed by ECO stages on the routed
+database. `make handoff` writes the integration views with a manifest.
 
 Open:
 
-- Review row H1 is open. The views of eaf361e (`flow/common/view_arcs.tcl`)
-  put back what `write_timing_model` leaves out: the levels' own derates in
-  every setup and hold margin, early clock-to-output arcs, and each input's
-  transition at its own loads, measured flat per pin (`make view-slews`),
-  and the partition's data inputs carry a transition budget (40/32/28 ps).
-  With the budget and the clock trunk nets under the tree's spacing rule,
-  top-12 signed off, and views at its own transitions agreed with flat hold
-  within 1.8 ps (`runs/top_12.rst`); top-13, built on those views, signed
-  off and agreed within 3 ps in two of the four mode and corner runs, and
-  missed in the others by 0.5 ps at `u_lane0/pack_word[105]` (func FF,
-  view pessimistic) and by 0.2 ps at `u_lane0/scan_en` (shift SS, view
-  kinder) (`runs/top_13.rst`). The flow now carries both fixes: the
-  partition's output buffers beside their pins (lane-11: largest
-  buffer-to-pin resistance 619 to 156 ohm, `runs/lane_11.rst`) and a fixed
-  BUFx4 driver beside each of the 28 control inputs of each partition, so
-  that the four partitions see one transition there (integration notes,
-  section 1.5). On top-14, the first top of this flow, the views agree
-  with flat hold within 1.6 ps in both modes at both corners, and the
-  driven inputs' transitions spread by at most 1.8 ps over the partitions
-  (`runs/top_14.rst`), but top-14 failed sign-off's slew check at
-  `test_mode`, which now keeps the top's own drivers. top-15 agreed within
-  1.3 ps and failed only one clock pin's slew at TT, now repaired in the
-  first ECO round (`runs/top_15.rst`, `runs/top_16.rst`). The row needs
-  top-17 (main's flow at 3bc4907) signed off and passing `make
-  view-flat-hold` on the views it was built on.
+- The top of the repaired RTL (top-18) is not yet signed off, and the
+  project's own checks (clock and Gray-bus reports, flat timing, views
+  against flat hold, scan flush, latency on the routed netlists) have not
+  run on it.
+- Review row H1 (views against flat hold within 3 ps) is met only when a top
+  built on the views of the committed transitions signs off and passes
+  `make view-flat-hold`. top-15 did so within 1.3 ps but failed one clock
+  pin's slew, repaired in the first ECO round since 3bc4907
+  (`runs/top_15.rst`, `runs/top_16.rst`); top-17, of that flow, passed
+  sign-off and `make view-flat-hold` within 1.1 ps (`runs/runs.rst`), but
+  its reports were lost with the machine.
+- Coarse deskew exceeds the requirement's 32 cycles for lanes near the
+  limit. Lanes 32 x 941 ps apart at the west ports can reach deskew control
+  34 cycles apart (one cycle of the buffer's start latency and one of wander
+  since a restart), and a relock can add 2 more, so the coarse deskew
+  reaches 36 and branch 0 then takes up to 114 cycles (14 + 64 + 36). The
+  fixed part stays 14.
+- A latest lane that returns more than 2 cycles later after a restart
+  (beyond the stated wander) now removes every lane's alignment, where the
+  earlier reserve of 4 absorbed 4 cycles.
+- Two lines of the deskew repair cannot be seen at the ports: the markers
+  that a relock drops on its own lane (one lane's markers are at least 128
+  cycles apart) and the reference's reset (it is read only after a first
+  alignment has loaded it). No mutant of them can be caught by any test.
+- By reading the RTL, not by a test: after a minimum-length lane reset the
+  partition's configuration copy can act on a request that it still sees
+  high after the core has dropped it, so a configuration write at that
+  moment might be copied torn. This has not been simulated.
 - Flat timing counts the top's output delays from the references that the
   top's sign-off resolved (its `effective.sdc`), since flat `at_mean_arrival`
   averages over the partitions' registers as well. Input delays keep the
@@ -192,18 +149,15 @@ Open:
   that has a reference pin.
 - The closing ECO round times its repairs on the shift round's extraction,
   before it reroutes the nets that it touched, so its own setup figure can
-  err either way. On top-9 it read `scan_out[13]` at +5.8 ps against
-  sign-off's +39.1 ps, because `net9702` left an M3 track beside the
-  `scan_out[12]` chain. The flow's final extraction equals sign-off's
-  (`runs/scan_out_rc.rst`).
+  err either way (`runs/scan_out_rc.rst`). The flow's final extraction
+  equals sign-off's.
 - Core skew with the derates and common-path credit is 137.7 ps at SS on
-  top-9 (not judged; the target is 100 ps at nominal delays, 76.9 ps). The
-  two trunks share only the clock port. Tree changes that would lower it
-  are modelled, not built (`runs/core_skew.rst`, section 7).
+  top-9 (not judged; the target is 100 ps at nominal delays, 76.9 ps). Tree
+  changes that would lower it are modelled, not built (`runs/core_skew.rst`,
+  section 7).
 - Sign-off's IR solver takes each partition's current into one node at the
   centre of its M6 pin straps, so the top's figure at the partitions depends
-  on where that node lies against the feed points
-  (`runs/top_ir_study.rst`). Release 1.1 centres a fed M7 pair on that node.
+  on where that node lies against the feed points (`runs/top_ir_study.rst`).
 - The bank read check counts two loads on banks A and B, which feed two
   lines by design. The top's stage check (`make top-check`) reads the
   partitions' inputs as unconstrained through their views, so CI runs only
@@ -275,3 +229,4 @@ constraints `doc/constraints.rst`, the review table `doc/design_review.rst` and
 the integration notes `doc/integration.rst`. The testbench runs are listed in
 `tb/runs.rst`, the scan flush in `tb/scan/scan_flush.rst` and the reference
 model in `model/README.rst`.
+
