@@ -17,10 +17,11 @@
 # fails the whole target.
 #
 # RUN_NAME names the run in the integration views' manifest. Cores: the
-# partition's two sign-off runs take 3 each beside the top's 8-thread build;
-# the top's two runs take 7 each, with the scan flush on the last core. (At 3
-# each, the partition's runs took 51 and 53 min beside the top's build; one
-# top run at 10 took 42 min with 296 min of CPU, so 3 each would not do.)
+# partition's two sign-off runs take 1 each beside the top's 13-thread build,
+# which lasts longer than they do; the top's two runs take 7 each, with the
+# scan flush on the last core. (At 3 each, the partition's runs took 51 and
+# 53 min beside the top's build at 8 threads; one top run at 10 took 42 min
+# with 296 min of CPU, so 3 each would not do for the top.)
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -28,7 +29,7 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 LOGS=build/runs
 RUN_NAME=${RUN_NAME:-local}
-LANE_SIGNOFF_JOBS=${LANE_SIGNOFF_JOBS:-3}
+LANE_SIGNOFF_JOBS=${LANE_SIGNOFF_JOBS:-1}
 TOP_SIGNOFF_JOBS=${TOP_SIGNOFF_JOBS:-7}
 mkdir -p "$LOGS"
 : > "$LOGS/summary.txt"

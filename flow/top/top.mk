@@ -7,7 +7,12 @@ TOP_BUILD    := build/rdi_top
 TOP_LOGS     := $(TOP_BUILD)/logs
 TOP_REPORTS  := $(TOP_BUILD)/reports
 TOP_ABSTRACT := $(TOP_BUILD)/abstract
-TOP_THREADS  ?= 8
+# The top's thread count is fixed, because routing repeats exactly only at one
+# count. 13 leaves two cores for the partition's sign-off runs beside it in
+# make signoff. (At 8 threads the top's routing and ECO rounds took 3 h on
+# the cores of lane-12's build, which routed the partition in half the time
+# of 2.0 GHz cores.)
+TOP_THREADS  := 13
 
 # ---- partition views ---------------------------------------------------------
 # The routed partition's views win once they exist. Until then only synthesis
