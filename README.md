@@ -31,20 +31,23 @@ the RTL before the repair and pass on it, and the bench, coverage, mutants,
 the four-state run and the latency check pass on the repaired RTL.
 
 The partition does not contain deskew control. Its netlist from 4533bd5 is
-byte for byte the one before, and lane-12, the partition rebuilt from
-synthesis by main's flow, has every layout figure of lane-11 and gave
-SIGNOFF PASS (25 checks) with the repaired testbench (`runs/lane_12.rst`).
-The top of 4533bd5 (top-18) is built by main's flow from synthesis on
-lane-12's views. When this was written its build was in its ECO rounds,
-and neither its sign-off nor the project's checks on it had run, so **the
-top is not signed off on the repaired RTL**. The top figures in the table
-below are of earlier tops, built from the RTL before the repair.
+byte for byte the one before. lane-13, the partition rebuilt from synthesis
+by main's flow, gave SIGNOFF PASS (26 checks) with the repaired testbench,
+every layout figure equal to lane-12's (`runs/lane_13.rst`). The top of
+4533bd5 is top-19, built by main's flow from synthesis on lane-13's views
+at 13 threads (856a0f5). Its global-route figures (setup +12.1 ps, hold
++10.0 ps, no overflow) equal those of top-18, the same top at 8 threads,
+which was lost with the machine in its closing ECO round.
+When this was written top-19 was in its first ECO round, and neither its
+sign-off nor the project's checks on it had run, so **the top is not signed
+off on the repaired RTL**. The top figures in the table below are of
+earlier tops, built from the RTL before the repair.
 
 **Release 1.0** is commit 127fc4e, the last clean rebuild by `make signoff`
 (`runs/release_1_0.rst`). It predates the deskew repair and the hand-off
 review rows H1 to H12. No later release has been run: `make signoff` from a
-clean checkout of the repaired RTL, which takes about five hours, is the
-next step.
+clean checkout of the repaired RTL is the next step; release 1.0's took
+five and a half hours on faster cores than the 2.0 GHz ones of lane-13.
 
 **RTL freeze.** The RTL was frozen at commit 6884625. It has changed since
 only where a review row calls for it (H8, and D1 to D3 at 4533bd5), each
@@ -57,28 +60,28 @@ as fixed figures.
 
 Each figure names its run record in `runs/` and the commit of the run. The
 banks are timed through the kit's typical-only SRAM model, so every top
-timing figure is an estimate. Top figures of runs before top-18 rest on the
+timing figure is an estimate. Top figures of runs before top-19 rest on the
 RTL before the deskew repair.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench output throughput | at least 850 Gb/s | 850.16 Gb/s | [lane-12](runs/lane_12.rst), sign-off bench, 63f8391 bench on 4533bd5 RTL |
-| Bench runs | every run passes, under 40 s | 12 of 12 top runs in 12.8 s, 6 of 6 partition runs | [tb/runs.rst](tb/runs.rst) section 8, 63f8391 bench on 4533bd5 RTL; [lane-12](runs/lane_12.rst) |
-| Mutants, partition | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 (28 and 15 by the top bench alone) | [lane-12](runs/lane_12.rst) sign-off, 63f8391 bench on 4533bd5 RTL |
+| Bench output throughput | at least 850 Gb/s | 850.16 Gb/s | [lane-13](runs/lane_13.rst), sign-off bench, 63f8391 bench on 4533bd5 RTL |
+| Bench runs | every run passes, under 40 s | 12 of 12 top runs in 12.8 s, 6 of 6 partition runs | [tb/runs.rst](tb/runs.rst) section 8, 63f8391 bench on 4533bd5 RTL; [lane-13](runs/lane_13.rst) |
+| Mutants, partition | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (27 and 15 by the top bench alone; lane-12's run: 29 of 30, 28 by the top bench alone) | [lane-13](runs/lane_13.rst) sign-off, 63f8391 bench on 4533bd5 RTL |
 | Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff rdi_top --only mutants` ([tb/runs.rst](tb/runs.rst) section 8), 63f8391 bench on 4533bd5 RTL |
-| Coverage, partition | 90% lines and branches | 100%, 100% | [lane-12](runs/lane_12.rst) sign-off, 63f8391 bench on 4533bd5 RTL |
+| Coverage, partition | 90% lines and branches | 100%, 100% (100%, 99.1% by the top bench alone) | [lane-13](runs/lane_13.rst) sign-off, 63f8391 bench on 4533bd5 RTL |
 | Coverage, top | 90% lines and branches | 100%, 99.3% | `signoff rdi_top --only coverage` ([tb/runs.rst](tb/runs.rst) section 8), 63f8391 bench on 4533bd5 RTL |
-| Partition sign-off | SIGNOFF PASS | PASS, 25 checks (lock N/A in a work tree); setup +13.2 ps, hold +7.3 ps, 4,066.4 um2 | [lane-12](runs/lane_12.rst), main's flow at 5e64e0b, 63f8391 bench |
-| Partition setup, func, SS | no negative slack | +13.2 ps (west input `lane_mdiff[554]` to its capture register) | [lane-12](runs/lane_12.rst), 5e64e0b flow |
-| Partition hold, func and shift, FF | no negative slack | +8.2 ps, +7.3 ps | [lane-12](runs/lane_12.rst), 5e64e0b flow |
-| Partition DRC, routing, LVS | clean | 0, 0, pass | [lane-12](runs/lane_12.rst), 5e64e0b flow |
+| Partition sign-off | SIGNOFF PASS | PASS, 26 checks; setup +13.2 ps, hold +7.3 ps, 4,066.4 um2 | [lane-13](runs/lane_13.rst), main's flow at bd9de48, 63f8391 bench |
+| Partition setup, func, SS | no negative slack | +13.2 ps (west input `lane_mdiff[554]` to its capture register) | [lane-13](runs/lane_13.rst), bd9de48 flow |
+| Partition hold, func and shift, FF | no negative slack | +8.2 ps, +7.3 ps | [lane-13](runs/lane_13.rst), bd9de48 flow |
+| Partition DRC, routing, LVS | clean | 0, 0, pass | [lane-13](runs/lane_13.rst), bd9de48 flow |
 | Scan shift through every partition chain | every chain flushes at its listed length | 4 of 4 (1535, 1534, 1795, 1794) on the signed-off netlist | [lane-4](runs/lane_4.rst), `make scan-flush-lane`, 9891e85 |
 | Scan shift through every chain of the routed top | every chain flushes at its listed length | 20 of 20 (top chains 2137, 2137, 2136, 113) with the routed partition netlist in each copy | [top-9](runs/top_9.rst), `make scan-flush-top`, 3571a39 |
-| Partition static IR drop | at most 1% | 0.44% VDD, 0.44% VSS | [lane-12](runs/lane_12.rst), 5e64e0b flow |
-| Partition cells | 40,000 at most | 17,881 by sign-off's count (buffers and ties aside) | [lane-12](runs/lane_12.rst), 5e64e0b flow |
-| Partition utilization, aspect | 54%, about 1.4:1 | 61.1% routed (cell area 4,066.4 of 6,660.3 um2 core; 54% at floorplan), 1.39 | [lane-12](runs/lane_12.rst), 5e64e0b flow |
+| Partition static IR drop | at most 1% | 0.44% VDD, 0.44% VSS | [lane-13](runs/lane_13.rst), bd9de48 flow |
+| Partition cells | 40,000 at most | 17,881 by sign-off's count (buffers and ties aside) | [lane-13](runs/lane_13.rst), bd9de48 flow |
+| Partition utilization, aspect | 54%, about 1.4:1 | 61.1% routed (cell area 4,066.4 of 6,660.3 um2 core; 54% at floorplan), 1.39 | [lane-13](runs/lane_13.rst), bd9de48 flow |
 | Lane clock arrival inside the partition | part of 350 ps from the top port | 192 ps SS, 120 ps FF (mean) | [lane-5](runs/lane_5.rst), f524c93 |
-| Port registers off their mean, partition | 47 ps (5% of the period) | 8.2 ps (lane clock, SS) | [lane-12](runs/lane_12.rst), 5e64e0b flow |
+| Port registers off their mean, partition | 47 ps (5% of the period) | 8.2 ps (lane clock, SS) | [lane-13](runs/lane_13.rst), bd9de48 flow |
 | Core insertion, flat | at most 595 ps | 477.9 ps SS, 330.2 ps FF (clock report, routed) | [top-9](runs/top_9.rst), 3571a39 |
 | Core skew, partitions and top | at most 100 ps at nominal delays | 76.9 ps SS, 49.0 ps FF (clock report, routed); 137.7 ps SS, 90.1 ps FF with derates and common-path credit, not judged | [core skew](runs/core_skew.rst), top-9 layout, d7fd739 script |
 | Lane clock skew | at most 80 ps at nominal delays | 19.0 ps SS, 16.2 ps FF (clock report, routed) | [core skew](runs/core_skew.rst), top-9 layout, d7fd739 script |
@@ -107,17 +110,23 @@ Closed: the specification, the reference model, the RTL at full size, the
 top testbench (12 runs) and the partition's own testbench (6 runs),
 coverage and mutants at both levels, constraints for `func` and `shift`,
 and the partition from synthesis through clock trees, routing, two ECO
-rounds, fill and GDS to SIGNOFF PASS (lane-12), with its views written from
+rounds, fill and GDS to SIGNOFF PASS (lane-13), with its views written from
 the routed database one corner per session. The top is built end to end by
 `make top-gds`, its last violations fixed by ECO stages on the routed
 database. `make handoff` writes the integration views with a manifest.
 
 Open:
 
-- The top of the repaired RTL (top-18) is not yet signed off, and the
+- The top of the repaired RTL (top-19) is not yet signed off, and the
   project's own checks (clock and Gray-bus reports, flat timing, views
   against flat hold, scan flush, latency on the routed netlists) have not
-  run on it.
+  run on it. On this machine's 2.0 GHz cores the partition takes about two
+  hours to GDS and the top about five more at 13 threads, ahead of the
+  sign-off runs.
+- Partition mutant 16 (`reset` stuck at 0 in `reset || !config_valid` of
+  `rdi_marker_lock.sv` line 148, on `entry_marker`) survived lane-13's
+  sign-off run, where lane-12's run of the same RTL and bench caught 29 of
+  30; no test for it was written (`runs/lane_13.rst`).
 - Review row H1 (views against flat hold within 3 ps) is met only when a top
   built on the views of the committed transitions signs off and passes
   `make view-flat-hold`. top-15 did so within 1.3 ps but failed one clock
