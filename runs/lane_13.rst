@@ -61,7 +61,12 @@ discusses, and 16: ``reset`` stuck at 0 in ``reset || !config_valid`` of
 ``rdi_marker_lock.sv`` line 148, on ``entry_marker``. lane-12's run of the
 same RTL and bench caught 29 of 30 in the general draw; the run of lane-13
 kept 16 as a survivor, and why the two runs differ was not found. By
-reading: ``lane_config_valid`` is cleared at the first lane edge at which
-the synchronised lane reset is high, so the mutant leaves ``entry_marker``
-uncleared for one lane cycle of a lane reset. Whether any port sees that
-cycle was not worked out, and no test for it was written.
+reading ``rdi_lane.sv``, ``rdi_lane_config.sv`` and
+``rdi_elastic_buffer.sv``, not by a test: ``lane_config_valid`` is cleared
+at the first lane edge at which the synchronised lane reset is high, so the
+mutant leaves ``entry_marker`` uncleared only until the second such edge.
+``entry_marker`` goes only into the elastic buffer's write entry, whose
+writes ``write_reset`` (the lane reset or the core reset in the lane
+domain) blocks for that whole cycle, and the synchronised reset lasts at
+least two lane edges. No port can then see the mutant, and no test for it
+was written.

@@ -126,7 +126,9 @@ Open:
 - Partition mutant 16 (`reset` stuck at 0 in `reset || !config_valid` of
   `rdi_marker_lock.sv` line 148, on `entry_marker`) survived lane-13's
   sign-off run, where lane-12's run of the same RTL and bench caught 29 of
-  30; no test for it was written (`runs/lane_13.rst`).
+  30. By reading, its stale value lasts one lane cycle inside the lane
+  reset, while the elastic buffer's writes are blocked, so no port sees it;
+  no test for it was written (`runs/lane_13.rst`).
 - Review row H1 (views against flat hold within 3 ps) is met only when a top
   built on the views of the committed transitions signs off and passes
   `make view-flat-hold`. top-15 did so within 1.3 ps but failed one clock
