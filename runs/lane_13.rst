@@ -70,3 +70,15 @@ writes ``write_reset`` (the lane reset or the core reset in the lane
 domain) blocks for that whole cycle, and the synchronised reset lasts at
 least two lane edges. No port can then see the mutant, and no test for it
 was written.
+
+3. Own checks
+=============
+
+On lane-13's final netlist, ``make scan-flush-lane
+SCAN_LANE_NETLIST=build/rdi_lane/final/rdi_lane.v`` passed: the four
+chains flush at their listed lengths of 1536, 1535, 1800 and 1799 flops (the
+second and fourth inverted), with no fault in the flops off the chains
+(407.5 s). ``make lane-floorplan-check`` passed on the placed database
+(utilization 55.1%, aspect 1.391, 1272 pins on their sides at or below M6,
+routing up to M6, the same four chains). ``runs/rdi_lane_routed.png`` is
+lane-13's routed layout from ``make lane-routed-image``.

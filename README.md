@@ -16,7 +16,7 @@ From left: the routed top (191.484 x 569.160 um, run top-9), drawn from its
 GDS on the routing layers, with the four partitions in lane order from the
 south and the bank column flush east under the M6 bus; the top's global-route
 demand after its clock tree (run top-6, white none, red full tracks), hottest
-along the bank pin edge; the routed partition (71.064 x 98.820 um, run lane-4).
+along the bank pin edge; the routed partition (71.064 x 98.820 um, run lane-13).
 
 ## Status
 
@@ -75,7 +75,7 @@ RTL before the deskew repair.
 | Partition setup, func, SS | no negative slack | +13.2 ps (west input `lane_mdiff[554]` to its capture register) | [lane-13](runs/lane_13.rst), bd9de48 flow |
 | Partition hold, func and shift, FF | no negative slack | +8.2 ps, +7.3 ps | [lane-13](runs/lane_13.rst), bd9de48 flow |
 | Partition DRC, routing, LVS | clean | 0, 0, pass | [lane-13](runs/lane_13.rst), bd9de48 flow |
-| Scan shift through every partition chain | every chain flushes at its listed length | 4 of 4 (1535, 1534, 1795, 1794) on the signed-off netlist | [lane-4](runs/lane_4.rst), `make scan-flush-lane`, 9891e85 |
+| Scan shift through every partition chain | every chain flushes at its listed length | 4 of 4 (1536, 1535, 1800, 1799) on the signed-off netlist | [lane-13](runs/lane_13.rst), `make scan-flush-lane`, bd9de48 flow |
 | Scan shift through every chain of the routed top | every chain flushes at its listed length | 20 of 20 (top chains 2137, 2137, 2136, 113) with the routed partition netlist in each copy | [top-9](runs/top_9.rst), `make scan-flush-top`, 3571a39 |
 | Partition static IR drop | at most 1% | 0.44% VDD, 0.44% VSS | [lane-13](runs/lane_13.rst), bd9de48 flow |
 | Partition cells | 40,000 at most | 17,881 by sign-off's count (buffers and ties aside) | [lane-13](runs/lane_13.rst), bd9de48 flow |
