@@ -293,11 +293,11 @@ that shows it.
 +======+================================================+==========+============================================+======================+
 | H1   | The timing views were written with no input    | serious  | The views are written by                   | view-flat-hold on    |
 |      | transition, so their scalar arcs read hold at  |          | flow/common/view_arcs.tcl: each input      | top-10, top-12 to    |
-|      | the partition pins about 15 ps kinder than     |          | driven so that its loads see the           | top-15;              |
+|      | the partition pins about 15 ps kinder than     |          | driven so that its loads see the           | top-15 and top-19;   |
 |      | flat timing (top-8). The top's ECO rounds made |          | transition the routed top presents there   | runs/top_11.rst to   |
 |      | up for it with 23 ps of hold uncertainty on    |          | (flat, per pin, make view-slews), setup    | runs/top_16.rst,     |
-|      | the partition clock pins and a 10 ps margin    |          | and hold margins with the level's own      | runs/lane_11.rst     |
-|      | held only in make variables.                   |          | derates, clock-to-output arcs late and     |                      |
+|      | the partition clock pins and a 10 ps margin    |          | and hold margins with the level's own      | runs/top_19.rst,     |
+|      | held only in make variables.                   |          | derates, clock-to-output arcs late and     | runs/lane_11.rst     |
 |      |                                                |          | early, and a transition budget on the      |                      |
 |      |                                                |          | partition's data inputs. The extra pin     |                      |
 |      |                                                |          | uncertainty is gone; the 10 ps ECO hold    |                      |
@@ -308,16 +308,13 @@ that shows it.
 |      |                                                |          | but test_mode has a fixed driver of its    |                      |
 |      |                                                |          | own at the top (flow/top/pin_drivers.tcl), |                      |
 |      |                                                |          | with the views at that driver's            |                      |
-|      |                                                |          | transitions. On top-15 the views agree     |                      |
-|      |                                                |          | with flat hold within 1.3 ps in both modes |                      |
-|      |                                                |          | at both corners (top-14: 1.6 ps, top-13:   |                      |
-|      |                                                |          | 3.5 ps). Open: top-15 failed sign-off's    |                      |
-|      |                                                |          | clock slew at one pin at TT (60.3 ps),     |                      |
-|      |                                                |          | where a bank pin loads a register leaf;    |                      |
-|      |                                                |          | the first ECO round now gives such a bank  |                      |
-|      |                                                |          | pin its own clock buffer (3bc4907), and    |                      |
-|      |                                                |          | top-17 must sign off and pass view-flat-   |                      |
-|      |                                                |          | hold.                                      |                      |
+|      |                                                |          | transitions. A bank clock pin that loads a |                      |
+|      |                                                |          | register leaf gets a clock buffer of its   |                      |
+|      |                                                |          | own in the first ECO round (3bc4907).      |                      |
+|      |                                                |          | top-19, built on lane-13's views, signs    |                      |
+|      |                                                |          | off, and its views agree with flat hold    |                      |
+|      |                                                |          | within 1.3 ps in both modes at both        |                      |
+|      |                                                |          | corners.                                   |                      |
 +------+------------------------------------------------+----------+--------------------------------------------+----------------------+
 | H2   | Every hand-off SDC sourced the sign-off        | serious  | scripts/handoff_sdc.tcl writes one SDC a   | make handoff and     |
 |      | command's helper for at_mean_arrival, so it    |          | level, mode and corner with each port      | handoff-fails        |
@@ -397,7 +394,7 @@ of lane-7 also left 83 routing violations that its later iterations never
 cleared, so both levels now end their ECO rounds with a repair stage that
 routes the nets of any violation again (``flow/common/drc_repair.tcl``).
 
-Row H1 is not met yet. ``write_timing_model`` sets the constraints'
+Row H1 is met by top-19. ``write_timing_model`` sets the constraints'
 derates aside and writes only the latest arrival at each output, which were
 the causes of the views' kinder hold besides the transitions. Views that put
 both back (e09773e, eaf361e) agreed with flat timing on top-10 within 0.5 ps
@@ -430,7 +427,9 @@ that flow, the views agree within 1.3 ps and sign-off failed only the
 clock slew at TT at one register, 60.3 ps against 60, which lies along a
 register leaf's wire to a bank's 25 fF clock pin (``runs/top_15.rst``); the
 first ECO round now gives such a bank pin a clock buffer of its own
-(3bc4907, ``runs/top_16.rst``), and top-17 is the top of that flow. Row H7
+(3bc4907, ``runs/top_16.rst``). top-19, the top of that flow on the
+repaired RTL and lane-13's views, signs off, and its views agree with flat
+hold within 1.3 ps in both modes at both corners (``runs/top_19.rst``). Row H7
 is met: the top's static drop fell
 from 1.98% to 1.17%.
 

@@ -179,3 +179,24 @@ on top-9 (flow 3571a39, ``top_9.rst``), the same bench setting as section 3.
 read its 48 logs::
 
     LATENCY PASS: every fixed part is 12
+
+5. Routed netlists of lane-13 and top-19
+========================================
+
+Run: the gate-level checks of ``signoff run signoff/rdi_lane.toml
+--record`` on lane-13 (``lane_13.rst``) and of ``signoff run
+signoff/rdi_top.toml --record`` on top-19 (``top_19.rst``), both on the
+RTL of 4533bd5 and the bench of 63f8391, in the bench setting of sections
+2 and 3. ``python3 scripts/latency.py --all DIR/run.*.log`` read the 48
+logs of each (``build/signoff/rdi_lane/gatesim/final`` and
+``build/signoff/rdi_top/gatesim/final``) and the twelve of top-19's RTL
+bench check (``build/signoff/rdi_top/bench``)::
+
+    LATENCY PASS: every fixed part is 14
+
+The tables of the two routed netlists, written with ``--table``, are equal
+line for line, and the table of the RTL bench check equals section 1's
+line for line. Each netlist count is four times that of the RTL run, and
+every latency range and fixed part equals the RTL's, row for row, among them
+branch 0 of lanes 0 and 2 at 76 to 114 cycles after a relock. The routed
+netlists of both levels of the repaired RTL carry the latency of section 1.

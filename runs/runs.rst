@@ -89,15 +89,14 @@ top-18   4533bd5     global route     +12.1 ps   0       +10.0 ps  0         -- 
                      round
 lane-13  bd9de48     GDS, sign-off    +13.2 ps   0       +7.3 ps   0         0      4,066.4
                      (PASS)
-top-19   856a0f5     global route     +12.1 ps   0       +10.0 ps  0         --     --
-                     (est.);
-                     building
+top-19   856a0f5     GDS, sign-off    +32.2 ps   0       +9.0 ps   0         0      4,566.8
+                     (PASS)
 =======  ==========  ===============  =========  ======  ========  ========  =====  ===========
 
 Area is the placed cell area without taps, of the partition or of the top's
 own cells, and sign-off's cell area for routed runs. top-3 timing is on
 routed estimates after global routing. The records are ``lane_1.rst`` to
-``lane_5.rst``, ``lane_7.rst``, ``lane_9.rst``, the trials ``lane_10.rst`` and ``lane_11.rst``, ``top_1.rst`` to ``top_16.rst``, ``lane_12.rst``, ``lane_13.rst``, the two trials of the
+``lane_5.rst``, ``lane_7.rst``, ``lane_9.rst``, the trials ``lane_10.rst`` and ``lane_11.rst``, ``top_1.rst`` to ``top_16.rst``, ``lane_12.rst``, ``lane_13.rst``, ``top_19.rst``, the two trials of the
 partition's west-input reference ``lane_6.rst``, the partition's hold study
 is ``r29_study.rst``, the top's grid study ``top_ir_study.rst``, the comparison of the flow's and
 sign-off's timing at ``scan_out[13]`` ``scan_out_rc.rst``, the core skew
@@ -108,7 +107,7 @@ databases were lost with the machine before sign-off. top-11's hold is the
 flow's figure on its own extraction at the start of its first ECO round,
 which stopped at the flow's buffer limit; it had no sign-off run. top-12 passed
 sign-off on views written at top-10's transitions; at its own, it has a hold
-miss of -3.8 ps (``runs/top_12.rst``, section 3). top-13 ran the flow of ef8cd9c (eadbf4e with f0be85b's transitions and a9dc2be's repair stage) and failed ``make view-flat-hold`` by 0.2 and 0.5 ps (``runs/top_13.rst``, section 3). top-14 ran the flow of 1138ecc (lane-11, fixed drivers at the partition control inputs); its views agree with flat hold within 1.6 ps, but its sign-off failed the slew check at the four ``test_mode`` pins (``runs/top_14.rst``). top-15 ran the flow of a3ff0be (``test_mode`` on the top's own drivers); its views agree with flat hold within 1.3 ps, but one register sharing a clock leaf with a bank read 60.3 ps of clock slew at TT against 60 (``runs/top_15.rst``). top-16 added bd0389f's bank clock buffers in the closing round; its figures are the flow's final report, since its sign-off was stopped once that report showed two bank inputs 2.5 and 2.1 ps short of hold (``runs/top_16.rst``). top-17 ran the flow of 3bc4907 from top-15's routed database (bank clock buffers in the first ECO round); it gave SIGNOFF PASS with 28 checks and passed ``make view-flat-hold`` within 1.1 ps, but its build folder was lost with the machine before its record was written, so its figures come from the sign-off and view-flat-hold output read at the time, and it has no record file. lane-12 rebuilt the partition of main's flow from synthesis, and its sign-off ran on the testbench of the deskew repair (``runs/lane_12.rst``). top-18 was the top of the repaired RTL (4533bd5) on lane-12's views, at 8 threads; it reached the closing ECO round and was lost with the machine, and its figures are the flow's global-route report read at the time. lane-13 rebuilt the partition on 2.0 GHz cores with every sign-off figure of lane-12 (``runs/lane_13.rst``), and top-19 is the top of the repaired RTL on lane-13's views, at 13 threads (856a0f5); its global-route figures equal top-18's. lane-10 ran a placement
+miss of -3.8 ps (``runs/top_12.rst``, section 3). top-13 ran the flow of ef8cd9c (eadbf4e with f0be85b's transitions and a9dc2be's repair stage) and failed ``make view-flat-hold`` by 0.2 and 0.5 ps (``runs/top_13.rst``, section 3). top-14 ran the flow of 1138ecc (lane-11, fixed drivers at the partition control inputs); its views agree with flat hold within 1.6 ps, but its sign-off failed the slew check at the four ``test_mode`` pins (``runs/top_14.rst``). top-15 ran the flow of a3ff0be (``test_mode`` on the top's own drivers); its views agree with flat hold within 1.3 ps, but one register sharing a clock leaf with a bank read 60.3 ps of clock slew at TT against 60 (``runs/top_15.rst``). top-16 added bd0389f's bank clock buffers in the closing round; its figures are the flow's final report, since its sign-off was stopped once that report showed two bank inputs 2.5 and 2.1 ps short of hold (``runs/top_16.rst``). top-17 ran the flow of 3bc4907 from top-15's routed database (bank clock buffers in the first ECO round); it gave SIGNOFF PASS with 28 checks and passed ``make view-flat-hold`` within 1.1 ps, but its build folder was lost with the machine before its record was written, so its figures come from the sign-off and view-flat-hold output read at the time, and it has no record file. lane-12 rebuilt the partition of main's flow from synthesis, and its sign-off ran on the testbench of the deskew repair (``runs/lane_12.rst``). top-18 was the top of the repaired RTL (4533bd5) on lane-12's views, at 8 threads; it reached the closing ECO round and was lost with the machine, and its figures are the flow's global-route report read at the time. lane-13 rebuilt the partition on 2.0 GHz cores with every sign-off figure of lane-12 (``runs/lane_13.rst``), and top-19 is the top of the repaired RTL on lane-13's views, at 13 threads (856a0f5); its global-route figures equal top-18's, and it gave SIGNOFF PASS with 29 checks and passed the project's checks and ``make view-flat-hold`` within 1.3 ps (``runs/top_19.rst``). lane-10 ran a placement
 change that is not in the flow, and its routing repair stopped; lane-11 ran
 the flow of the branch ``output-buffers-at-pins``, whose two partition flow files main took after top-13 (80f846b). lane-6 ran from a
 worktree of a18f92b with a constraint change that was not committed, and its
