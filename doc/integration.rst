@@ -867,8 +867,24 @@ after a core reset and are cleared by a write of any value. A write of 1 to
 a change of ``MARKER_PERIOD``.
 
 The markers of the four lanes must reach the west ports within 32 x 941 ps
-of each other, measured in time. A first alignment with a wider spread
-raises the deskew error and is tried again at the next set of markers.
+of each other, measured in time. A wider spread can raise the deskew error,
+and the first alignment is then tried again at the next set of markers
+(specification 6.7 gives the rule at deskew control).
+
+8.3 Latency to the east ports
+-----------------------------
+
+A symbol of branch ``b`` of lane ``l`` reaches its east port
+``14 + 16(4 - b) + a`` core cycles after the edge that loads it into the
+elastic buffer's read register, where ``a`` is the lane's coarse deskew,
+``DESKEW<l>`` less 2 (specification 6.6). The fixed part of 14 is the same at
+a first alignment and after every relock. A first alignment gives ``a`` from
+0 to 34 and a relock from -2 to 36, so a downstream timestamp correction
+must take ``a`` from ``DESKEW<l>`` and allow it up to 36: branch 0 then
+takes up to 114 cycles and branch 4 up to 50 (both seen in the top bench,
+``runs/latency.rst``). The coarse deskew exceeds 32 only for lanes near the
+spread limit of section 8.2, and there the block misses the requirement's
+32 cycles of coarse deskew (110 for branch 0), as section 9 lists.
 
 9. Known limits and open rows
 =============================
@@ -876,6 +892,10 @@ raises the deskew error and is tried again at the next set of markers.
 Both levels are signed off in ``func`` and ``shift`` at every corner.
 ``rdi_lane`` gave SIGNOFF PASS in lane-5, and ``rdi_top`` in top-9 with 29
 checks passed and ``signoff/pending`` empty. Release 1.0 is commit 127fc4e.
+On the RTL of the deskew repair (4533bd5), which no release holds yet,
+``rdi_lane`` gave SIGNOFF PASS in lane-13 (``runs/lane_13.rst``) and
+``rdi_top`` in top-19 with 29 checks passed (``runs/top_19.rst``), and the
+project's checks passed on top-19 as the README lists them.
 ``make signoff`` from a clean clone rebuilt the partition equal to lane-5
 and the top equal to top-9 in one invocation, and every step passed, among
 them SIGNOFF PASS in the plain and ``--release`` runs at both levels and
@@ -901,6 +921,9 @@ partitions                  partition's current, at the centre  top-ir          
                             of its M6 pin straps                                     node lies against the feed points.
 Bank read check             two loads counted on banks A and B  top-9, project       Open. The banks feed two lines by
                                                                 checks               design.
+Coarse deskew               34 at a first alignment, 36 after   top bench on         Open. The requirement is at most 32
+                            a relock; branch 0 up to 114        4533bd5, top-19      (110 cycles for branch 0); section
+                            cycles                              netlists             8.3 gives the latency to assume.
 ==========================  ==================================  ===================  ====================================
 
 Every bank figure rests on the typical-only SRAM model and is an estimate.
@@ -932,7 +955,9 @@ the partition's flow to the stages after its clock tree. The specification,
 section 5.2, now gives the rule for a ``LOCK_GOOD`` or ``LOCK_BAD`` value
 changed during a count (review row R15).
 
-Release 1.1 figures follow in runs/release_1_1.rst.
+Release 1.1 has not been cut yet. lane-13 and top-19 carry every change
+above, and their figures stand in ``runs/lane_13.rst`` and
+``runs/top_19.rst``.
 
 The interface, section 5, lists the cases where two requests meet. Where it
 gives two possible outcomes, the chip's software must accept either.

@@ -176,10 +176,13 @@ reset.
 |                   | ``rs_valid[l]`` is low from the sixth        | searches, locks, and is aligned at a marker  |
 |                   | ``clk_core`` edge after ``rst_lane<l>_n``    | once its hold-off has expired.               |
 |                   | falls (the seventh if the synchroniser       | ``rs_valid[l]`` rises when all five branches |
-|                   | resolves late). The locked, running and      | carry data written after the alignment.      |
-|                   | aligned bits of lane ``l`` in ``STATUS`` are |                                              |
-|                   | low. The other lanes, the banks and the      |                                              |
-|                   | register block are not disturbed.            |                                              |
+|                   | resolves late). The locked, running and      | carry data written after the alignment. This |
+|                   | aligned bits of lane ``l`` in ``STATUS`` are | holds after one restart of the lane's buffer |
+|                   | low. The other lanes, the banks and the      | since the last first alignment. Wander in    |
+|                   | register block are not disturbed.            | one direction over several restarts can need |
+|                   |                                              | a ``d`` outside 0 to 38, and the deskew      |
+|                   |                                              | error then realigns every lane               |
+|                   |                                              | (specification 6.7).                         |
 +-------------------+----------------------------------------------+----------------------------------------------+
 | ``rst_core_n``    | Every core register of both levels is        | Core-side registers read 0. The              |
 |                   | cleared, so every east output is zero.       | configuration is sent to the core again, and |

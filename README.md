@@ -12,10 +12,10 @@ partition `rdi_lane`, hardened once and placed four times, inside the top
 
 <img src="runs/rdi_top_routed.png" alt="rdi_top routed" height="420"> <img src="runs/rdi_top_congestion.png" alt="rdi_top global-route demand" height="420"> <img src="runs/rdi_lane_routed.png" alt="rdi_lane routed" height="140">
 
-From left: the routed top (191.484 x 569.160 um, run top-9), drawn from its
+From left: the routed top (191.484 x 569.160 um, run top-19), drawn from its
 GDS on the routing layers, with the four partitions in lane order from the
 south and the bank column flush east under the M6 bus; the top's global-route
-demand after its clock tree (run top-6, white none, red full tracks), hottest
+demand after its clock tree (run top-19, white none, red full tracks), hottest
 along the bank pin edge; the routed partition (71.064 x 98.820 um, run lane-13).
 
 ## Status
@@ -34,14 +34,16 @@ The partition does not contain deskew control. Its netlist from 4533bd5 is
 byte for byte the one before. lane-13, the partition rebuilt from synthesis
 by main's flow, gave SIGNOFF PASS (26 checks) with the repaired testbench,
 every layout figure equal to lane-12's (`runs/lane_13.rst`). The top of
-4533bd5 is top-19, built by main's flow from synthesis on lane-13's views
-at 13 threads (856a0f5). Its global-route figures (setup +12.1 ps, hold
-+10.0 ps, no overflow) equal those of top-18, the same top at 8 threads,
-which was lost with the machine in its closing ECO round.
-When this was written top-19 was in its first ECO round, and neither its
-sign-off nor the project's checks on it had run, so **the top is not signed
-off on the repaired RTL**. The top figures in the table below are of
-earlier tops, built from the RTL before the repair.
+4533bd5 is top-19, built by `make top-gds` from synthesis on lane-13's views
+at 13 threads with the flow of 856a0f5, with no metal-only change or patch.
+It gave **SIGNOFF PASS** (29 checks; setup +32.2 ps, hold +9.0 ps), and the
+project's checks passed on its sign-off outputs: flat timing in both modes
+at both corners, the clock and Gray-bus reports, the cell mix, the bank read
+check, views against flat hold within 1.3 ps, the scan flush of all 20
+chains, and the latency check on the routed netlists of both levels, where
+the directed cases of both deskew faults pass as on the RTL
+(`runs/top_19.rst`). The top figures in the table below are top-19's where
+the run column names it.
 
 **Release 1.0** is commit 127fc4e, the last clean rebuild by `make signoff`
 (`runs/release_1_0.rst`). It predates the deskew repair and the hand-off
@@ -76,32 +78,33 @@ RTL before the deskew repair.
 | Partition hold, func and shift, FF | no negative slack | +8.2 ps, +7.3 ps | [lane-13](runs/lane_13.rst), bd9de48 flow |
 | Partition DRC, routing, LVS | clean | 0, 0, pass | [lane-13](runs/lane_13.rst), bd9de48 flow |
 | Scan shift through every partition chain | every chain flushes at its listed length | 4 of 4 (1536, 1535, 1800, 1799) on the signed-off netlist | [lane-13](runs/lane_13.rst), `make scan-flush-lane`, bd9de48 flow |
-| Scan shift through every chain of the routed top | every chain flushes at its listed length | 20 of 20 (top chains 2137, 2137, 2136, 113) with the routed partition netlist in each copy | [top-9](runs/top_9.rst), `make scan-flush-top`, 3571a39 |
+| Scan shift through every chain of the routed top | every chain flushes at its listed length | 20 of 20 (top chains 2139, 2139, 2137, 117) with the routed partition netlist in each copy | [top-19](runs/top_19.rst), `make scan-flush-top`, 856a0f5 flow |
 | Partition static IR drop | at most 1% | 0.44% VDD, 0.44% VSS | [lane-13](runs/lane_13.rst), bd9de48 flow |
 | Partition cells | 40,000 at most | 17,881 by sign-off's count (buffers and ties aside) | [lane-13](runs/lane_13.rst), bd9de48 flow |
 | Partition utilization, aspect | 54%, about 1.4:1 | 61.1% routed (cell area 4,066.4 of 6,660.3 um2 core; 54% at floorplan), 1.39 | [lane-13](runs/lane_13.rst), bd9de48 flow |
 | Lane clock arrival inside the partition | part of 350 ps from the top port | 192 ps SS, 120 ps FF (mean) | [lane-5](runs/lane_5.rst), f524c93 |
 | Port registers off their mean, partition | 47 ps (5% of the period) | 8.2 ps (lane clock, SS) | [lane-13](runs/lane_13.rst), bd9de48 flow |
-| Core insertion, flat | at most 595 ps | 477.9 ps SS, 330.2 ps FF (clock report, routed) | [top-9](runs/top_9.rst), 3571a39 |
-| Core skew, partitions and top | at most 100 ps at nominal delays | 76.9 ps SS, 49.0 ps FF (clock report, routed); 137.7 ps SS, 90.1 ps FF with derates and common-path credit, not judged | [core skew](runs/core_skew.rst), top-9 layout, d7fd739 script |
-| Lane clock skew | at most 80 ps at nominal delays | 19.0 ps SS, 16.2 ps FF (clock report, routed) | [core skew](runs/core_skew.rst), top-9 layout, d7fd739 script |
-| East output registers off their mean | at most 40 ps | 27.3 ps SS, 21.5 ps FF (clock report, routed) | [top-9](runs/top_9.rst), 3571a39 |
-| Top global route | no overflow | 9.77% usage, 0 overflow | [top-6](runs/top_6.rst), c2e0dcf |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks | [top-9](runs/top_9.rst), 3571a39 |
-| Top setup, func, SS (sign-off) | no negative slack | +39.1 ps at `scan_out[13]` | [top-9](runs/top_9.rst), 3571a39 |
-| Top DRC, routing, LVS | clean | 0, 0, pass | [top-9](runs/top_9.rst), 3571a39 |
-| Top static IR drop | at most 2% | 1.98% VDD (13.9 mV), 1.87% VSS | [top-9](runs/top_9.rst), 3571a39 |
-| Top die area (goal) | at most 109,000 um2 | 108,985 um2 | [top-9](runs/top_9.rst), 3571a39 |
+| Core insertion, flat | at most 595 ps | 479.8 ps SS, 335.2 ps FF (clock report, routed) | [top-19](runs/top_19.rst), 856a0f5 flow |
+| Core skew, partitions and top | at most 100 ps at nominal delays | 80.0 ps SS, 54.2 ps FF (clock report, routed) | [top-19](runs/top_19.rst), 856a0f5 flow; method in [core skew](runs/core_skew.rst) |
+| Lane clock skew | at most 80 ps at nominal delays | 16.6 ps SS, 10.2 ps FF (clock report, routed) | [top-19](runs/top_19.rst), 856a0f5 flow |
+| East output registers off their mean | at most 40 ps | 30.7 ps SS, 24.2 ps FF (clock report, routed) | [top-19](runs/top_19.rst), 856a0f5 flow |
+| Top global route | no overflow | 9.77% usage, 0 overflow | [top-19](runs/top_19.rst), 856a0f5 flow |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks | [top-19](runs/top_19.rst), 856a0f5 flow on 4533bd5 RTL, 63f8391 bench |
+| Top setup, func, SS (sign-off) | no negative slack | +32.2 ps at `scan_out[13]` | [top-19](runs/top_19.rst), 856a0f5 flow |
+| Top DRC, routing, LVS | clean | 0, 0, pass | [top-19](runs/top_19.rst), 856a0f5 flow |
+| Top static IR drop | at most 2% | 1.17% VDD (8.19 mV), 1.14% VSS | [top-19](runs/top_19.rst), 856a0f5 flow |
+| Top die area (goal) | at most 109,000 um2 | 108,985 um2 | [top-19](runs/top_19.rst), 856a0f5 flow |
 | Top channels | at most 12 um | 9.852, 10.044, 10.044 um | [top-6](runs/top_6.rst), c2e0dcf |
 | `EB_DEPTH` | 4 to 6, derived safe | 6 (only safe depth) | [synthesis](runs/synthesis.rst) |
-| Gray-bus delay and skew | delay 250 ps on the write pointers (700 ps otherwise), skew 150 ps | 163.7 ps delay, 50.5 ps skew SS; 75.0 ps, 21.9 ps FF (4 write-pointer buses, source clock pin to first stage) | [gray-bus](runs/gray_bus.rst) section 2, top-9 layout, d7fd739 script |
-| SLVT share | at most 28% of cells | 8.8% (11,581 of 131,001) | [top-9](runs/top_9.rst), 3571a39 |
-| Top hold, func (sign-off) | no negative slack | +9.7 ps FF, +42.8 ps SS | [top-9](runs/top_9.rst), 3571a39 |
-| Top setup and hold in `shift` (sign-off) | no negative slack | setup +581.7 ps SS (recovery +432.8 ps); hold +8.0 ps FF | [top-9](runs/top_9.rst), 3571a39 |
-| Top clock slew at TT | at most 60 ps | 56.6 ps at `u_lines3.u_line0.slice[17]_reg/CLK` | [top-9](runs/top_9.rst), 3571a39 |
-| Flat timing, both levels linked | no negative slack | func: setup +30.8 ps SS, hold +3.3 ps FF; shift: hold +38.3 ps SS, +6.9 ps FF | [top-9](runs/top_9.rst), 3571a39 |
-| Latency from the elastic-buffer read | fixed part at most 14 cycles, the same after every relock | 14 on every lane, branch and event of the RTL bench; coarse deskew up to 34 at a first alignment and 36 after a relock for lanes 32 x 941 ps apart at the ports | [latency](runs/latency.rst), 63f8391 bench on 4533bd5 RTL |
-| Views against flat hold at the partition pins | within 3 ps | on top-15 with the views it was built on: 1.1 ps func SS, 1.3 ps func FF, 1.0 ps shift SS, 0.7 ps shift FF (top-14: 1.6, 1.3, 1.5, 0.7 ps; top-13: 2.1, 3.5, 3.2, 2.0 ps); top-15 itself failed sign-off's clock slew at one pin at TT (60.3 ps against 60) | [top-15](runs/top_15.rst) section 4, a3ff0be |
+| Gray-bus delay and skew | delay 250 ps on the write pointers (700 ps otherwise), skew 150 ps | 113.8 ps delay, 6.1 ps skew SS; 52.6 ps, 2.5 ps FF (4 write-pointer buses, source clock pin to first stage) | [top-19](runs/top_19.rst), method in [gray-bus](runs/gray_bus.rst) section 1 |
+| SLVT share | at most 28% of cells | 8.4% (10,247 of 122,568) | [top-19](runs/top_19.rst), 856a0f5 flow |
+| Top hold, func (sign-off) | no negative slack | +9.5 ps FF, +40.4 ps SS | [top-19](runs/top_19.rst), 856a0f5 flow |
+| Top setup and hold in `shift` (sign-off) | no negative slack | setup +393.7 ps SS (recovery +345.0 ps); hold +9.0 ps FF | [top-19](runs/top_19.rst), 856a0f5 flow |
+| Top clock slew at TT | at most 60 ps | 49.7 ps at `u_lines0.u_line2.slice[1]_reg/CLK` | [top-19](runs/top_19.rst), 856a0f5 flow |
+| Flat timing, both levels linked | no negative slack | func: setup +25.7 ps SS, hold +8.3 ps FF; shift: hold +37.4 ps SS, +8.2 ps FF | [top-19](runs/top_19.rst), 856a0f5 flow |
+| Latency from the elastic-buffer read | fixed part at most 14 cycles, the same after every relock | 14 on every lane, branch and event of the bench, on the RTL and on the routed netlists of lane-13 and top-19 | [latency](runs/latency.rst) sections 1 and 5, 63f8391 bench on 4533bd5 RTL |
+| Coarse deskew | at most 32 cycles, so branch 0 at most 110 cycles from the elastic-buffer read | **missed**: 34 at a first alignment and 36 after a relock for lanes 32 x 941 ps apart at the ports, so branch 0 takes up to 114 cycles (row `latency` of `signoff/pending`) | [latency](runs/latency.rst), 63f8391 bench on 4533bd5 RTL |
+| Views against flat hold at the partition pins | within 3 ps | 1.3 ps func SS, 1.3 ps func FF, 0.8 ps shift SS, 1.1 ps shift FF (top-19 on lane-13's views) | [top-19](runs/top_19.rst) section 4, 856a0f5 flow |
 | Release 1.0, clean rebuild | `make signoff` passes every step | 12 of 12 steps pass in one invocation; both levels SIGNOFF PASS plain and `--release` | [release 1.0](runs/release_1_0.rst), 127fc4e |
 
 ## What is closed and what is open
@@ -111,40 +114,42 @@ top testbench (12 runs) and the partition's own testbench (6 runs),
 coverage and mutants at both levels, constraints for `func` and `shift`,
 and the partition from synthesis through clock trees, routing, two ECO
 rounds, fill and GDS to SIGNOFF PASS (lane-13), with its views written from
-the routed database one corner per session. The top is built end to end by
-`make top-gds`, its last violations fixed by ECO stages on the routed
-database. `make handoff` writes the integration views with a manifest.
+the routed database one corner per session. The top of the repaired RTL
+is built end to end by `make top-gds`, its last violations fixed by ECO
+stages on the routed database, to SIGNOFF PASS (top-19), and its views
+agree with flat hold at the partition pins within 1.3 ps (review row H1).
+`make handoff` writes the integration views with a manifest.
 
 Open:
 
-- The top of the repaired RTL (top-19) is not yet signed off, and the
-  project's own checks (clock and Gray-bus reports, flat timing, views
-  against flat hold, scan flush, latency on the routed netlists) have not
-  run on it. On this machine's 2.0 GHz cores the partition takes about two
-  hours to GDS and the top about five more at 13 threads, ahead of the
-  sign-off runs.
+- No release has been cut on the repaired RTL: lane-13 and top-19 were
+  built stage by stage in one build folder, not by one `make signoff` from
+  a clean checkout, and `make handoff` has not run on them. On this
+  machine's 2.0 GHz cores the partition takes about two hours to GDS and
+  the top 5 h 46 min at 13 threads, ahead of the sign-off runs.
 - Partition mutant 16 (`reset` stuck at 0 in `reset || !config_valid` of
   `rdi_marker_lock.sv` line 148, on `entry_marker`) survived lane-13's
   sign-off run, where lane-12's run of the same RTL and bench caught 29 of
   30. By reading, its stale value lasts one lane cycle inside the lane
   reset, while the elastic buffer's writes are blocked, so no port sees it;
   no test for it was written (`runs/lane_13.rst`).
-- Review row H1 (views against flat hold within 3 ps) is met only when a top
-  built on the views of the committed transitions signs off and passes
-  `make view-flat-hold`. top-15 did so within 1.3 ps but failed one clock
-  pin's slew, repaired in the first ECO round since 3bc4907
-  (`runs/top_15.rst`, `runs/top_16.rst`); top-17, of that flow, passed
-  sign-off and `make view-flat-hold` within 1.1 ps (`runs/runs.rst`), but
-  its reports were lost with the machine.
-- Coarse deskew exceeds the requirement's 32 cycles for lanes near the
-  limit. Lanes 32 x 941 ps apart at the west ports can reach deskew control
-  34 cycles apart (one cycle of the buffer's start latency and one of wander
-  since a restart), and a relock can add 2 more, so the coarse deskew
-  reaches 36 and branch 0 then takes up to 114 cycles (14 + 64 + 36). The
-  fixed part stays 14.
-- A latest lane that returns more than 2 cycles later after a restart
-  (beyond the stated wander) now removes every lane's alignment, where the
-  earlier reserve of 4 absorbed 4 cycles.
+- Coarse deskew misses the requirement's 32 cycles for lanes near the
+  spread limit: at most 32, and 110 cycles for branch 0, are required;
+  34 at a first alignment and 36 after a relock, and 114 cycles for
+  branch 0 (14 + 64 + 36), were measured in the top bench. Lanes
+  32 x 941 ps apart at the west ports can reach deskew control 34 cycles
+  apart (one cycle of the buffer's start latency and one of wander since a
+  restart), and a relock can add 2 more. The fixed part stays 14.
+  `signoff/pending` lists it under `latency`, since `make latency` judges
+  only the fixed part, and the integration notes (section 8.3) give the
+  latency that a downstream timestamp correction must assume.
+- A lane whose relock needs a `d` outside 0 to 38 removes every lane's
+  alignment through the deskew error. After one restart of its buffer since
+  the last first alignment this cannot happen within the stated wander,
+  but the wander is bounded only from the buffer's last start, so wander
+  in one direction over several restarts can add up to it, for example a
+  latest lane (`d` of 2) that comes back more than 2 cycles later than at
+  the first alignment (interface, section 4).
 - Two lines of the deskew repair cannot be seen at the ports: the markers
   that a relock drops on its own lane (one lane's markers are at least 128
   cycles apart) and the reference's reset (it is read only after a first
@@ -227,7 +232,7 @@ ASAP7 kit of OpenROAD-flow-scripts.
 | `make test` | the checks of continuous integration |
 
 `build/` holds every generated file and is never committed. Partition stages
-run on a fixed 7 threads and top stages on 8, ECO rounds included. At a fixed
+run on a fixed 7 threads and top stages on 13, ECO rounds included. At a fixed
 thread count a rebuild repeats the layout exactly. `make view-slews`
 measures, flat on a sign-off run of both levels, the transitions that the
 views are written at, into the committed `constraints/rdi_view_transitions.tsv`.
