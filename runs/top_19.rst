@@ -129,6 +129,11 @@ Four-state              PASS on the RTL (3,418 samples), and fails on its
                         bad input
 ======================  ==================================================
 
+The clock report's figures that it does not judge: core skew with the
+derates and common-path credit 141.1 ps SS, 95.7 ps FF; the latest late
+less the earliest early arrival 100.4 ps SS, 67.1 ps FF (top-9: 137.7 ps
+and 90.1 ps with credit).
+
 4. Views against flat hold
 ==========================
 

@@ -167,8 +167,9 @@ Open:
   before it reroutes the nets that it touched, so its own setup figure can
   err either way (`runs/scan_out_rc.rst`). The flow's final extraction
   equals sign-off's.
-- Core skew with the derates and common-path credit is 137.7 ps at SS on
-  top-9 (not judged; the target is 100 ps at nominal delays, 76.9 ps). Tree
+- Core skew with the derates and common-path credit is 141.1 ps at SS and
+  95.7 ps at FF on top-19 (not judged; the target is 100 ps at nominal
+  delays, 80.0 ps; top-9 read 137.7 ps). Tree
   changes that would lower it are modelled, not built (`runs/core_skew.rst`,
   section 7).
 - Sign-off's IR solver takes each partition's current into one node at the
