@@ -178,3 +178,27 @@ latency ranges equal those of the RTL run row for row, each count four
 times the RTL's. Branch 0 takes 76 to 114 cycles after a relock, so the
 coarse deskew reaches 36 on the netlists as on the RTL (the README lists
 this against the requirement's 32).
+
+6. Release bars and hand-off
+============================
+
+``signoff run signoff/rdi_top.toml -j 8 --release --out
+build/signoff_release/rdi_top`` (100 min, beside the continuous-integration
+run and ``make handoff``) on the checkout of 45629c5, with
+``signoff/pending`` holding only the project's row ``latency``, gave::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rdi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its record check compared every figure with the rows that section 2 wrote
+into ``runs/signoff.csv``. This run judges the same build folder; it is not
+a release, which ``make signoff`` makes from a clean checkout.
+
+``make scan-chain-table lane-spare-table top-spare-table`` and then ``make
+handoff HANDOFF_RUN_LANE=lane-13 HANDOFF_RUN_TOP=top-19`` on 1005169 wrote
+the integration views of lane-13 and top-19 and read each of the 12
+generated SDCs back in a clean OpenSTA session::
+
+    PASS handoff_sdc_check rdi_top func slow: 8827 port-path endpoints within 1.0 ps of sign-off
+    PASS handoff_sdc_check rdi_top shift fast: 21886 port-path endpoints within 1.0 ps of sign-off
+    PASS handoff: 33 files in build/handoff/manifest.txt

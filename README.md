@@ -124,9 +124,12 @@ Open:
 
 - No release has been cut on the repaired RTL: lane-13 and top-19 were
   built stage by stage in one build folder, not by one `make signoff` from
-  a clean checkout, and `make handoff` has not run on them. On this
-  machine's 2.0 GHz cores the partition takes about two hours to GDS and
-  the top 5 h 46 min at 13 threads, ahead of the sign-off runs.
+  a clean checkout. On that folder `signoff run --release` gave SIGNOFF
+  PASS for the top (30 checks), the partition's `--release` run was not
+  repeated after lane-13, and `make handoff` wrote 33 files
+  (`runs/top_19.rst`, section 6). On this machine's 2.0 GHz cores the
+  partition takes about two hours to GDS and the top 5 h 46 min at 13
+  threads, ahead of the sign-off runs.
 - Partition mutant 16 (`reset` stuck at 0 in `reset || !config_valid` of
   `rdi_marker_lock.sv` line 148, on `entry_marker`) survived lane-13's
   sign-off run, where lane-12's run of the same RTL and bench caught 29 of
