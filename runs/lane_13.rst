@@ -82,3 +82,24 @@ second and fourth inverted), with no fault in the flops off the chains
 (utilization 55.1%, aspect 1.391, 1272 pins on their sides at or below M6,
 routing up to M6, the same four chains). ``runs/rdi_lane_routed.png`` is
 lane-13's routed layout from ``make lane-routed-image``.
+
+4. Release bars
+===============
+
+``signoff run signoff/rdi_lane.toml -j 14 --release --out
+build/signoff_release/rdi_lane`` (34 min, 29 December, on the checkout of
+7260515 with the same build folder) gave::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rdi_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+At a release the partition's own testbench (``[[extra_bench]]``) does not
+count, so its mutant check ran the top's bench alone and caught 27 of 30
+(one more proved equivalent) and 15 of 20 in control logic, the figures of
+section 2's top bench alone. Besides section 2's survivors, three that only
+the partition's testbench catches survive there: 9 (``clk_scan`` stuck at 0
+in the core clock multiplexer; the top bench runs no scan shift), 95 (bit 4
+of ``period_left_next`` inverted in ``rdi_marker_lock.sv`` line 100) and
+106 (``u_lane_reset_in_core.hold`` never reset). No test of the top bench
+was written for them. This run judges the same build folder; it is not a
+release, which ``make signoff`` makes from a clean checkout.

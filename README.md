@@ -125,8 +125,9 @@ Open:
 - No release has been cut on the repaired RTL: lane-13 and top-19 were
   built stage by stage in one build folder, not by one `make signoff` from
   a clean checkout. On that folder `signoff run --release` gave SIGNOFF
-  PASS for the top (30 checks), the partition's `--release` run was not
-  repeated after lane-13, and `make handoff` wrote 33 files
+  PASS for both levels (27 and 30 checks; at a release the partition's own
+  testbench does not count, so mutants 9, 95 and 106 survive there,
+  `runs/lane_13.rst` section 4), and `make handoff` wrote 33 files
   (`runs/top_19.rst`, section 6). On this machine's 2.0 GHz cores the
   partition takes about two hours to GDS and the top 5 h 46 min at 13
   threads, ahead of the sign-off runs.
